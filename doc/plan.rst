@@ -1,0 +1,213 @@
+Dillweed-VLA specification
+==========================
+
+Dillweed-VLA is the vector lane array of a camera SoC's vision processor. It takes one decoded move
+bundle per cycle from the scalar sequencer, executes it in lock step on sixteen 16-bit lanes, and
+returns a 16-bit lane-flag word. The lanes sit in four identical hardened partitions of four lanes
+each, around a spine that holds the bundle transport, a 16-by-16 shuffle crossbar, a shared memory
+of 512 rows of 256 bits and the two AXI4-Stream engines that fill and drain it. Configuration
+arrives on the chip's register ring. The target is ASAP7 at 900 MHz (1.111 ns) at the slow corner.
+
+What is seen at the ports is given in the interface note (Dillweed-VLA interface). This document
+gives the structure behind it: levels, clocks and resets, the pipeline, the units, the memories,
+the floorplan, and the sizes and margins that the layout is built to.
+
+Levels
+------
+
+=========  ===============  =========  ==================================================
+Level      Module           Instances  Sign-off configuration
+=========  ===============  =========  ==================================================
+top        ``vla_top``      1          ``signoff/vla_top.toml``, ``design.json``
+partition  ``vla_partition`` 4         ``signoff/vla_partition.toml``,
+                                       ``designs/vla_partition.json``
+=========  ===============  =========  ==================================================
+
+The partition instances are ``u_part_nw`` (R0), ``u_part_ne`` (MY), ``u_part_sw`` (MX) and
+``u_part_se`` (R180). Partition p serves lanes 4p to 4p+3 in the order nw, ne, sw, se. The
+partition is instantiated with no parameter override.
+
+Clocks, resets and modes
+------------------------
+
+* ``core_clk`` runs at 1.111 ns and clocks everything except the ring node's side of the
+  configuration crossing.
+* ``ring_clk`` runs at 10 ns, asynchronous to ``core_clk``.
+* Each reset is synchronized in its own domain by ``vla_reset_sync`` (asynchronous assertion,
+  two-stage synchronous release). Every other register takes the synchronized reset as a
+  synchronous reset, so every register except the synchronizers can be a scan flop.
+* The partitions take the top's synchronized core reset through one top register and one input
+  register of their own, so all four leave reset in the same cycle, two cycles after the top.
+* In ``test_mode`` each synchronized reset is replaced by its pin, so scan controls it directly.
+* Clock gates are ``vla_clock_gate`` (ICGx1 with its test enable on ``test_mode``), synchronizers
+  are ``vla_sync``, and memories are ``vla_sram_256x64``.
+
+================  ==========  ==========  ===========================================
+Mode              scan_en     test_mode   Clocks
+================  ==========  ==========  ===========================================
+``func``          0           0           ``core_clk`` 1.111 ns, ``ring_clk`` 10 ns
+``shift``         1           1           both 10 ns
+================  ==========  ==========  ===========================================
+
+Configuration crossing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The ring registers are the master copy. Each core register of 0x01 to 0x1F has a pending bit on the
+ring side, set by a write and by the resend after any reset. A send engine on ``ring_clk`` takes the
+lowest pending register, places address and data in a held register, and flips a request toggle.
+The core synchronizes the toggle with ``vla_sync``, loads the held data into its copy, and flips an
+acknowledge toggle, which the ring side synchronizes before it sends the next register. After the
+last register of a resend the engine sends address 0x00, which tells the core that its copy is
+complete (status bit 0x23[0], and the release of ``bundle_ready`` and ``s_axis_tready``).
+
+Status crosses back the same way: the core samples its counters into a held register, flips a
+toggle, and the ring side takes the held value on the synchronized toggle and acknowledges.
+
+The crossing is reset as one unit. Each reset is synchronized into the other domain by a
+``vla_reset_sync``. Both toggles and both last-seen flags are held at zero while either reset is
+active, and the held data is never reset. While the core is in reset, as the ring side sees it, the
+ring node serves no write to a core register. A resend starts once both sides are out of reset.
+
+Bundle pipeline
+---------------
+
+T0 is the edge at which the top's bundle register takes a bundle, or, for a ``wait tile`` bundle,
+the edge at which its wait ends. The T1 registers at the top and in every partition take the bundle
+register's content at the next edge, with a valid bit. An edge is an advance edge of a level when
+that level's T1 register held a bundle in the cycle before it. Every stage from T2 on, every unit
+pipeline, counter and result register advances only at advance edges, so each level decides
+locally and in the same cycle. T2 always follows T1 directly.
+
+=====  ===================================  ===================================  ===================================
+Edge   Local load                           Shared load                          Shuffle
+=====  ===================================  ===================================  ===================================
+T1     partition input register             spine address register               partition input register
+T2     local address register               macro samples the address            lane's shuffle source register
+                                                                                 (partition output), select register
+                                                                                 (spine)
+T3     macro samples the address            read register after the bank mux     crossbar output register (spine)
+T4     local load register, after the       lane's shared load register          lane's shuffle result register
+       bank mux                             (partition input)                    (partition input)
+T5     register bank written                register bank written                register bank written
+=====  ===================================  ===================================  ===================================
+
+A memory read that lands at a stall edge goes into a holding register, and the load or read
+register takes it at the next advance edge. One entry is enough, because no new read is sampled
+while stalled. Without it, a second load sampled before the stall would replace the first load's
+data before a later bundle moves it.
+
+Within a lane, bundle k's T1 register drives the register bank's read ports and every source
+multiplexer in the cycle after T1, and its moves land at T2: operand registers, the store operand
+register, the shuffle source register, and the write move into the register bank. Unit stages:
+
+========================  =========================================================================
+Unit                      Stages after the trigger's T2
+========================  =========================================================================
+ALU                       result register at the next advance edge
+MAC                       product register, accumulator, then the readout register (shift and clamp)
+CORDIC                    fold; four cycles of two iterations in one shared stage; gain A and B;
+                          gain C with the angle restore into the result registers
+flag                      compare result into the partition flag register at T0+3, a spine register
+                          at T0+4 and the north flag register at T0+5, on every edge
+========================  =========================================================================
+
+The flag path is the one path that runs on cycles. A compare reaches ``flag_word`` at a fixed
+cycle whatever follows on the link, because a sequencer that waits for a branch condition sends no
+further bundle until the flag arrives. The top builds ``flag_valid`` from its own copy of the
+compare decode, delayed alike.
+
+Top units
+---------
+
+* ``vla_transport`` holds the bundle register (T0) in the north band and the top's T1 register,
+  broadcasts the lane fields to the four partitions' T1 registers, keeps the fields that the top
+  uses, and assembles the flag word. ``bundle_ready`` is a north-band register. It is low in reset,
+  until the core's configuration is complete, while a ``wait tile`` bundle waits or is being taken,
+  and when the stream-out queue's free entries, counted at the north less the sends in the bundle
+  register and in the bundle being taken, could not cover another send. The dequeue count comes
+  north through one register, and the queue holds eight entries, enough for that delay.
+* ``vla_shuffle`` generates each destination lane's 4-bit source select from ``sh_pat`` and the
+  programmed patterns into the spine select register at T2, and registers the 16-by-16 crossbar of
+  16-bit elements at T3.
+* ``vla_shared_mem`` holds eight macros: bank b (row bit 8) of slice p (partition p's lanes) is
+  ``u_bank<b>_slice<p>``, addressed by row bits 7 to 0. Bundle accesses reach the macros at T2 and
+  have priority. Stream-out has its own bank multiplexer and 256-bit beat register at the south
+  end, so stream reads never disturb the lanes' shared load registers. The streams use the bank
+  cycles that no bundle claims.
+* ``vla_stream_in`` takes beats into a 256-bit register, writes each into its row in a free bank
+  cycle, and counts free rows, complete tiles and taken tiles (four tiles at most).
+* ``vla_stream_out`` keeps the queue of sends and drives ``m_axis``.
+* ``vla_ring_node`` is the ring node on ``ring_clk``: the flit pipeline, the master registers, the
+  send engine and the ring side of the crossing.
+
+Partition
+---------
+
+A partition holds four lanes (``vla_lane``: ``vla_regbank``, ``vla_alu``, ``vla_mac``,
+``vla_cordic``, and the operand, result and source registers), the local memory (``vla_local_mem``,
+four macros), and its port registers. Every output leaves from a register and every input lands in
+one, and no register bank flop, which sits behind a clock gate, is on a port path.
+
+=======================  =====  =====  ==========================================================
+Port                     Dir    Width  Meaning
+=======================  =====  =====  ==========================================================
+``core_clk``             in     1      core clock
+``core_rst_n``           in     1      synchronized core reset from the top's reset register
+``bundle_valid``         in     1      T1 valid
+``bundle_lane``          in     78     bits 77:1 are the bundle's lane fields [95:19]; bit 0 is
+                                       set when the bundle is a shared load
+``shuffle_out_data``     out    64     lane i's shuffle source register in bits 16i+15..16i
+``shuffle_in_data``      in     64     crossbar output for lane i, into its shuffle result register
+``shared_in_data``       in     64     read register slice, into the lanes' shared load registers
+``shared_out_data``      out    64     lane i's store operand register
+``flag_out``             out    4      partition flag register, lane i in bit i
+``config_mac_shift``     in     5      configuration 0x03 [4:0]
+``config_mac_saturate``  in     1      configuration 0x03 [5]
+``scan_en``              in     1      scan shift enable
+``test_mode``            in     1      test mode
+``scan_in``              in     8      scan chain inputs
+``scan_out``             out    8      scan chain outputs, tied low in the RTL
+=======================  =====  =====  ==========================================================
+
+The bundle, shuffle and shared ports are in the T1 and T4 registers of the pipeline table above.
+``core_rst_n``, ``bundle_valid``, ``bundle_lane`` and the configuration inputs land in input
+registers that load on every edge. ``shuffle_in_data`` and ``shared_in_data`` land in the lanes'
+result registers, which load at advance edges.
+
+Local memory
+~~~~~~~~~~~~
+
+Four macros: bank b (row bit 8) holds half j (pixel j of all four lanes), lane i in bits
+16i+15..16i, addressed by row bits 7 to 0. A load enables both halves of one bank, and the bank
+select multiplexer after the read pins sits within the macro read cycle. A 16-bit store writes one
+half and a 32-bit store both, because the macro has no write mask. Store data come from a data
+register beside the macros, loaded at T2 from the bundle's read ports.
+
+Memory release
+--------------
+
+The earlier memory release had a 256x128 macro that the current release withdraws. Each assumed
+macro is replaced by two fakeram_256x64 of the same depth, so the latencies are unchanged and the
+bank select stays one 2:1 multiplexer on row bit 8.
+
+=========  ===============  =================  ==================================================
+Level      Assumed          Replacement        Organisation
+=========  ===============  =================  ==================================================
+partition  2 x 256x128      4 x 256x64         2 banks (row bit 8) x 2 halves (pixel 0, pixel 1)
+top        4 x 256x128      8 x 256x64         2 banks (row bit 8) x 4 slices (partitions)
+=========  ===============  =================  ==================================================
+
+fakeram_256x64 is 16.72 x 42 um, with one port, 218 ps clock-to-output in its single typical view
+(240 ps with the 10% derate for such a view), 50 ps setup and hold, pins on its west edge on M4,
+and obstructions on M1 to M4. Its read data is unknown after a cycle without ``ce_in``, so it is
+registered in the cycle after the read. Simulation uses the wrapper's own model, which writes as a
+memory does. Figures that rest on the typical-only view are estimates.
+
+Test
+----
+
+Full scan with mux-D scan flops, swapped in after the floorplan and stitched by location after the
+first global placement. Chains have one clock domain each and at most about 600 flops. Each
+partition has eight chains, the top's core registers seven, and the ring registers one. No chain
+ends on a synchronizer's first stage, and synchronizers are not scanned. Shift runs at 100 MHz.
+``scan_en`` and ``test_mode`` get buffer trees.
