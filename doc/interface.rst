@@ -82,7 +82,8 @@ Bits         Field        Meaning
 ===========  ===========  ========================================================================
 
 Register indices are 5 bits at every register bank depth. A read of an index at or above
-``RF_DEPTH`` returns 0, and a write to one is dropped. ``RF_DEPTH`` is 16.
+``RF_DEPTH`` returns 0, and a write to one is dropped. ``RF_DEPTH`` is 24, the depth that brings
+the partition nearest its planned size (see the specification's sizes).
 
 Sources
 ~~~~~~~
