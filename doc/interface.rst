@@ -50,7 +50,8 @@ Bundle format
 -------------
 
 A bundle is taken at the rising edge of ``core_clk`` where ``bundle_valid`` and ``bundle_ready``
-are both high. That edge is T0 of the bundle. Bits [95:19] are the lane fields, sent to every lane
+are both high. That edge is T0 of the bundle, except for a ``wait tile`` bundle, whose T0 is the
+edge at which its wait ends. Bits [95:19] are the lane fields, sent to every lane
 alike; bits [18:0] are used by the top.
 
 ===========  ===========  ========================================================================
@@ -249,13 +250,18 @@ A shared store writes the store operand register as it was before the storing bu
 so its data is moved in an earlier bundle. A store in bundle k is seen by a load in bundle k+1 and
 by a send in bundle k or later. A queued send carries ``so_last`` to ``m_axis_tlast``.
 
+A send occupies one of eight queue entries from its bundle until its row has been read. A bundle
+with a send is therefore taken only when the row of the eighth send before it has been read, so a
+kernel may store into a sent row again, or release the tile that holds it, once it has issued eight
+more sends. An output buffer of at least eight rows is safe in this way.
+
 Stream-out
 ~~~~~~~~~~
 
 Sends leave on ``m_axis`` in the order of their bundles, one beat each, and none is lost. The beat
 is the row as it stands when the stream engine reads it, which is at or after the send's own
-bundle. A store to a queued row from a bundle after the send may or may not appear in its beat, so
-a kernel must not store to a row until its beat has left. ``m_axis_tvalid`` stays high until the
+bundle and before the bundle with the eighth later send. A store to a queued row between those two
+bundles may or may not appear in its beat. ``m_axis_tvalid`` stays high until the
 beat is taken, and ``m_axis_tdata`` and ``m_axis_tlast`` do not change meanwhile.
 
 ``bundle_ready`` falls when the stream-out queue could not take one more send from a bundle in
@@ -276,6 +282,11 @@ Stream-in writes the beats it accepts into rows ``in_base``, ``in_base+1`` and s
 * ``release tile`` gives back the rows of the oldest tile that a ``wait tile`` took. A release with
   no tile taken is ignored.
 * At most four tiles can be complete or taken without release; the stream then stops taking beats.
+* A tile longer than the range, or a ``wait tile`` issued while the taken tiles leave too few free
+  rows for the next tile, never ends. The kernel releases a tile before it waits for one that
+  cannot fit.
+* When the core's configuration copy is complete (after every reset, below), stream-in starts
+  again at ``in_base`` with every row of the range free and no tile.
 
 The kernel knows where each tile starts, since the rows are filled in order from ``in_base``.
 A bundle store into a row that stream-in owns (not yet taken by a wait) leaves the row's content
@@ -305,8 +316,8 @@ Flags
 
 A compare in any lane reaches ``flag_word`` with a one-cycle ``flag_valid`` pulse exactly 5 cycles
 after the bundle's T0 (``flag_valid`` is high in the cycle after edge T0+5), whatever follows on the
-link. There is one pulse for each compare bundle, and ``flag_word`` holds its value until the next
-pulse.
+link. There is one pulse for each compare bundle, so two compare bundles give pulses as many cycles
+apart as their T0 edges, and ``flag_word`` holds its value until the next pulse.
 
 Configuration ring
 ------------------
@@ -348,12 +359,14 @@ Address  Access   Reset      Meaning
 =======  =======  =========  =====================================================
 
 Unused bits of a register read 0 and are ignored on write. Other addresses read 0, and writes to
-them are served and ignored.
+them, and to the read-only registers, are served and ignored.
 
-The ring registers are the master copy. The core holds a copy of 0x01 to 0x1F, sent across one
-register at a time after each write. Status registers 0x20 to 0x23 are copies that the core
-refreshes continuously, so a read returns a value at most a few microseconds old. Configuration is
-static: it is changed only while no bundle or stream is in flight.
+The ring registers are the master copy. The core registers are 0x01, 0x02, 0x03 and 0x10 to 0x1F
+(19 registers). The core holds a copy of them, sent across one register at a time after each write,
+in address order from the last one sent, so no register waits behind repeated writes to another.
+Status registers 0x20 to 0x23 are copies that the core refreshes continuously, so a read returns a
+value at most 1 us old. While the ring node sees the core in reset, status reads return 0.
+Configuration is static: it is changed only while no bundle or stream is in flight.
 
 Resets
 ------
@@ -367,23 +380,32 @@ Core reset
 
 * It clears every control state of the core: the bundle pipeline and its valid bits, the
   operand, result and pipeline registers of every unit, the CORDIC's busy state, the flag path, the
-  stream-out queue, stream-in's pointer and tiles, and the core's copy of the configuration.
-* It keeps the register bank and both memories.
+  stream-out queue, stream-in's pointer and tiles, and the core's copy of the configuration, which
+  returns to the reset values and is marked incomplete.
+* It keeps the register bank and both memories. The partitions enter reset two cycles after the
+  top, so the register bank and the local memory may or may not take the writes of bundles taken in
+  the two cycles before the assertion.
 * ``bundle_ready``, ``s_axis_tready``, ``m_axis_tvalid`` and ``flag_valid`` are low from the
-  assertion. Every bundle, send and beat in flight is discarded.
+  assertion, asynchronously, so no transfer completes at the edge that first sees the reset. Every
+  bundle, send and beat in flight is discarded. ``core_rst_n`` must also be the reset of the
+  stream sink, since ``m_axis_tvalid`` falls without a handshake.
 * After release, the ring node sends its whole register set to the core again. ``bundle_ready``
   and ``s_axis_tready`` stay low until the core holds all of it, so the first accepted bundle and
   beat see the programmed configuration. This takes at most 1,200 ``core_clk`` cycles after the
-  release.
-* The ring node serves no write to a core register while the core is in reset.
+  release when no ring write arrives meanwhile.
+* The ring node serves no write to a core register while it sees the core in reset, which is
+  from the assertion until at most three ``ring_clk`` edges after the release.
 
 Ring reset
 ~~~~~~~~~~
 
 * It sets every ring register to its reset value, clears the ring pipeline and the crossing, and
-  drops any flit in flight. ``ring_out_valid`` is low from the assertion.
+  drops any flit in flight. ``ring_out_valid`` is low from the assertion, asynchronously. Flits
+  that arrive before the third ``ring_clk`` edge after the release are dropped.
+* The core sees the crossing reset, marks its configuration copy incomplete, and holds
+  ``bundle_ready`` and ``s_axis_tready`` low. Bundles and beats already taken complete normally.
 * After release, the ring node sends its whole register set to the core, so the core's copy
-  returns to the reset values. The core's traffic continues meanwhile.
+  returns to the reset values, and stream-in starts again at ``in_base``.
 
 Both resets together act as both. The crossing between the domains is reset as one unit by either,
 so no write is lost or applied twice, whatever the order and timing of the two releases.
@@ -402,7 +424,8 @@ bundle shared store and stream-in beat to one row           undefined while stre
 load of a row that stream-in is filling                     free order; use ``wait tile``
 bundle load and stream-out read of the same bank            the bundle goes first; the beat waits
 stream-out read and stream-in write in a free bank cycle    free order; neither is lost
-send, then a store to the queued row in a later bundle      free order; the beat may show either
+send, then a store to the row within its next 7 sends      free order; the beat may show either
+send, then a store after the eighth later send              the beat shows the row before the store
 a CORDIC trigger while the CORDIC is busy                   dropped
 a send while the queue is full                              cannot happen: ``bundle_ready`` falls first
 two compares in consecutive bundles                         two ``flag_valid`` pulses, one cycle apart

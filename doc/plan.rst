@@ -63,10 +63,24 @@ complete (status bit 0x23[0], and the release of ``bundle_ready`` and ``s_axis_t
 Status crosses back the same way: the core samples its counters into a held register, flips a
 toggle, and the ring side takes the held value on the synchronized toggle and acknowledges.
 
+The engine takes a register by loading the held register and clearing its pending bit, so a write
+that arrives while the register is in flight sets the bit again and is sent once more. It scans
+the pending bits in address order from the last register sent.
+
 The crossing is reset as one unit. Each reset is synchronized into the other domain by a
-``vla_reset_sync``. Both toggles and both last-seen flags are held at zero while either reset is
-active, and the held data is never reset. While the core is in reset, as the ring side sees it, the
-ring node serves no write to a core register. A resend starts once both sides are out of reset.
+``vla_reset_sync``. All four toggles (configuration request and acknowledge, status request and
+acknowledge) and their last-seen flags are held at zero while either reset is active, and the held
+data is never reset. The ring node decides whether to serve a write from the core's reset state
+passed through a plain ``vla_sync``, which is synchronous at both edges, because a flop that
+samples an asynchronously asserted reset while a flit is served could leave the flit and the
+register in disagreement. While the core is in reset, as the ring side sees it, the ring node
+serves no write to a core register. A resend starts once both sides are out of reset. The core
+marks its copy incomplete while the crossing is in reset, so a ring reset alone also holds off new
+traffic until the resend ends.
+
+The four handshake outputs of the core (``bundle_ready``, ``s_axis_tready``, ``m_axis_tvalid``,
+``flag_valid``) and ``ring_out_valid`` are gated by their domain's synchronized reset, which
+asserts asynchronously, so none completes a transfer at the edge that first sees a reset.
 
 Bundle pipeline
 ---------------
@@ -211,3 +225,85 @@ first global placement. Chains have one clock domain each and at most about 600 
 partition has eight chains, the top's core registers seven, and the ring registers one. No chain
 ends on a synchronizer's first stage, and synchronizers are not scanned. Shift runs at 100 MHz.
 ``scan_en`` and ``test_mode`` get buffer trees.
+
+Floorplan
+---------
+
+The top is square. The four partitions fill it in a 2x2 array, mirrored so that their port edges
+(the LEF's east edge) face a central vertical spine, and their outer edges (the LEF's north edge)
+lie on the die boundary. The spine holds the transport in its north band, the crossbar in its
+middle band, the shared memory in two stacks on its east side, and the stream engines at its south
+end. The channel between the north and the south partitions is at most 12 um wide.
+
+Sizes snap to the ASAP7 rows (0.270 um) and sites (0.054 um). The first cut, from the planned cell
+count, is:
+
+=================================  ========================  ==========================================
+Item                               First cut                 Derivation
+=================================  ========================  ==========================================
+partition cell area                about 4,000 um2           27,000 cells at about 0.15 um2
+partition macro area               2,809 um2                 4 x 16.72 x 42 um
+partition core                     92.448 x 126.9 um         (cells + taps + macros) / 0.54, 1,712 sites
+                                                             by 470 rows
+spine                              80 um                     eight macros as two stacks of facing
+                                                             pairs (2 x 16.72 um and a 30 um channel)
+                                                             beside the crossbar and transport
+channel                            11.2 um                   265 - 2 x 126.9
+die                                265 x 265 um              2 x 92.448 + 80, rounded to the grid
+=================================  ========================  ==========================================
+
+The outline is derived again from each synthesis, and the layout's own check holds the placed
+partition to 54% utilization (cells, taps and macros over the core area).
+
+The partitions own M1 to M6 over their area and M8 and M9 carry power, so the top crosses a
+partition on M7 only. Every top pin therefore lies where no partition is below it:
+
+* bundle, flag, ``core_clk`` and ``core_rst_n`` pins on the north edge within the spine;
+* stream pins (518) on the south edge within the spine;
+* ring, ``ring_clk``, ``ring_rst_n``, ``scan_en``, ``test_mode`` and scan pins on the west edge,
+  in the mouth of the channel, on M4 and M6, and routed through the channel to the spine.
+
+The chip's process and temperature monitor needs a keep-out of 15 x 15 um on the spine, with its
+east edge 5 um west of the die's vertical centreline and its centre a quarter of the height below
+the north edge. No cell, macro or wire below M8 enters it, so the broadcast bends around it.
+
+Within a partition the four local macros stand on the outer edge as two facing pairs, each pair
+holding both banks of one half with their pins facing a shared channel that holds the bank
+multiplexer and the memory registers. The port edge carries no macro, so its 365 pins and the port
+registers have room (365 pins on 126.9 um is one pin per 0.35 um, about seven M4 tracks). The
+bundle, shuffle and shared pins lie in the half of the port edge nearest the centre channel, so all
+four copies bring them close to the die centre.
+
+Timing budgets
+--------------
+
+Partition ports run register to register across the boundary. The partition keeps 30% of the
+period on each side of a port (333 ps) and the top's wiring has 70% (778 ps), both counted from the
+mean clock arrival at the registers, not from the clock pin. The longest top wire of that kind is
+the bundle broadcast from the north band to the south partitions' pins near the centre, about
+160 um plus the bend around the keep-out, which repeaters on M7 cover in about 250 ps. Flat timing
+across the hierarchy checks the split.
+
+The top's port budgets are the specification's: bundle in 500 ps and ``bundle_ready`` out 500 ps,
+flags out 500 ps, stream inputs 550 ps (``m_axis_tready`` included) and stream outputs 450 ps
+(``s_axis_tready`` included), ring 4 ns both ways on ``ring_clk``. Every port is driven by
+BUFx4_ASAP7_75t_R and every output carries 5 fF. Setup uncertainty is 33 ps and hold 8 ps, with
+5% derates early and late on cells and nets, and 10% on the macros, which have a typical view
+alone.
+
+SLVT cells stay at or below 32% of cells at each level.
+
+Power and clock distribution
+----------------------------
+
+* The partition grid has M1 and M2 rails, M5 and M6 straps, and its supply pins on M6. The macros'
+  M4 supply pins are strapped on M5.
+* The top adds M5 and M6 straps in the spine and channel, and an M8 and M9 mesh over the whole die
+  that lands on the partitions' M6 pins.
+* The static IR-drop limit of 3% per rail is shared between the levels, because their drops add:
+  1.0% inside a partition and 2.0% at the top. Each macro counts 2.0 mW. The top is fed from the
+  chip's bumps over it, taken at most 50 um apart per rail on M9 (an integration assumption).
+* The top's tree starts at ``core_clk`` on the north edge and runs a trunk down the spine to the
+  four partition clock pins, the spine registers and the eight macros. It is balanced to the
+  partitions' insertion delay from their timing views, and the macros are clocked slightly ahead of
+  their input registers to help the 50 ps macro hold at the fast corner.

@@ -1,0 +1,173 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before the RTL was written, by reading and by
+working concrete cases through it (rows R). A second reading of the plan added four cases (rows C).
+The specification that followed, with its new bundle format, tile operations, flag path and
+configuration crossing, was reviewed again in the same way, given only the requirements and the
+specification (rows V). The table keeps each failing case, its severity, the fix that the
+specification now carries, and the bench run or layout run that covers it. Bench runs are named by
+their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A 16-bit local store to pixel 0 of a row rewrites pixel 1 of the same lanes, because the
+       macro has no write mask and both pixels shared one word.
+     - serious
+     - The local memory is split by pixel. Half j holds pixel j of all four lanes, so a 16-bit
+       store writes one macro and a 32-bit store both.
+     - ``test=random``
+   * - R2
+     - The sustained mix did not fit the ports. The CORDIC trigger needed three reads on two ports,
+       and shuffles took every write slot.
+     - serious
+     - Operand registers are loaded by moves, and every operand, store datum and shuffle source can
+       come straight from a result register. The workload is a real Sobel kernel with a slot table.
+     - ``test=workload``
+   * - R3
+     - A gap on the bundle link let a later result overwrite one still waiting for its move.
+     - serious
+     - Stall slots. Every stage from T2 on advances only when the level's T1 register held a
+       bundle.
+     - ``test=random``
+   * - R4
+     - A stream-out read overwrote the lanes' shared load register between a load and its move.
+     - serious
+     - Stream-out has its own bank multiplexer and beat register. The lanes' shared load register
+       loads only on bundle loads.
+     - ``test=latency``
+   * - R5
+     - The reference's sign-extended fold gives 180 degrees for (-32768, -32768) at eight
+       iterations.
+     - serious
+     - Folded values are unsigned and zero-extended. Magnitude and angle are unsigned 16 bits.
+     - ``test=cordic``, model self-test
+   * - R6
+     - Under separate resets the configuration toggle crossing made phantom and lost writes.
+     - serious
+     - The crossing is reset as one unit, core registers are not served while the core is in
+       reset, and the ring node sends its whole register set again after any reset.
+     - ``test=reset``
+   * - R7
+     - A ``bundle_ready`` from a full-queue flag lost the fifth send, and one launched from the south
+       end missed its budget.
+     - serious
+     - ``bundle_ready`` is a north-band register driven by a free-entry count that reserves the
+       sends in flight. The flag word also leaves from a north-band register.
+     - ``test=backpressure``, top placement timing
+   * - R8
+     - A register bank depth other than 16 would change the bundle's register fields.
+     - minor
+     - Register fields are 5 bits at every depth. An index at or above ``RF_DEPTH`` reads 0 and its
+       write is dropped.
+     - ``test=random``
+   * - R9
+     - The direct shared load path put clock-gated register bank flops on a partition port path.
+     - serious
+     - Every partition input lands in a port register, shared accesses reach the macros at T2, and
+       port budgets count from the mean clock arrival.
+     - partition placement timing
+   * - R10
+     - Macro inputs driven from adjacent registers miss the 50 ps hold at the fast corner.
+     - minor
+     - The tree clocks the macros slightly ahead of their input registers. Remaining hold buffers
+       are counted in the estimates.
+     - not run yet (needs the clock tree)
+   * - C1
+     - Local loads A and B in consecutive bundles followed by a stall slot. B's read lands at the
+       stall edge and replaces A before a later bundle moves A.
+     - serious
+     - A read that lands at a stall edge goes into a holding register, and the load or read register
+       takes it at the next advance edge. This holds in both memories.
+     - ``test=random``
+   * - C2
+     - A sequencer that waits for the flags of a compare before it sends the next bundle hangs,
+       because the flag path only advances with later bundles.
+     - serious
+     - The flag path runs on cycles. ``flag_valid`` pulses exactly 5 cycles after the compare's T0,
+       once per compare bundle.
+     - ``test=flags``
+   * - C3
+     - Stream-in and the kernel had no flow control over shared rows. A source running ahead
+       overwrote rows not yet read, and a paused source let the kernel read rows not yet written.
+     - serious
+     - ``wait tile`` and ``release tile`` bundle operations. ``s_axis_tready`` falls while the next
+       row has not been released.
+     - ``test=tiles``
+   * - C4
+     - After a core reset alone, traffic was accepted before the ring node had sent the programmed
+       configuration again.
+     - serious
+     - ``bundle_ready`` and ``s_axis_tready`` stay low until the core holds the whole resent
+       configuration, at most 1,200 core cycles after release.
+     - ``test=reset``
+   * - V1
+     - A ring reset alone in mid-traffic returned the core's configuration to its reset values while
+       stream-in ran on the old range, so beats landed in rows that the kernel owned.
+     - serious
+     - The core marks its copy incomplete while the crossing is in reset and holds ``bundle_ready``
+       and ``s_axis_tready`` low until the resend ends. Stream-in then restarts at ``in_base``.
+     - ``test=reset``
+   * - V2
+     - With synchronous resets a handshake output stays high until the edge that first sees the
+       reset, so a bundle or beat is taken at that edge and lost.
+     - serious
+     - The core's four handshake outputs and ``ring_out_valid`` are gated by the synchronized reset,
+       which asserts asynchronously.
+     - ``test=reset``
+   * - V3
+     - The ring node decided whether to serve a write from an asynchronously asserted reset, so the
+       flit and the register could disagree.
+     - serious
+     - The serve decision uses the core's reset state through a plain two-stage synchronizer.
+     - ``test=reset``, sign-off crossings
+   * - V4
+     - The specification had no floorplan, pin windows or budget derivation. Pins can only lie where
+       no partition is below them.
+     - serious
+     - Floorplan, timing budget and power sections, with pins in the spine and the channel mouth.
+     - top floorplan check
+   * - V5
+     - A kernel could not know when a sent row could be stored again, since it cannot see
+       ``m_axis``.
+     - serious
+     - A send holds its queue entry until its row is read, so a row may be reused after eight more
+       sends.
+     - ``test=backpressure``
+   * - V6
+     - Bundles taken in the two cycles before a core reset could still write the register bank,
+       because the partitions reset two cycles after the top.
+     - minor
+     - The specification states that those writes may or may not land.
+     - not tested (the outcome is free)
+   * - V7
+     - The plan and the interface gave different T0 edges for a ``wait tile`` bundle that carries a
+       compare.
+     - minor
+     - T0 of a ``wait tile`` bundle is the edge at which its wait ends, in both.
+     - ``test=tiles``
+   * - V8
+     - A ``wait tile`` with too few free rows for the next tile never ends, flits just after a ring
+       reset were dropped without a stated window, and status read during a core reset was stale.
+     - minor
+     - The specification states the rule for waits, the three-edge windows after each reset, and
+       status reads as 0 while the core is in reset.
+     - ``test=reset``
+   * - V9
+     - In a row layout, lanes 0 and 15 need neighbours from the next 16 columns, which the crossbar
+       cannot reach, so a Sobel kernel on a real image gives 14 useful results per 16 computed
+       (3.5 per cycle).
+     - minor
+     - Not changed. The array computes four results per cycle. The workload treats its 16-column
+       tile as periodic, and a real image is processed in overlapping tiles. A shuffle across two
+       consecutive source rows would remove the loss at the cost of 256 spine flops and a crossbar
+       of twice the size.
+     - ``test=workload``
