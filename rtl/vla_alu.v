@@ -40,7 +40,7 @@ module vla_alu (
   wire signed [15:0] signed_a = operand_a;
   wire        [3:0]  amount = operand_b[3:0];
   wire        [16:0] difference = {operand_a[15], operand_a} - {operand_b[15], operand_b};
-  wire        [15:0] negated_difference = 16'd0 - difference[15:0];
+  wire        [15:0] reverse_difference = operand_b - operand_a;
   wire        [15:0] negated_a = 16'd0 - operand_a;
 
   wire less_signed = difference[16];
@@ -66,7 +66,7 @@ module vla_alu (
       OP_LT:      value = {15'd0, less_signed};
       OP_EQ:      value = {15'd0, equal};
       OP_LTU:     value = {15'd0, less_unsigned};
-      OP_ABSDIFF: value = difference[16] ? negated_difference : difference[15:0];
+      OP_ABSDIFF: value = difference[16] ? reverse_difference : difference[15:0];
       default:    value = 16'd0;
     endcase
   end

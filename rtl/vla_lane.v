@@ -6,7 +6,11 @@ module vla_lane #(
   input             reset,
   input             test_mode,
   input             advance,
-  input      [77:4] bundle,
+  input      [RF_DEPTH-1:0] read_select_a,   // one-hot, from the T1 decode
+  input      [RF_DEPTH-1:0] read_select_b,
+  input      [RF_DEPTH-1:0] write_select,    // one-hot, zero for no write
+  input      [11:1] write_source_select,     // one-hot, zero for sources 0 and 12 to 15
+  input      [58:4] bundle,
   input      [4:0]  mac_shift,
   input             mac_saturate,
   input      [15:0] local_pixel0,
@@ -23,10 +27,6 @@ module vla_lane #(
 );
 
   // BUNDLE FIELDS
-  wire [4:0]  read_index_a = bundle[77:73];
-  wire [4:0]  read_index_b = bundle[72:68];
-  wire [3:0]  write_source = bundle[67:64];
-  wire [4:0]  write_index = bundle[63:59];
   wire [15:0] immediate = bundle[58:43];
   wire [3:0]  alu_trigger = bundle[42:39];
   wire [3:0]  alu_a_source = bundle[38:35];
@@ -77,7 +77,6 @@ module vla_lane #(
     16'd0
   };
 
-  wire [15:0] write_data = sources[16*write_source +: 16];
   wire [15:0] alu_a_next = sources[16*alu_a_source +: 16];
   wire [15:0] alu_b_next = sources[16*alu_b_source +: 16];
   wire [15:0] mac_a_next = sources[16*mac_a_source +: 16];
@@ -87,19 +86,28 @@ module vla_lane #(
   wire [15:0] shuffle_next = sources[16*shuffle_select +: 16];
   wire [15:0] store_next = sources[16*store_select +: 16];
 
+  integer source;
+  reg [15:0] write_data;
+
+  always @(*) begin
+    write_data = 16'd0;
+    for (source = 1; source < 12; source = source + 1)
+      write_data = write_data | (sources[16*source +: 16] & {16{write_source_select[source]}});
+  end
+
   // REGISTER BANK
   vla_regbank #(
     .RF_DEPTH (RF_DEPTH)
   ) u_regbank (
     .clk          (clk),
-    .test_mode    (test_mode),
-    .read_index_a (read_index_a),
-    .read_index_b (read_index_b),
-    .read_data_a  (read_data_a),
-    .read_data_b  (read_data_b),
-    .write_enable (advance && write_source != 4'd0),
-    .write_index  (write_index),
-    .write_data   (write_data)
+    .test_mode     (test_mode),
+    .advance       (advance),
+    .read_select_a (read_select_a),
+    .read_select_b (read_select_b),
+    .read_data_a   (read_data_a),
+    .read_data_b   (read_data_b),
+    .write_select  (write_select),
+    .write_data    (write_data)
   );
 
   // OPERAND REGISTERS

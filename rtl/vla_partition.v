@@ -22,15 +22,41 @@ module vla_partition #(
   // INPUT REGISTERS
   reg        reset_n;
   reg        t1_valid;
-  reg [77:0] t1_bundle;
-  reg [4:0]  mac_shift;
-  reg        mac_saturate;
+  reg [58:0] t1_bundle;
+  reg [19:0] mac_shift;      // one copy for each lane
+  reg [3:0]  mac_saturate;
 
   always @(posedge core_clk) begin
     reset_n <= core_rst_n;
-    t1_bundle <= bundle_lane;
-    mac_shift <= config_mac_shift;
-    mac_saturate <= config_mac_saturate;
+    t1_bundle <= bundle_lane[58:0];
+    mac_shift <= {4{config_mac_shift}};
+    mac_saturate <= {4{config_mac_saturate}};
+  end
+
+  // REGISTER BANK SELECTS
+  // The bank's index and write source fields are decoded ahead of the T1
+  // register, so the bank's read and write paths start from one-hot selects.
+  wire [4:0] read_index_a = bundle_lane[77:73];
+  wire [4:0] read_index_b = bundle_lane[72:68];
+  wire [3:0] write_source = bundle_lane[67:64];
+  wire [4:0] write_index = bundle_lane[63:59];
+
+  reg [RF_DEPTH-1:0] read_select_a;
+  reg [RF_DEPTH-1:0] read_select_b;
+  reg [RF_DEPTH-1:0] write_select;
+  reg [11:1]         write_source_select;
+
+  integer entry;
+  integer source;
+
+  always @(posedge core_clk) begin
+    for (entry = 0; entry < RF_DEPTH; entry = entry + 1) begin
+      read_select_a[entry] <= read_index_a == entry[4:0];
+      read_select_b[entry] <= read_index_b == entry[4:0];
+      write_select[entry] <= write_source != 4'd0 && write_index == entry[4:0];
+    end
+    for (source = 1; source < 12; source = source + 1)
+      write_source_select[source] <= write_source == source[3:0];
   end
 
   wire reset = !reset_n;
@@ -78,93 +104,109 @@ module vla_partition #(
   vla_lane #(
     .RF_DEPTH (RF_DEPTH)
   ) u_lane0 (
-    .clk             (core_clk),
-    .reset           (reset),
-    .test_mode       (test_mode),
-    .advance         (advance),
-    .bundle          (t1_bundle[77:4]),
-    .mac_shift       (mac_shift),
-    .mac_saturate    (mac_saturate),
-    .local_pixel0    (load_pixel0[15:0]),
-    .local_pixel1    (load_pixel1[15:0]),
-    .shuffle_capture (shuffle_capture),
-    .shuffle_in      (shuffle_in_data[15:0]),
-    .shared_capture  (shared_capture),
-    .shared_in       (shared_in_data[15:0]),
-    .read_data_a     (read_data_a[15:0]),
-    .read_data_b     (read_data_b[15:0]),
-    .shuffle_source  (shuffle_out_data[15:0]),
-    .store_operand   (shared_out_data[15:0]),
-    .compare         (compare[0])
+    .clk                 (core_clk),
+    .reset               (reset),
+    .test_mode           (test_mode),
+    .advance             (advance),
+    .read_select_a       (read_select_a),
+    .read_select_b       (read_select_b),
+    .write_select        (write_select),
+    .write_source_select (write_source_select),
+    .bundle              (t1_bundle[58:4]),
+    .mac_shift           (mac_shift[4:0]),
+    .mac_saturate        (mac_saturate[0]),
+    .local_pixel0        (load_pixel0[15:0]),
+    .local_pixel1        (load_pixel1[15:0]),
+    .shuffle_capture     (shuffle_capture),
+    .shuffle_in          (shuffle_in_data[15:0]),
+    .shared_capture      (shared_capture),
+    .shared_in           (shared_in_data[15:0]),
+    .read_data_a         (read_data_a[15:0]),
+    .read_data_b         (read_data_b[15:0]),
+    .shuffle_source      (shuffle_out_data[15:0]),
+    .store_operand       (shared_out_data[15:0]),
+    .compare             (compare[0])
   );
 
   vla_lane #(
     .RF_DEPTH (RF_DEPTH)
   ) u_lane1 (
-    .clk             (core_clk),
-    .reset           (reset),
-    .test_mode       (test_mode),
-    .advance         (advance),
-    .bundle          (t1_bundle[77:4]),
-    .mac_shift       (mac_shift),
-    .mac_saturate    (mac_saturate),
-    .local_pixel0    (load_pixel0[31:16]),
-    .local_pixel1    (load_pixel1[31:16]),
-    .shuffle_capture (shuffle_capture),
-    .shuffle_in      (shuffle_in_data[31:16]),
-    .shared_capture  (shared_capture),
-    .shared_in       (shared_in_data[31:16]),
-    .read_data_a     (read_data_a[31:16]),
-    .read_data_b     (read_data_b[31:16]),
-    .shuffle_source  (shuffle_out_data[31:16]),
-    .store_operand   (shared_out_data[31:16]),
-    .compare         (compare[1])
+    .clk                 (core_clk),
+    .reset               (reset),
+    .test_mode           (test_mode),
+    .advance             (advance),
+    .read_select_a       (read_select_a),
+    .read_select_b       (read_select_b),
+    .write_select        (write_select),
+    .write_source_select (write_source_select),
+    .bundle              (t1_bundle[58:4]),
+    .mac_shift           (mac_shift[9:5]),
+    .mac_saturate        (mac_saturate[1]),
+    .local_pixel0        (load_pixel0[31:16]),
+    .local_pixel1        (load_pixel1[31:16]),
+    .shuffle_capture     (shuffle_capture),
+    .shuffle_in          (shuffle_in_data[31:16]),
+    .shared_capture      (shared_capture),
+    .shared_in           (shared_in_data[31:16]),
+    .read_data_a         (read_data_a[31:16]),
+    .read_data_b         (read_data_b[31:16]),
+    .shuffle_source      (shuffle_out_data[31:16]),
+    .store_operand       (shared_out_data[31:16]),
+    .compare             (compare[1])
   );
 
   vla_lane #(
     .RF_DEPTH (RF_DEPTH)
   ) u_lane2 (
-    .clk             (core_clk),
-    .reset           (reset),
-    .test_mode       (test_mode),
-    .advance         (advance),
-    .bundle          (t1_bundle[77:4]),
-    .mac_shift       (mac_shift),
-    .mac_saturate    (mac_saturate),
-    .local_pixel0    (load_pixel0[47:32]),
-    .local_pixel1    (load_pixel1[47:32]),
-    .shuffle_capture (shuffle_capture),
-    .shuffle_in      (shuffle_in_data[47:32]),
-    .shared_capture  (shared_capture),
-    .shared_in       (shared_in_data[47:32]),
-    .read_data_a     (read_data_a[47:32]),
-    .read_data_b     (read_data_b[47:32]),
-    .shuffle_source  (shuffle_out_data[47:32]),
-    .store_operand   (shared_out_data[47:32]),
-    .compare         (compare[2])
+    .clk                 (core_clk),
+    .reset               (reset),
+    .test_mode           (test_mode),
+    .advance             (advance),
+    .read_select_a       (read_select_a),
+    .read_select_b       (read_select_b),
+    .write_select        (write_select),
+    .write_source_select (write_source_select),
+    .bundle              (t1_bundle[58:4]),
+    .mac_shift           (mac_shift[14:10]),
+    .mac_saturate        (mac_saturate[2]),
+    .local_pixel0        (load_pixel0[47:32]),
+    .local_pixel1        (load_pixel1[47:32]),
+    .shuffle_capture     (shuffle_capture),
+    .shuffle_in          (shuffle_in_data[47:32]),
+    .shared_capture      (shared_capture),
+    .shared_in           (shared_in_data[47:32]),
+    .read_data_a         (read_data_a[47:32]),
+    .read_data_b         (read_data_b[47:32]),
+    .shuffle_source      (shuffle_out_data[47:32]),
+    .store_operand       (shared_out_data[47:32]),
+    .compare             (compare[2])
   );
 
   vla_lane #(
     .RF_DEPTH (RF_DEPTH)
   ) u_lane3 (
-    .clk             (core_clk),
-    .reset           (reset),
-    .test_mode       (test_mode),
-    .advance         (advance),
-    .bundle          (t1_bundle[77:4]),
-    .mac_shift       (mac_shift),
-    .mac_saturate    (mac_saturate),
-    .local_pixel0    (load_pixel0[63:48]),
-    .local_pixel1    (load_pixel1[63:48]),
-    .shuffle_capture (shuffle_capture),
-    .shuffle_in      (shuffle_in_data[63:48]),
-    .shared_capture  (shared_capture),
-    .shared_in       (shared_in_data[63:48]),
-    .read_data_a     (read_data_a[63:48]),
-    .read_data_b     (read_data_b[63:48]),
-    .shuffle_source  (shuffle_out_data[63:48]),
-    .store_operand   (shared_out_data[63:48]),
-    .compare         (compare[3])
+    .clk                 (core_clk),
+    .reset               (reset),
+    .test_mode           (test_mode),
+    .advance             (advance),
+    .read_select_a       (read_select_a),
+    .read_select_b       (read_select_b),
+    .write_select        (write_select),
+    .write_source_select (write_source_select),
+    .bundle              (t1_bundle[58:4]),
+    .mac_shift           (mac_shift[19:15]),
+    .mac_saturate        (mac_saturate[3]),
+    .local_pixel0        (load_pixel0[63:48]),
+    .local_pixel1        (load_pixel1[63:48]),
+    .shuffle_capture     (shuffle_capture),
+    .shuffle_in          (shuffle_in_data[63:48]),
+    .shared_capture      (shared_capture),
+    .shared_in           (shared_in_data[63:48]),
+    .read_data_a         (read_data_a[63:48]),
+    .read_data_b         (read_data_b[63:48]),
+    .shuffle_source      (shuffle_out_data[63:48]),
+    .store_operand       (shared_out_data[63:48]),
+    .compare             (compare[3])
   );
 
   // LOCAL MEMORY
@@ -175,8 +217,8 @@ module vla_partition #(
     .operation   (t1_bundle[3:2]),
     .pixel       (t1_bundle[1]),
     .row         (t1_bundle[51:43]),
-    .read_data_a (read_data_a),
-    .read_data_b (read_data_b),
+    .read_data_a         (read_data_a),
+    .read_data_b         (read_data_b),
     .load_pixel0 (load_pixel0),
     .load_pixel1 (load_pixel1)
   );

@@ -4,12 +4,12 @@ module vla_regbank #(
 ) (
   input             clk,
   input             test_mode,
-  input      [4:0]  read_index_a,
-  input      [4:0]  read_index_b,
+  input             advance,
+  input      [RF_DEPTH-1:0] read_select_a,
+  input      [RF_DEPTH-1:0] read_select_b,
   output reg [15:0] read_data_a,
   output reg [15:0] read_data_b,
-  input             write_enable,
-  input      [4:0]  write_index,
+  input      [RF_DEPTH-1:0] write_select,
   input      [15:0] write_data
 );
 
@@ -19,14 +19,12 @@ module vla_regbank #(
   genvar entry;
   generate
     for (entry = 0; entry < RF_DEPTH; entry = entry + 1) begin : gen_entry
-      localparam [4:0] INDEX = entry;
-
       wire       entry_clk;
       reg [15:0] value;
 
       vla_clock_gate u_gate (
         .clk         (clk),
-        .enable      (write_enable && write_index == INDEX),
+        .enable      (advance && write_select[entry]),
         .test_enable (test_mode),
         .gclk        (entry_clk)
       );
@@ -40,15 +38,14 @@ module vla_regbank #(
   endgenerate
 
   // READ PORTS
-  // An index at or above RF_DEPTH matches no entry and reads 0.
   integer index;
 
   always @(*) begin
     read_data_a = 16'd0;
     read_data_b = 16'd0;
     for (index = 0; index < RF_DEPTH; index = index + 1) begin
-      read_data_a = read_data_a | (entries[16*index +: 16] & {16{read_index_a == index[4:0]}});
-      read_data_b = read_data_b | (entries[16*index +: 16] & {16{read_index_b == index[4:0]}});
+      read_data_a = read_data_a | (entries[16*index +: 16] & {16{read_select_a[index]}});
+      read_data_b = read_data_b | (entries[16*index +: 16] & {16{read_select_b[index]}});
     end
   end
 
