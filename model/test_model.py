@@ -120,8 +120,8 @@ class LaneTest(unittest.TestCase):
     def test_out_of_range_register(self):
         lanes = model.Lanes()
         blank = dict.fromkeys(model.FIELD_NAMES, 0)
-        lanes.step({**blank, "ws": 3, "wd": 20, "imm": 7})
-        lanes.step({**blank, "ws": 1, "ra": 20, "wd": 2})
+        lanes.step({**blank, "ws": 3, "wd": 28, "imm": 7})
+        lanes.step({**blank, "ws": 1, "ra": 28, "wd": 2})
         lanes.step(blank)
         self.assertEqual(lanes.bank[0][2], 0)
 
