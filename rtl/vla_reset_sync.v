@@ -17,7 +17,9 @@ module vla_reset_sync (
     .q     (released)
   );
 
-  // Scan drives the reset straight from the pin.
-  assign rst_sync_n = test_mode ? rst_n : released;
+  // Scan drives the reset straight from the pin. Written as an OR rather than a
+  // multiplexer, so that synthesis cannot add a consensus term that lets the pin
+  // reach the output in functional mode.
+  assign rst_sync_n = released | (test_mode & rst_n);
 
 endmodule

@@ -1,0 +1,49 @@
+include = "signoff/vla_partition.limits.toml"
+design = "designs/vla_partition.json"
+
+[files]
+synth = "build/vla_partition/synth.v"
+def = "build/vla_partition/final.def"
+gds = "build/vla_partition/vla_partition.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vla_partition.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vla_partition.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/fakeram_256x64.v"]
+
+# The plan's split: 30% of the period inside the partition, 70% at the top.
+[[timing.port]]
+name = ["core_rst_n", "bundle_*", "shuffle_*", "shared_*", "flag_out", "config_*"]
+modes = ["func", "shift"]
+input_ns = [0.0, 0.778]
+output_ns = [0.0, 0.778]
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 0.778]
+output_ns = [0.0, 0.778]
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["shift"]
+input_ns = [0.0, 7.0]
+output_ns = [0.0, 7.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement; the RTL leaves scan_in unread and scan_out low"

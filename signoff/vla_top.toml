@@ -1,0 +1,106 @@
+include = "signoff/vla_top.limits.toml"
+design = "design.json"
+
+[vars]
+partition_views = "build/vla_partition"
+
+[files]
+synth = "build/vla_top/synth.v"
+def = "build/vla_top/final.def"
+gds = "build/vla_top/vla_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vla_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vla_top.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/fakeram_256x64.v"]
+
+[[macro]]
+name = "vla_partition"
+lef = "$partition_views/vla_partition.lef"
+gds = "$partition_views/vla_partition.gds"
+lib = { slow = "$partition_views/vla_partition_slow.lib", typical = "$partition_views/vla_partition_typical.lib", fast = "$partition_views/vla_partition_fast.lib" }
+
+# Shift keeps the functional budgets. The chain ends and the reset pins take
+# the ring's 4 ns on the west edge. In func the chain ends carry nothing and
+# get a nominal 100 ps.
+[[timing.port]]
+name = ["bundle_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["flag_*"]
+modes = ["shift"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["s_axis_*", "m_axis_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["ring_in_*", "ring_out_*", "core_rst_n", "ring_rst_n", "scan_in", "scan_out"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement; the RTL leaves scan_in unread and scan_out low"
+
+# RESETS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "both reset pins are asynchronous; each reaches only the vla_reset_sync of its own domain and the one that carries it into the other domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test_mode replaces every synchronized reset by its pin, so scan controls the resets directly"
+
+# CONFIGURATION, RING TO CORE
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node*config_request*"]
+reason = "request toggle of the send engine, synchronized by u_config_cross.u_request_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node*config_address*", "u_ring_node*config_data*"]
+reason = "held address and data, loaded by the core only when the synchronized request toggle differs from its acknowledge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node*status_acknowledge*"]
+reason = "status acknowledge toggle, synchronized by u_config_cross.u_status_sync"
+
+# STATUS, CORE TO RING
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_cross*config_acknowledge*", "u_config_cross*status_request*"]
+reason = "acknowledge and status request toggles, synchronized by u_ring_node.u_acknowledge_sync and u_ring_node.u_status_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_cross*status_word*"]
+reason = "held status word, taken by the ring node only when the synchronized status toggle differs from its acknowledge"
