@@ -1,0 +1,31 @@
+source flow/load.tcl
+load_design 5_scan_stitch
+read_constraints
+
+# PORT BUFFERS
+buffer_ports
+
+# TIMING-DRIVEN PLACEMENT
+global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+# TEST SIGNAL TREES
+# Both modes hold scan_en and test_mode constant, and repair leaves the nets
+# of constant ports unbuffered, so their trees are built with the case
+# analysis lifted and the constraints are then read again.
+unset_case_analysis [get_ports $test_ports]
+estimate_parasitics -placement
+repair_design
+read_constraints
+detailed_placement
+improve_placement
+check_placement
+
+# CHECKS
+global_connect
+check_supplies
+check_macros
+check_constrained
+
+estimate_parasitics -placement
+report_stage 6_place
+save_stage 6_place

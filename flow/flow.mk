@@ -1,0 +1,66 @@
+# LAYOUT STAGES
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+THREADS ?= 8
+OPENROAD ?= openroad
+export PLATFORM_DIR THREADS
+
+LAYOUT_COMMON := flow/load.tcl flow/flow.mk
+
+# One rule per stage and level. $(1) is the level, $(2) its script folder,
+# $(3) the stage, $(4) the database of the stage before it, $(5) further
+# inputs. A stage reruns when the content of its inputs changes: its stamp
+# holds their checksums and is rewritten only when they differ, and the stage
+# before it is only an ordering prerequisite.
+define layout_stage
+$(BUILD)/$(1)/$(3).stamp: FORCE | $(4) $(5)
+	$$(call write_stamp,$(3) $$(THREADS),flow/$(3).tcl $(patsubst %.odb,%.def,$(patsubst %synth.v,%synth.v,$(4))) $(5) \
+		flow/settings/$(1).tcl $$(wildcard flow/$(2)/*.tcl) $(LAYOUT_COMMON) constraints/$(1).func.sdc)
+
+$(BUILD)/$(1)/$(3).odb: $(BUILD)/$(1)/$(3).stamp
+	@mkdir -p $(BUILD)/$(1)/logs
+	@echo "layout $(1) $(3)"
+	@LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) NETLIST=$(BUILD)/$(1)/synth.v SDC=constraints/$(1).func.sdc \
+		$$(PNR) flow/$(3).tcl > $(BUILD)/$(1)/logs/$(3).log 2>&1 \
+		|| (tail -n 30 $(BUILD)/$(1)/logs/$(3).log; exit 1)
+endef
+
+define layout_level
+$(call layout_stage,$(1),$(2),1_floorplan,$(BUILD)/$(1)/synth.v,$(3))
+$(call layout_stage,$(1),$(2),2_power,$(BUILD)/$(1)/1_floorplan.odb)
+$(call layout_stage,$(1),$(2),3_scan_swap,$(BUILD)/$(1)/2_power.odb)
+$(call layout_stage,$(1),$(2),4_global_place,$(BUILD)/$(1)/3_scan_swap.odb)
+$(call layout_stage,$(1),$(2),5_scan_stitch,$(BUILD)/$(1)/4_global_place.odb)
+$(call layout_stage,$(1),$(2),6_place,$(BUILD)/$(1)/5_scan_stitch.odb)
+
+$(BUILD)/$(1)/6_place.png: $(BUILD)/$(1)/6_place.odb scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen LEVEL=$(1) DEF=$(BUILD)/$(1)/6_place.def PNG=$$@ \
+		$(OPENROAD) -no_init -exit scripts/picture.tcl > $(BUILD)/$(1)/logs/picture.log 2>&1 \
+		|| (tail -n 30 $(BUILD)/$(1)/logs/picture.log; exit 1)
+
+check-floorplan-$(1): $(BUILD)/$(1)/6_place.odb scripts/check_floorplan.tcl
+	LEVEL=$(1) DEF=$(BUILD)/$(1)/6_place.def $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+.PHONY: check-floorplan-$(1)
+endef
+
+$(eval $(call layout_level,vla_partition,partition,))
+$(eval $(call layout_level,vla_top,top,$(BUILD)/vla_partition/vla_partition.lef $(BUILD)/vla_partition/vla_partition_slow.lib))
+
+# PARTITION ABSTRACT
+$(BUILD)/vla_partition/abstract.stamp: FORCE | $(BUILD)/vla_partition/6_place.odb
+	$(call write_stamp,abstract,$(BUILD)/vla_partition/6_place.def flow/abstract.tcl \
+		flow/settings/vla_partition.tcl $(LAYOUT_COMMON) constraints/vla_partition.func.sdc)
+
+$(BUILD)/vla_partition/vla_partition_slow.lib: $(BUILD)/vla_partition/vla_partition.lef
+$(BUILD)/vla_partition/vla_partition.lef: $(BUILD)/vla_partition/abstract.stamp
+	@LEVEL=vla_partition BUILD_DIR=$(BUILD)/vla_partition \
+		SDC=constraints/vla_partition.func.sdc \
+		$(PNR) flow/abstract.tcl > $(BUILD)/vla_partition/logs/abstract.log 2>&1 \
+		|| (tail -n 30 $(BUILD)/vla_partition/logs/abstract.log; exit 1)
+
+# TARGETS
+place-partition: $(BUILD)/vla_partition/6_place.odb $(BUILD)/vla_partition/6_place.png
+place-top: $(BUILD)/vla_top/6_place.odb $(BUILD)/vla_top/6_place.png
+ci-partition: $(BUILD)/vla_partition/6_place.odb
+
+.PHONY: place-partition place-top ci-partition
