@@ -43,8 +43,9 @@ Port                          Dir    Width   Meaning
 ============================  =====  ======  ==========================================================
 
 Scan chains 0 to 31 run through the partitions (chain 8p+i is chain i of partition p), chains 32 to
-38 through the top's core registers and chain 39 through the ring registers. In the RTL the scan
-outputs are tied low and the scan inputs are unread; the chains are stitched in the layout.
+38 through the top's core registers and chain 39 through the ring registers. In the RTL the
+partitions' scan ports are wired to their top ports, the top's own scan outputs are tied low, and
+the chains are stitched in the layout.
 
 Bundle format
 -------------
@@ -265,7 +266,8 @@ bundles may or may not appear in its beat. ``m_axis_tvalid`` stays high until th
 beat is taken, and ``m_axis_tdata`` and ``m_axis_tlast`` do not change meanwhile.
 
 ``bundle_ready`` falls when the stream-out queue could not take one more send from a bundle in
-flight. The queue holds eight sends.
+flight. The queue holds eight sends. Stream-out delivers up to one beat per cycle and stream-in
+takes up to one beat per cycle, in the bank cycles that bundles leave free.
 
 Stream-in and tiles
 ~~~~~~~~~~~~~~~~~~~
@@ -393,8 +395,11 @@ Core reset
   and ``s_axis_tready`` stay low until the core holds all of it, so the first accepted bundle and
   beat see the programmed configuration. This takes at most 1,200 ``core_clk`` cycles after the
   release when no ring write arrives meanwhile.
-* The ring node serves no write to a core register while it sees the core in reset, which is
-  from the assertion until at most three ``ring_clk`` edges after the release.
+* The ring node serves no write to a core register while it sees the core in reset. It sees the
+  reset through a two-stage synchronizer, so a write taken more than three ``ring_clk`` periods
+  after the assertion is refused, a write taken earlier may be served or refused, and refusal ends
+  at most three ``ring_clk`` edges after the release. A served write is never lost, because the
+  resend carries it to the core.
 
 Ring reset
 ~~~~~~~~~~

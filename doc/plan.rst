@@ -136,7 +136,7 @@ Top units
 * ``vla_transport`` holds the bundle register (T0) in the north band and the top's T1 register,
   broadcasts the lane fields to the four partitions' T1 registers, keeps the fields that the top
   uses, and assembles the flag word. ``bundle_ready`` is a north-band register. It is low in reset,
-  until the core's configuration is complete, while a ``wait tile`` bundle waits or is being taken,
+  until the core's configuration is complete, while a ``wait tile`` bundle is held for its tile,
   and when the stream-out queue's free entries, counted at the north less the sends in the bundle
   register and in the bundle being taken, could not cover another send. The dequeue count comes
   north through one register, and the queue holds eight entries, enough for that delay.
@@ -148,9 +148,12 @@ Top units
   have priority. Stream-out has its own bank multiplexer and 256-bit beat register at the south
   end, so stream reads never disturb the lanes' shared load registers. The streams use the bank
   cycles that no bundle claims.
-* ``vla_stream_in`` takes beats into a 256-bit register, writes each into its row in a free bank
-  cycle, and counts free rows, complete tiles and taken tiles (four tiles at most).
-* ``vla_stream_out`` keeps the queue of sends and drives ``m_axis``.
+* ``vla_stream_in`` takes beats into two 256-bit registers, writes the older into its row in a
+  free bank cycle, and counts free rows, complete tiles and taken tiles (four tiles at most).
+* ``vla_stream_out`` keeps the queue of sends, reads a row in every free bank cycle while its beat
+  register, the reads in flight and two skid registers hold fewer than three rows, and drives
+  ``m_axis``. The macro's read data arrives two cycles after the read is issued, and
+  ``m_axis_tready`` stays out of the macro enable, hence the two skid registers.
 * ``vla_ring_node`` is the ring node on ``ring_clk``: the flit pipeline, the master registers, the
   send engine and the ring side of the crossing.
 
@@ -235,25 +238,39 @@ lie on the die boundary. The spine holds the transport in its north band, the cr
 middle band, the shared memory in two stacks on its east side, and the stream engines at its south
 end. The channel between the north and the south partitions is at most 12 um wide.
 
-Sizes snap to the ASAP7 rows (0.270 um) and sites (0.054 um). The first cut, from the planned cell
-count, is:
+Sizes snap to the ASAP7 rows (0.270 um) and sites (0.054 um). The outline is derived from each
+synthesis by the floorplan stage, from the netlist's cell and macro area:
 
-=================================  ========================  ==========================================
-Item                               First cut                 Derivation
-=================================  ========================  ==========================================
-partition cell area                about 4,000 um2           27,000 cells at about 0.15 um2
-partition macro area               2,809 um2                 4 x 16.72 x 42 um
-partition core                     92.448 x 126.9 um         (cells + taps + macros) / 0.54, 1,712 sites
-                                                             by 470 rows
-spine                              80 um                     eight macros as two stacks of facing
-                                                             pairs (2 x 16.72 um and a 30 um channel)
-                                                             beside the crossbar and transport
-channel                            11.2 um                   265 - 2 x 126.9
-die                                265 x 265 um              2 x 92.448 + 80, rounded to the grid
-=================================  ========================  ==========================================
+* placed area = (cell area + growth of the flops into their scan twins) x 1.03 for port and repair
+  buffers + macro area;
+* core area = placed area / (0.54 - tap share), the tap share being 0.5% of the core;
+* the partition is taller than it is wide by half the spine less the channel, so that two
+  partitions and the spine are as wide as two partitions and the channel are high, and the top is
+  square;
+* width in whole sites, height in whole rows with a row count of 4 modulo 8, which puts the macro
+  pins on M4 tracks when the macros stand flush with the outer edge in every mirrored copy.
 
-The outline is derived again from each synthesis, and the layout's own check holds the placed
-partition to 54% utilization (cells, taps and macros over the core area).
+The synthesis at the register bank depth of 24 gives:
+
+=================================  ==================  ==========================================
+Item                               Value               Source
+=================================  ==================  ==========================================
+partition cells                    24,161              synthesis, slow corner
+partition cell area                3,433 um2           synthesis
+scan growth                        291 um2             3,991 flops into SDFH
+macro area                         2,809 um2           4 x 16.72 x 42 um
+placed area                        6,645 um2           (3,433 + 291) x 1.03 + 2,809
+partition core                     95.742 x 130.68 um  6,645 / 0.535 = 12,423 um2; 1,773 sites by
+                                                       484 rows
+channel                            11.88 um            44 rows, at most 12 um
+die                                273.24 x 273.24 um  2 x 130.68 + 11.88, square
+spine                              81.756 um           273.24 - 2 x 95.742
+=================================  ==================  ==========================================
+
+The first cut of the plan (92.5 x 126.5 um partitions on a 265 um die) came from 27,000 cells at an
+assumed 0.15 um2 a cell. The measured netlist has fewer cells but more area per cell, so the
+partition grew by 4.3%. The placed partition reaches 53.8% utilization, and the layout's own check
+holds it to 54% within 2 points.
 
 The partitions own M1 to M6 over their area and M8 and M9 carry power, so the top crosses a
 partition on M7 only. Every top pin therefore lies where no partition is below it:
@@ -270,7 +287,7 @@ the north edge. No cell, macro or wire below M8 enters it, so the broadcast bend
 Within a partition the four local macros stand on the outer edge as two facing pairs, each pair
 holding both banks of one half with their pins facing a shared channel that holds the bank
 multiplexer and the memory registers. The port edge carries no macro, so its 365 pins and the port
-registers have room (365 pins on 126.9 um is one pin per 0.35 um, about seven M4 tracks). The
+registers have room (365 pins on 130.68 um is one pin per 0.36 um, about seven M4 tracks). The
 bundle, shuffle and shared pins lie in the half of the port edge nearest the centre channel, so all
 four copies bring them close to the die centre.
 

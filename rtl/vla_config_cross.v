@@ -57,7 +57,15 @@ module vla_config_cross (
       config_acknowledge <= request_synced;
   end
 
-  // Address 0x00 marks the end of a resend.
+  // The copy is incomplete while either reset holds the crossing, and address
+  // 0x00 marks the end of the resend that follows.
+  always @(posedge clk) begin
+    if (crossing_hold)
+      complete <= 1'b0;
+    else if (load && config_address == 5'h00)
+      complete <= 1'b1;
+  end
+
   always @(posedge clk) begin
     if (!rst_n) begin
       in_base <= 9'd0;
@@ -65,10 +73,7 @@ module vla_config_cross (
       mac_shift <= 5'd0;
       mac_saturate <= 1'b0;
       patterns <= {4{64'hFEDC_BA98_7654_3210}};
-      complete <= 1'b0;
     end else if (load) begin
-      if (config_address == 5'h00)
-        complete <= 1'b1;
       if (config_address == 5'h01)
         in_base <= config_data[8:0];
       if (config_address == 5'h02)

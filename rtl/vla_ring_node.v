@@ -3,6 +3,7 @@ module vla_ring_node (
   input             clk,
   input             rst_n,
   input             core_rst_n,         // core reset, synchronized to ring_clk
+  input             core_state_n,       // core reset state on core_clk, for the serve decision
   input             ring_in_valid,
   input      [31:0] ring_in_data,
   output            ring_out_valid,
@@ -39,9 +40,23 @@ module vla_ring_node (
   wire [7:0]  address = ring_in_data[23:16];
   wire [15:0] data = ring_in_data[15:0];
 
+  // The serve decision takes the core's reset state through a plain two-stage
+  // synchronizer. A reset that asserts asynchronously could reach the flit's
+  // cmd and the register enables on different sides of an edge.
+  wire core_running;
+
+  vla_sync #(
+    .WIDTH (1)
+  ) u_core_state_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (core_state_n),
+    .q     (core_running)
+  );
+
   wire here = hop == 6'd0;
   wire core_register = address == 8'h01 || address == 8'h02 || address == 8'h03 || address[7:4] == 4'h1;
-  wire write_refused = core_register && !core_rst_n;
+  wire write_refused = core_register && !core_running;
   wire write_served = ring_in_valid && here && command == CMD_WRITE && !write_refused;
 
   // REGISTER READ
@@ -145,18 +160,25 @@ module vla_ring_node (
   // Pending bit 0 is the end marker, bits 1 to 3 are 0x01 to 0x03 and bits 4
   // to 19 are 0x10 to 0x1F.
   reg [19:0] pending;
-  reg [4:0]  send_index;
+  reg [4:0]  last_index;                // last register sent, 0 after a reset
+  reg [4:0]  lower_index;
+  reg [4:0]  upper_index;
   integer    index;
 
-  // Lowest pending register first, the end marker only after the rest.
+  // Registers are scanned in address order from the one after the last sent,
+  // and the end marker goes only after the rest.
   always @(*) begin
-    send_index = 5'd0;
+    lower_index = 5'd0;
+    upper_index = 5'd0;
     for (index = 19; index >= 1; index = index - 1) begin
       if (pending[index])
-        send_index = index[4:0];
+        lower_index = index[4:0];
+      if (pending[index] && index > last_index)
+        upper_index = index[4:0];
     end
   end
 
+  wire [4:0] send_index = (upper_index != 5'd0) ? upper_index : lower_index;
   wire [4:0] send_address = (send_index >= 5'd4) ? send_index + 5'd12 : send_index;
   wire [4:0] written_index = address[4] ? {1'b0, address[3:0]} + 5'd4 : {3'd0, address[1:0]};
 
@@ -178,14 +200,18 @@ module vla_ring_node (
   wire [19:0] sent_mask = send ? 20'd1 << send_index : 20'd0;
   wire [19:0] written_mask = (write_served && core_register) ? 20'd1 << written_index : 20'd0;
 
+  // A write to a register in flight sets its bit again, so it is sent twice.
   always @(posedge clk) begin
     if (crossing_hold) begin
       pending <= {20{1'b1}};
+      last_index <= 5'd0;
       config_request <= 1'b0;
     end else begin
       pending <= (pending & ~sent_mask) | written_mask;
-      if (send)
+      if (send) begin
+        last_index <= send_index;
         config_request <= !config_request;
+      end
     end
   end
 

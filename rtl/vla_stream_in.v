@@ -2,6 +2,8 @@
 module vla_stream_in (
   input              clk,
   input              rst_n,
+  input              gate_n,            // handshake gate, core reset
+  input              test_mode,
   input              config_complete,
   input      [8:0]   in_base,
   input      [8:0]   in_limit,
@@ -21,10 +23,13 @@ module vla_stream_in (
 
   // STATE
   reg         ready;
-  reg         beat_full;
-  reg [255:0] beat_data;
-  reg [8:0]   beat_row;
-  reg         beat_last;
+  reg [1:0]   beat_count;               // beats taken, not yet written
+  reg [255:0] first_data;               // oldest beat, written next
+  reg [8:0]   first_row;
+  reg         first_last;
+  reg [255:0] second_data;
+  reg [8:0]   second_row;
+  reg         second_last;
   reg [8:0]   row_offset;               // next row, counted from in_base
   reg [9:0]   rows_used;                // rows written or owned, not yet released
   reg [9:0]   tile_rows;                // rows of the tile being filled
@@ -38,6 +43,66 @@ module vla_stream_in (
   wire [8:0] next_row = in_base + row_offset;
   wire [8:0] range_last = in_limit - in_base;
 
+  // BEAT BUFFER
+  // Two beats are held so that a beat is taken in the cycle in which the one
+  // before it is written.
+  wire [1:0] count_after = beat_count + {1'b0, accept} - {1'b0, write_grant};
+  wire       accept_first = accept && (beat_count == 2'd0 || write_grant);
+  wire       accept_second = accept && !accept_first;
+  wire       shift_second = write_grant && beat_count == 2'd2;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      beat_count <= 2'd0;
+    else
+      beat_count <= count_after;
+  end
+
+  wire first_clk;
+  wire second_clk;
+
+  vla_clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (accept_first || shift_second),
+    .test_enable (test_mode),
+    .gclk        (first_clk)
+  );
+
+  vla_clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (accept_second),
+    .test_enable (test_mode),
+    .gclk        (second_clk)
+  );
+
+  always @(posedge first_clk) begin
+    first_data <= shift_second ? second_data : s_axis_tdata;
+    first_row <= shift_second ? second_row : next_row;
+  end
+
+  always @(posedge second_clk) begin
+    second_data <= s_axis_tdata;
+    second_row <= next_row;
+  end
+
+  // A restart keeps the beats already taken but drops their tile ends, since
+  // stream-in then starts with no tile.
+  always @(posedge clk) begin
+    if (!config_complete)
+      first_last <= 1'b0;
+    else if (accept_first)
+      first_last <= s_axis_tlast;
+    else if (shift_second)
+      first_last <= second_last;
+  end
+
+  always @(posedge clk) begin
+    if (!config_complete)
+      second_last <= 1'b0;
+    else if (accept_second)
+      second_last <= s_axis_tlast;
+  end
+
   // RELEASE
   wire       release_valid = tile_release && tiles_taken != 3'd0;
   wire [9:0] released_rows = release_valid ? tile_length[length_head] : 10'd0;
@@ -45,13 +110,24 @@ module vla_stream_in (
   // READY
   wire [9:0] rows_after = rows_used + {9'd0, accept} - released_rows;
   wire [2:0] closed_after = tiles_closed + {2'd0, accept && s_axis_tlast} - {2'd0, release_valid};
-  wire       full_after = (beat_full && !write_grant) || accept;
-  wire       ready_next = config_complete && !full_after && rows_after <= {1'b0, range_last} && closed_after != 3'd4;
+  wire       ready_next = config_complete && count_after != 2'd2 && rows_after <= {1'b0, range_last} && closed_after != 3'd4;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       ready <= 1'b0;
-      beat_full <= 1'b0;
+      beats_taken <= 16'd0;
+    end else begin
+      ready <= ready_next;
+      if (accept)
+        beats_taken <= beats_taken + 16'd1;
+    end
+  end
+
+  // ROWS AND TILES
+  // Stream-in starts again from in_base with every row free whenever the
+  // configuration copy is incomplete.
+  always @(posedge clk) begin
+    if (!rst_n || !config_complete) begin
       row_offset <= 9'd0;
       rows_used <= 10'd0;
       tile_rows <= 10'd0;
@@ -59,25 +135,15 @@ module vla_stream_in (
       tiles_taken <= 3'd0;
       length_head <= 2'd0;
       length_tail <= 2'd0;
-      beats_taken <= 16'd0;
     end else begin
-      ready <= ready_next;
       rows_used <= rows_after;
       tiles_closed <= closed_after;
       tiles_taken <= tiles_taken + {2'd0, tile_take} - {2'd0, release_valid};
 
-      if (accept)
-        beat_full <= 1'b1;
-      else if (write_grant)
-        beat_full <= 1'b0;
-
-      if (accept) begin
-        beats_taken <= beats_taken + 16'd1;
-        if (next_row == in_limit)
-          row_offset <= 9'd0;
-        else
-          row_offset <= row_offset + 9'd1;
-      end
+      if (accept && next_row == in_limit)
+        row_offset <= 9'd0;
+      else if (accept)
+        row_offset <= row_offset + 9'd1;
 
       if (accept && s_axis_tlast)
         tile_rows <= 10'd0;
@@ -93,23 +159,15 @@ module vla_stream_in (
   end
 
   always @(posedge clk) begin
-    if (accept) begin
-      beat_data <= s_axis_tdata;
-      beat_row <= next_row;
-      beat_last <= s_axis_tlast;
-    end
-  end
-
-  always @(posedge clk) begin
     if (accept && s_axis_tlast)
       tile_length[length_tail] <= tile_rows + 10'd1;
   end
 
   // OUTPUTS
-  assign s_axis_tready = ready && rst_n;
-  assign write_request = beat_full;
-  assign write_row = beat_row;
-  assign write_data = beat_data;
-  assign tile_written = write_grant && beat_last;
+  assign s_axis_tready = ready && gate_n;
+  assign write_request = beat_count != 2'd0;
+  assign write_row = first_row;
+  assign write_data = first_data;
+  assign tile_written = write_grant && first_last && config_complete;
 
 endmodule

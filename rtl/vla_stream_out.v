@@ -1,7 +1,9 @@
-// Stream-out engine with the send queue and the beat register.
+// Stream-out engine with the send queue, the beat register and its skid entries.
 module vla_stream_out (
   input              clk,
   input              rst_n,
+  input              gate_n,            // handshake gate, core reset
+  input              test_mode,
   input              send_valid,
   input      [8:0]   send_row,
   input              send_last,
@@ -31,17 +33,40 @@ module vla_stream_out (
   end
 
   // READ ISSUE
-  // A read is issued only into an empty beat register with no read in flight,
-  // because the macro data is valid for one cycle only.
-  reg in_flight;
-  reg flight_bank;
-  reg flight_last;
-  reg beat_full;
+  // The macro data is valid for one cycle only, so a read is issued only when
+  // the beat register and the two skid entries can hold it even if no beat is
+  // taken meanwhile. Two places would allow two beats in three cycles at most,
+  // and m_axis_tready is kept out of the macro enable.
+  reg       in_flight;
+  reg       flight_bank;
+  reg       flight_last;
+  reg       beat_full;
+  reg [1:0] skid_count;
 
-  wire beat_taken = beat_full && m_axis_tready;
+  wire [1:0] places_used = {1'b0, beat_full} + {1'b0, in_flight} + skid_count;
 
-  assign read_request = queue_count != 4'd0 && !in_flight && !beat_full;
+  assign read_request = queue_count != 4'd0 && places_used != 2'd3;
   assign read_row = head_entry[8:0];
+
+  always @(posedge clk) begin
+    if (read_grant) begin
+      flight_bank <= head_entry[8];
+      flight_last <= head_entry[9];
+    end
+  end
+
+  // BEAT AND SKID CONTROL
+  // The beat register is empty only while both skid entries are, so a landing
+  // read goes straight to the beat register or behind the skid entries.
+  wire         beat_taken = beat_full && m_axis_tready;
+  wire         beat_open = !beat_full || beat_taken;
+  wire         land_to_beat = in_flight && beat_open && skid_count == 2'd0;
+  wire         land_to_skid = in_flight && !land_to_beat;
+  wire         skid_to_beat = beat_taken && skid_count != 2'd0;
+  wire [256:0] landing = {flight_last, flight_bank ? bank1_data : bank0_data};
+
+  reg         skid_write;
+  reg         skid_read;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -50,6 +75,9 @@ module vla_stream_out (
       queue_count <= 4'd0;
       in_flight <= 1'b0;
       beat_full <= 1'b0;
+      skid_count <= 2'd0;
+      skid_write <= 1'b0;
+      skid_read <= 1'b0;
       beats_sent <= 16'd0;
     end else begin
       if (send_valid)
@@ -59,31 +87,68 @@ module vla_stream_out (
       queue_count <= queue_count + {3'd0, send_valid} - {3'd0, read_grant};
       in_flight <= read_grant;
 
-      if (in_flight)
+      if (land_to_beat || skid_to_beat)
         beat_full <= 1'b1;
       else if (beat_taken)
         beat_full <= 1'b0;
+
+      skid_count <= skid_count + {1'b0, land_to_skid} - {1'b0, skid_to_beat};
+      if (land_to_skid)
+        skid_write <= !skid_write;
+      if (skid_to_beat)
+        skid_read <= !skid_read;
 
       if (beat_taken)
         beats_sent <= beats_sent + 16'd1;
     end
   end
 
-  always @(posedge clk) begin
-    if (read_grant) begin
-      flight_bank <= head_entry[8];
-      flight_last <= head_entry[9];
-    end
+  // SKID ENTRIES AND BEAT REGISTER
+  wire [1:0] skid_load = {land_to_skid && skid_write, land_to_skid && !skid_write};
+  wire       beat_load = skid_to_beat || land_to_beat;
+  wire [1:0] skid_clk;
+  wire       beat_clk;
+
+  vla_clock_gate u_skid0_gate (
+    .clk         (clk),
+    .enable      (skid_load[0]),
+    .test_enable (test_mode),
+    .gclk        (skid_clk[0])
+  );
+
+  vla_clock_gate u_skid1_gate (
+    .clk         (clk),
+    .enable      (skid_load[1]),
+    .test_enable (test_mode),
+    .gclk        (skid_clk[1])
+  );
+
+  vla_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (beat_load),
+    .test_enable (test_mode),
+    .gclk        (beat_clk)
+  );
+
+  reg [256:0] skid0;
+  reg [256:0] skid1;
+
+  always @(posedge skid_clk[0]) begin
+    skid0 <= landing;
   end
 
-  // BEAT REGISTER
-  always @(posedge clk) begin
-    if (in_flight) begin
-      m_axis_tdata <= flight_bank ? bank1_data : bank0_data;
-      m_axis_tlast <= flight_last;
-    end
+  always @(posedge skid_clk[1]) begin
+    skid1 <= landing;
   end
 
-  assign m_axis_tvalid = beat_full && rst_n;
+  wire [256:0] skid_head = skid_read ? skid1 : skid0;
+  wire [256:0] beat_next = skid_to_beat ? skid_head : landing;
+
+  always @(posedge beat_clk) begin
+    m_axis_tdata <= beat_next[255:0];
+    m_axis_tlast <= beat_next[256];
+  end
+
+  assign m_axis_tvalid = beat_full && gate_n;
 
 endmodule

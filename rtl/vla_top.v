@@ -65,6 +65,27 @@ module vla_top (
     .rst_sync_n (core_reset_ring_n)
   );
 
+  // The handshake outputs are gated by synchronizers of their own, one at each
+  // end of the spine, so the gate is not behind the buffer tree of the core
+  // reset. They release with the core reset or a cycle apart, while every
+  // handshake register is still low.
+  wire north_gate_n;
+  wire south_gate_n;
+
+  vla_reset_sync u_north_gate_sync (
+    .clk        (core_clk),
+    .rst_n      (core_rst_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (north_gate_n)
+  );
+
+  vla_reset_sync u_south_gate_sync (
+    .clk        (core_clk),
+    .rst_n      (core_rst_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (south_gate_n)
+  );
+
   reg partition_reset_n;
 
   always @(posedge core_clk) begin
@@ -93,6 +114,7 @@ module vla_top (
     .clk                (ring_clk),
     .rst_n              (ring_reset_n),
     .core_rst_n         (core_reset_ring_n),
+    .core_state_n       (core_reset_n),
     .ring_in_valid      (ring_in_valid),
     .ring_in_data       (ring_in_data),
     .ring_out_valid     (ring_out_valid),
@@ -144,6 +166,7 @@ module vla_top (
   vla_transport u_transport (
     .clk             (core_clk),
     .rst_n           (core_reset_n),
+    .gate_n          (north_gate_n),
     .bundle_valid    (bundle_valid),
     .bundle_ready    (bundle_ready),
     .bundle_data     (bundle_data),
@@ -230,6 +253,8 @@ module vla_top (
   vla_stream_in u_stream_in (
     .clk             (core_clk),
     .rst_n           (core_reset_n),
+    .gate_n          (south_gate_n),
+    .test_mode       (test_mode),
     .config_complete (config_complete),
     .in_base         (config_in_base),
     .in_limit        (config_in_limit),
@@ -250,6 +275,8 @@ module vla_top (
   vla_stream_out u_stream_out (
     .clk           (core_clk),
     .rst_n         (core_reset_n),
+    .gate_n        (south_gate_n),
+    .test_mode     (test_mode),
     .send_valid    (send_valid),
     .send_row      (send_row),
     .send_last     (send_last),
@@ -267,9 +294,6 @@ module vla_top (
 
   // PARTITIONS
   // Partition p serves lanes 4p to 4p+3 and slice p of every shared row.
-  /* verilator lint_off UNUSEDSIGNAL */
-  wire [31:0] partition_scan_out;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   vla_partition u_part_nw (
     .core_clk            (core_clk),
@@ -286,7 +310,7 @@ module vla_top (
     .scan_en             (scan_en),
     .test_mode           (test_mode),
     .scan_in             (scan_in[7:0]),
-    .scan_out            (partition_scan_out[7:0])
+    .scan_out            (scan_out[7:0])
   );
 
   vla_partition u_part_ne (
@@ -304,7 +328,7 @@ module vla_top (
     .scan_en             (scan_en),
     .test_mode           (test_mode),
     .scan_in             (scan_in[15:8]),
-    .scan_out            (partition_scan_out[15:8])
+    .scan_out            (scan_out[15:8])
   );
 
   vla_partition u_part_sw (
@@ -322,7 +346,7 @@ module vla_top (
     .scan_en             (scan_en),
     .test_mode           (test_mode),
     .scan_in             (scan_in[23:16]),
-    .scan_out            (partition_scan_out[23:16])
+    .scan_out            (scan_out[23:16])
   );
 
   vla_partition u_part_se (
@@ -340,15 +364,15 @@ module vla_top (
     .scan_en             (scan_en),
     .test_mode           (test_mode),
     .scan_in             (scan_in[31:24]),
-    .scan_out            (partition_scan_out[31:24])
+    .scan_out            (scan_out[31:24])
   );
 
   // SCAN
-  // The chains are stitched in the layout, so the outputs are tied low here.
+  // The top's own chains are stitched in the layout.
   /* verilator lint_off UNUSEDSIGNAL */
   wire [7:0] top_scan_in = scan_in[39:32];
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign scan_out = 40'd0;
+  assign scan_out[39:32] = 8'd0;
 
 endmodule

@@ -2,6 +2,7 @@
 module vla_transport (
   input             clk,
   input             rst_n,
+  input             gate_n,             // handshake gate, core reset
   input             bundle_valid,
   output            bundle_ready,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -72,11 +73,10 @@ module vla_transport (
   end
 
   // READY
-  // A wait tile lowers ready for as long as it sits in the register, including
-  // the cycle in which it takes its tile.
-  wire wait_next = take ? incoming_wait : wait_held;
+  // A wait tile lowers ready only while it is held, so one that finds a
+  // complete tile costs no cycle.
   wire queue_room = (take && incoming_send) ? queue_next < 4'd7 : queue_next < 4'd8;
-  wire ready_next = config_complete && !wait_next && queue_room;
+  wire ready_next = config_complete && !held_next && queue_room;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -84,20 +84,27 @@ module vla_transport (
       wait_held <= 1'b0;
       ready <= 1'b0;
       queue_count <= 4'd0;
-      tiles_waiting <= 3'd0;
       dequeue_seen <= 1'b0;
-      tile_seen <= 1'b0;
       bundles_taken <= 16'd0;
     end else begin
       bundle_go <= go_next;
       wait_held <= held_next;
       ready <= ready_next;
       queue_count <= queue_next;
-      tiles_waiting <= tiles_next;
       dequeue_seen <= send_dequeued;
-      tile_seen <= tile_written;
       if (take)
         bundles_taken <= bundles_taken + 16'd1;
+    end
+  end
+
+  // Stream-in holds no tile while the configuration copy is incomplete.
+  always @(posedge clk) begin
+    if (!rst_n || !config_complete) begin
+      tiles_waiting <= 3'd0;
+      tile_seen <= 1'b0;
+    end else begin
+      tiles_waiting <= tiles_next;
+      tile_seen <= tile_written;
     end
   end
 
@@ -108,7 +115,7 @@ module vla_transport (
     end
   end
 
-  assign bundle_ready = ready && rst_n;
+  assign bundle_ready = ready && gate_n;
   assign bundle_lane = {bundle_word[95:19], bundle_load};
   assign bundle_op = current_op;
   assign bundle_row = bundle_word[15:7];
@@ -154,6 +161,6 @@ module vla_transport (
     end
   end
 
-  assign flag_valid = compare_delay[3] && rst_n;
+  assign flag_valid = compare_delay[3] && gate_n;
 
 endmodule
