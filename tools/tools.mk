@@ -57,28 +57,54 @@ EQUIVALENCE_INPUTS := tools/eqcheck.job tools/tools.mk
 empty :=
 space := $(empty) $(empty)
 comma := ,
-quoted_list = $(subst $(space),$(comma)$(space),$(foreach word,$(1),'$(word)'))
+comma_list = $(subst $(space),$(comma)$(space),$(strip $(1)))
+quoted_list = $(call comma_list,$(foreach word,$(1),'$(word)'))
 
+# $(1) is the netlist, $(2) the work folder, $(3) outputs that the netlist
+# adds to the RTL, and $(4) the inputs held constant. The added outputs are
+# taken off the reference and off a copy of the netlist.
 define PROVE_EQUIVALENCE
 @rm -f $@
-@rm -rf $(@D)/equivalence
-@mkdir -p $(@D)/equivalence/in
-@echo "equivalence of $*"
+@rm -rf $(2)
+@mkdir -p $(2)/in
+@echo "equivalence of $(1)"
 @$(GATESYN) ref --top $* $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) \
-	$(addprefix --blackbox ,$($*_blackbox)) --findings $(@D)/equivalence/in/ref.findings \
-	-o $(@D)/equivalence/in/ref.v $($*_files) \
-	> $(@D)/equivalence/ref.log 2>&1 || { tail -n 20 $(@D)/equivalence/ref.log; exit 1; }
-@cp $(@D)/synth.v $(@D)/equivalence/in/net.v
-@cp -r $(@D)/stages $(@D)/equivalence/in/stages
+	$(addprefix --blackbox ,$($*_blackbox)) $(addprefix --remove-port ,$(3)) \
+	--findings $(2)/in/ref.findings -o $(2)/in/ref.v $($*_files) \
+	> $(2)/ref.log 2>&1 || { tail -n 20 $(2)/ref.log; exit 1; }
+@cp $(1) $(2)/in/net.v
+$(foreach port,$(3),$(call remove_output,$(port),$(2)/in/net.v))
+@cp -r $(@D)/stages $(2)/in/stages
 @sed -e "s|@TOP@|$*|" -e "s|@LIBERTY@|$(call quoted_list,$(SLOW_LIBS) $(MACRO_LIBS))|" \
 	-e "s|@CLOCKS@|$(call quoted_list,$($*_clocks))|" \
 	-e "s|@CONTROL_RULE@|$(if $(word 2,$($*_clocks)),off,on)|" \
+	-e "s|@CONSTANTS@|$(subst =,: ,$(call comma_list,$(4)))|" \
 	-e "s|@THREADS@|$(EQCHECK_THREADS)|" -e "s|@WALL@|$(EQCHECK_WALL_S)|" \
-	tools/eqcheck.job > $(@D)/equivalence/job.yaml
-@cd "$$(realpath $(@D)/equivalence)"; status=0; $(EQCHECK) --config job.yaml > run.log 2>&1 || status=$$?; \
+	tools/eqcheck.job > $(2)/job.yaml
+@cd "$$(realpath $(2))"; status=0; $(EQCHECK) --config job.yaml > run.log 2>&1 || status=$$?; \
 	grep -h 'Verdict' run.log || tail -n 20 run.log; exit $$status
-@grep -h 'Verdict' $(@D)/equivalence/run.log > $@
+@grep -h 'Verdict' $(2)/run.log > $@
+endef
+
+# An output port of the written netlist becomes a plain wire. The edit is
+# checked, so a change in the writer's layout stops the run.
+define remove_output
+@sed -i -E -e '/^ *$(1),$$/d' -e 's/^( *)output( \[[0-9]+:[0-9]+\])? $(1);$$/\1wire\2 $(1);/' $(2)
+@grep -qE '^ *wire( \[[0-9]+:[0-9]+\])? $(1);$$' $(2) && ! grep -qE '^ *(output.* )?$(1)[,);]' $(2) \
+	|| { echo "output $(1) could not be taken off $(2)"; exit 1; }
+
 endef
 
 # LAYOUT
 PNR = $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit
+
+# TOOL CHECK
+CHECKED_TOOLS := $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK) $(SIGNOFF) openroad verilator
+
+tool-check:
+	@missing=0; for tool in $(CHECKED_TOOLS); do \
+		if command -v $$tool > /dev/null; then echo "found $$tool: $$(command -v $$tool)"; \
+		else echo "missing tool: $$tool is not on PATH"; missing=1; fi; \
+	done; exit $$missing
+
+.PHONY: tool-check
