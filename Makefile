@@ -24,6 +24,7 @@ vla_top_files := $(call design_files,$(vla_top_design))
 
 include tools/tools.mk
 include flow/flow.mk
+include tools/own_checks.mk scripts/scan_shift.mk scripts/reset_4state.mk
 
 # CONTENT STAMPS
 # A stamp holds the checksums of a stage's inputs and its settings. It is
@@ -57,28 +58,71 @@ $(BUILD)/%/equivalence.stamp: $(BUILD)/%/synth.v FORCE
 	$(call write_stamp,$(EQUIVALENCE_SETTINGS) | $($*_blackbox) $($*_clocks),$< $($*_files) $(EQUIVALENCE_INPUTS))
 
 $(BUILD)/%/equivalence.pass: $(BUILD)/%/equivalence.stamp
-	$(PROVE_EQUIVALENCE)
+	$(call PROVE_EQUIVALENCE,$(@D)/synth.v,$(@D)/equivalence)
+
+# The placed netlist carries the scan chains. It is compared in functional
+# mode, with the chain outputs left out on both sides.
+scan_outputs := scan_out
+scan_hold := scan_en=0
+
+$(BUILD)/%/placed_equivalence.stamp: $(BUILD)/%/6_place.v FORCE
+	$(call write_stamp,$(EQUIVALENCE_SETTINGS) | $($*_blackbox) $($*_clocks) | $(scan_outputs) $(scan_hold),$< $($*_files) $(EQUIVALENCE_INPUTS))
+
+$(BUILD)/%/placed_equivalence.pass: $(BUILD)/%/placed_equivalence.stamp
+	$(call PROVE_EQUIVALENCE,$(@D)/6_place.v,$(@D)/placed_equivalence,$(scan_outputs),$(scan_hold))
 
 # EARLY SIGN-OFF
-# The top reads the partition's timing views from PARTITION_VIEWS.
-PARTITION_VIEWS ?= $(BUILD)/vla_partition
-early_options_partition :=
-early_options_top = -D partition_views=$(PARTITION_VIEWS)
+# The partition is judged on its placed layout, taps included. The top has no
+# layout in CI and is judged on its netlist, with the partition's placed views.
+SIGNOFF_CORES := 6
+verdict_lines := '^(PASS|FAIL|ERROR|N/A|OPEN|SIGNOFF)|^ +(fail|error|note)'
 
-early-partition early-top: early-%: $(BUILD)/vla_%/synth.v
-	@echo "early sign-off of vla_$*"
-	@$(SIGNOFF) run signoff/vla_$*.toml --early $< $(early_options_$*) > $(BUILD)/vla_$*/early.log 2>&1 \
-		|| { grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF)|^ +(fail|error|note)' $(BUILD)/vla_$*/early.log; exit 1; }
-	@grep -E '^(PASS|FAIL|ERROR|N/A|SIGNOFF)|^ +(fail|error|note)' $(BUILD)/vla_$*/early.log
+# $(1) is the configuration, $(2) the output folder and $(3) the options.
+# Only a verdict line of SIGNOFF PARTIAL or better passes.
+define run_signoff
+@mkdir -p $(2)
+@status=0; $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_CORES) --out $(2) $(3) > $(2).log 2>&1 || status=$$?; \
+	grep -E $(verdict_lines) $(2).log || tail -n 20 $(2).log; \
+	grep -qE '^SIGNOFF (PASS|OPEN|PARTIAL) ' $(2).log || status=1; exit $$status
+endef
+
+early-partition: $(BUILD)/vla_partition/6_place.odb
+	@echo "early sign-off of vla_partition"
+	$(call run_signoff,vla_partition,$(BUILD)/signoff/vla_partition.early,--early $(<:.odb=.def))
+
+early-top: $(BUILD)/vla_top/synth.v $(partition_views)
+	@echo "early sign-off of vla_top"
+	$(call run_signoff,vla_top,$(BUILD)/signoff/vla_top.early,--early $< -D partition_views=$(BUILD)/vla_partition)
+
+# CONTINUOUS INTEGRATION
+# The steps run in order and the first failure stops the run.
+ci:
+	@echo "model self-test"
+	@mkdir -p $(BUILD)
+	@$(PYTHON) model/test_model.py > $(BUILD)/model_test.log 2>&1 \
+		|| { tail -n 20 $(BUILD)/model_test.log; exit 1; }
+	@grep -E '^(Ran|OK|FAILED)' $(BUILD)/model_test.log
+	@echo "sign-off of vla_top: lock, design, bench"
+	$(call run_signoff,vla_top,$(BUILD)/signoff/vla_top.ci,--only lock$(comma)design$(comma)bench)
+	@echo "sign-off of vla_partition: lock, design"
+	$(call run_signoff,vla_partition,$(BUILD)/signoff/vla_partition.ci,--only lock$(comma)design)
+	@$(MAKE) --no-print-directory ci-partition
+	@head -n 3 $(BUILD)/vla_partition/reports/6_place.rpt
+	@$(MAKE) --no-print-directory check-floorplan-vla_partition
+	@$(MAKE) --no-print-directory equivalence-placed-partition
+	@$(MAKE) --no-print-directory early-partition
+	@$(MAKE) --no-print-directory early-top
 
 # TARGETS
 synth-partition synth-top: synth-%: $(BUILD)/vla_%/synth.v
-eqcheck-partition eqcheck-top: eqcheck-%: $(BUILD)/vla_%/equivalence.pass
+equivalence-partition equivalence-top: equivalence-%: $(BUILD)/vla_%/equivalence.pass
+equivalence-placed-partition: $(BUILD)/vla_partition/placed_equivalence.pass
 
 synth: synth-partition synth-top
-eqcheck: eqcheck-partition eqcheck-top
+equivalence: equivalence-partition equivalence-top
 early: early-partition early-top
 
-.PHONY: FORCE synth eqcheck early synth-partition synth-top eqcheck-partition eqcheck-top \
-	early-partition early-top
-.PRECIOUS: $(BUILD)/%/synth.stamp $(BUILD)/%/synth.done $(BUILD)/%/synth.v $(BUILD)/%/equivalence.stamp $(BUILD)/%/equivalence.pass
+.PHONY: FORCE synth equivalence early ci synth-partition synth-top equivalence-partition equivalence-top \
+	equivalence-placed-partition early-partition early-top
+.PRECIOUS: $(BUILD)/%/synth.stamp $(BUILD)/%/synth.done $(BUILD)/%/synth.v $(BUILD)/%/equivalence.stamp $(BUILD)/%/equivalence.pass \
+	$(BUILD)/%/placed_equivalence.stamp $(BUILD)/%/placed_equivalence.pass

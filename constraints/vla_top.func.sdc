@@ -84,14 +84,9 @@ set_output_delay {*}$ring_outside -max 100 [get_ports {scan_out[39]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[39]}]
 
 # RESETS
-# The reset pins are asynchronous to both clocks. Besides the synchronizers'
-# clear pins they reach registers and outputs through logic that synthesis
-# shares with the test bypass, since a reset's assertion clears the
-# synchronizer at once. One core period bounds all of these.
+# The reset pins are asynchronous to both clocks and reach the clear pins of the
+# reset synchronizers. One core period bounds those wires.
 set_max_delay -ignore_clock_latency 1111 -from [get_ports {core_rst_n ring_rst_n}]
-# ring_out_valid falls with the ring reset. Its bound counts the ring port's
-# 4 ns outside, so it gets one ring period.
-set_max_delay -ignore_clock_latency 10000 -from [get_ports ring_rst_n] -to [get_ports ring_out_valid]
 # Release is taken up again by the two synchronizer stages, so removal is not timed.
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 

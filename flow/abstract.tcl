@@ -1,15 +1,6 @@
 source flow/load.tcl
 load_design 6_place
 
-# TIMING VIEW
-# Slow corner at placement, ideal clocks. The driving cells stay out of the
-# view, or every arc would carry the driver's delay.
-set ::skip_driving_cell 1
-read_constraints
-estimate_parasitics -placement
-write_timing_model -library_name ${design_top}_slow $build/${design_top}_slow.lib
-
-# LAYOUT VIEW
 # The top routes over the partition on M7 alone. The placed design has no
 # signal wires yet, so every routing layer of the partition is blocked in
 # full before the abstract is written.

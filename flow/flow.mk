@@ -1,6 +1,6 @@
 # LAYOUT STAGES
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-THREADS ?= 8
+THREADS ?= 6
 OPENROAD ?= openroad
 export PLATFORM_DIR THREADS
 
@@ -32,13 +32,27 @@ $(call layout_stage,$(1),$(2),4_global_place,$(BUILD)/$(1)/3_scan_swap.odb)
 $(call layout_stage,$(1),$(2),5_scan_stitch,$(BUILD)/$(1)/4_global_place.odb)
 $(call layout_stage,$(1),$(2),6_place,$(BUILD)/$(1)/5_scan_stitch.odb)
 
+# The netlist of the last stage, for the equivalence check.
+$(BUILD)/$(1)/netlist.stamp: FORCE | $(BUILD)/$(1)/6_place.odb
+	$$(call write_stamp,netlist,$(BUILD)/$(1)/6_place.def flow/netlist.tcl $(LAYOUT_COMMON))
+
+$(BUILD)/$(1)/6_place.v: $(BUILD)/$(1)/netlist.stamp
+	@LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) $$(PNR) flow/netlist.tcl > $(BUILD)/$(1)/logs/netlist.log 2>&1 \
+		|| (tail -n 30 $(BUILD)/$(1)/logs/netlist.log; exit 1)
+	@grep -h '^netlist of' $(BUILD)/$(1)/logs/netlist.log
+
 $(BUILD)/$(1)/6_place.png: $(BUILD)/$(1)/6_place.odb scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen LEVEL=$(1) DEF=$(BUILD)/$(1)/6_place.def PNG=$$@ \
 		$(OPENROAD) -no_init -exit scripts/picture.tcl > $(BUILD)/$(1)/logs/picture.log 2>&1 \
 		|| (tail -n 30 $(BUILD)/$(1)/logs/picture.log; exit 1)
 
 check-floorplan-$(1): $(BUILD)/$(1)/6_place.odb scripts/check_floorplan.tcl
-	LEVEL=$(1) DEF=$(BUILD)/$(1)/6_place.def $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+	@echo "floorplan check of $(1)"
+	@LEVEL=$(1) DEF=$(BUILD)/$(1)/6_place.def $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
+		> $(BUILD)/$(1)/logs/check_floorplan.log 2>&1 \
+		|| { grep -E '^FAIL|checks failed' $(BUILD)/$(1)/logs/check_floorplan.log || tail -n 20 $(BUILD)/$(1)/logs/check_floorplan.log; exit 1; }
+	@grep -c '^pass ' $(BUILD)/$(1)/logs/check_floorplan.log | sed 's/$$$$/ floorplan items passed/'
+	@tail -n 1 $(BUILD)/$(1)/logs/check_floorplan.log
 
 .PHONY: check-floorplan-$(1)
 endef
@@ -46,21 +60,33 @@ endef
 $(eval $(call layout_level,vla_partition,partition,))
 $(eval $(call layout_level,vla_top,top,$(BUILD)/vla_partition/vla_partition.lef $(BUILD)/vla_partition/vla_partition_slow.lib))
 
-# PARTITION ABSTRACT
-$(BUILD)/vla_partition/abstract.stamp: FORCE | $(BUILD)/vla_partition/6_place.odb
-	$(call write_stamp,abstract,$(BUILD)/vla_partition/6_place.def flow/abstract.tcl \
+# PARTITION VIEWS
+# The layout view and one timing view a corner, each written in a session of
+# its own.
+view_corners := slow typical fast
+partition_views := $(BUILD)/vla_partition/vla_partition.lef \
+	$(foreach corner,$(view_corners),$(BUILD)/vla_partition/vla_partition_$(corner).lib)
+
+$(BUILD)/vla_partition/views.stamp: FORCE | $(BUILD)/vla_partition/6_place.odb
+	$(call write_stamp,views $(view_corners),$(BUILD)/vla_partition/6_place.def flow/abstract.tcl flow/timing_view.tcl \
 		flow/settings/vla_partition.tcl $(LAYOUT_COMMON) constraints/vla_partition.func.sdc)
 
-$(BUILD)/vla_partition/vla_partition_slow.lib: $(BUILD)/vla_partition/vla_partition.lef
-$(BUILD)/vla_partition/vla_partition.lef: $(BUILD)/vla_partition/abstract.stamp
-	@LEVEL=vla_partition BUILD_DIR=$(BUILD)/vla_partition \
-		SDC=constraints/vla_partition.func.sdc \
-		$(PNR) flow/abstract.tcl > $(BUILD)/vla_partition/logs/abstract.log 2>&1 \
-		|| (tail -n 30 $(BUILD)/vla_partition/logs/abstract.log; exit 1)
+$(BUILD)/vla_partition/vla_partition.lef: $(BUILD)/vla_partition/views.stamp
+	@echo "layout view of vla_partition"
+	@LEVEL=vla_partition BUILD_DIR=$(@D) \
+		$(PNR) flow/abstract.tcl > $(@D)/logs/abstract.log 2>&1 \
+		|| (tail -n 30 $(@D)/logs/abstract.log; exit 1)
+
+$(BUILD)/vla_partition/vla_partition_%.lib: $(BUILD)/vla_partition/views.stamp
+	@echo "timing view of vla_partition, $* corner"
+	@LEVEL=vla_partition BUILD_DIR=$(@D) CORNER=$* SDC=constraints/vla_partition.func.sdc \
+		$(PNR) flow/timing_view.tcl > $(@D)/logs/timing_view_$*.log 2>&1 \
+		|| (tail -n 30 $(@D)/logs/timing_view_$*.log; exit 1)
 
 # TARGETS
 place-partition: $(BUILD)/vla_partition/6_place.odb $(BUILD)/vla_partition/6_place.png
 place-top: $(BUILD)/vla_top/6_place.odb $(BUILD)/vla_top/6_place.png
-ci-partition: $(BUILD)/vla_partition/6_place.odb
+views-partition: $(partition_views)
+ci-partition: $(BUILD)/vla_partition/6_place.v $(partition_views)
 
-.PHONY: place-partition place-top ci-partition
+.PHONY: place-partition place-top views-partition ci-partition

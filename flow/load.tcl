@@ -2,6 +2,9 @@ set level    $::env(LEVEL)
 set build    $::env(BUILD_DIR)
 set platform $::env(PLATFORM_DIR)
 source flow/settings/$level.tcl
+if {[info exists ::env(CORNER)]} {
+    set corner_tag [dict get {slow SS typical TT fast FF} $::env(CORNER)]
+}
 set_thread_count $::env(THREADS)
 file mkdir $build/reports
 
@@ -17,18 +20,34 @@ foreach lef $block_lefs {
     read_lef $lef
 }
 
-foreach vt $vt_list {
-    foreach group {AO INVBUF OA SIMPLE SEQ} {
-        foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner_tag}_nldm_*.lib*] {
-            read_liberty $lib
+# A stage that repairs setup and hold together sets timing_corners before it
+# sources this file. Every other session reads one corner.
+if {[info exists timing_corners]} {
+    define_corners {*}$timing_corners
+    set corner_reads {}
+    foreach corner $timing_corners {
+        lappend corner_reads [list -corner $corner] [dict get {slow SS typical TT fast FF} $corner]
+    }
+} else {
+    set corner_reads [list {} $corner_tag]
+}
+
+# The kit holds a second, later SIMPLE library for RVT at the fast corner.
+# The platform and synthesis use the earlier one, so only the first by date
+# is read. The macro has a typical view alone, which serves every corner.
+foreach {corner_option tag} $corner_reads {
+    foreach vt $vt_list {
+        foreach group {AO INVBUF OA SIMPLE SEQ} {
+            set libs [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_*.lib*]]
+            read_liberty {*}$corner_option [lindex $libs 0]
         }
     }
-}
-foreach master $macro_masters {
-    read_liberty $platform/lib/NLDM/$master.lib
-}
-foreach lib $block_libs {
-    read_liberty $lib
+    foreach master $macro_masters {
+        read_liberty {*}$corner_option $platform/lib/NLDM/$master.lib
+    }
+    foreach lib $block_libs {
+        read_liberty {*}$corner_option $lib
+    }
 }
 
 # DESIGN AND CONSTRAINTS
