@@ -66,6 +66,11 @@ module vla_config_cross (
       complete <= 1'b1;
   end
 
+  // Each pattern slot is written through a constant select. Yosys writes a
+  // variable-base write as a select that starts below bit 0 of the data,
+  // and Verilator wraps that index, so slots 1 to 15 would load zeros.
+  integer slot;
+
   always @(posedge clk) begin
     if (!rst_n) begin
       in_base <= 9'd0;
@@ -82,8 +87,9 @@ module vla_config_cross (
         mac_shift <= config_data[4:0];
         mac_saturate <= config_data[5];
       end
-      if (config_address[4])
-        patterns[16*config_address[3:0]+:16] <= config_data;
+      for (slot = 0; slot < 16; slot = slot + 1)
+        if (config_address[4] && config_address[3:0] == slot[3:0])
+          patterns[16*slot+:16] <= config_data;
     end
   end
 

@@ -114,6 +114,10 @@ module vla_ring_node (
   assign ring_out_valid = out_valid && rst_n;
 
   // REGISTER WRITE
+  // Pattern slots are written through constant selects, because Verilator
+  // wraps the below-zero select that Yosys writes for a variable-base write.
+  integer slot;
+
   always @(posedge clk) begin
     if (!rst_n) begin
       in_base <= 9'd0;
@@ -127,8 +131,9 @@ module vla_ring_node (
         in_limit <= data[8:0];
       if (address == 8'h03)
         mac_readout <= data[5:0];
-      if (address[7:4] == 4'h1)
-        patterns[16*address[3:0]+:16] <= data;
+      for (slot = 0; slot < 16; slot = slot + 1)
+        if (address[7:4] == 4'h1 && address[3:0] == slot[3:0])
+          patterns[16*slot+:16] <= data;
     end
   end
 
