@@ -146,7 +146,14 @@ module vla_stream_out (
 
   always @(posedge beat_clk) begin
     m_axis_tdata <= beat_next[255:0];
-    m_axis_tlast <= beat_next[256];
+  end
+
+  // The last bit is a control output, so it is reset and stays known before the first beat.
+  always @(posedge clk) begin
+    if (!rst_n)
+      m_axis_tlast <= 1'b0;
+    else if (beat_load)
+      m_axis_tlast <= beat_next[256];
   end
 
   assign m_axis_tvalid = beat_full && gate_n;
