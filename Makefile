@@ -102,8 +102,8 @@ ci:
 	@$(PYTHON) model/test_model.py > $(BUILD)/model_test.log 2>&1 \
 		|| { tail -n 20 $(BUILD)/model_test.log; exit 1; }
 	@grep -E '^(Ran|OK|FAILED)' $(BUILD)/model_test.log
-	@echo "sign-off of vla_top: lock, design, bench"
-	$(call run_signoff,vla_top,$(BUILD)/signoff/vla_top.ci,--only lock$(comma)design$(comma)bench)
+	@echo "sign-off of vla_top: lock, design, bench, coverage, mutants"
+	$(call run_signoff,vla_top,$(BUILD)/signoff/vla_top.ci,--only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants)
 	@echo "sign-off of vla_partition: lock, design"
 	$(call run_signoff,vla_partition,$(BUILD)/signoff/vla_partition.ci,--only lock$(comma)design)
 	@$(MAKE) --no-print-directory ci-partition
