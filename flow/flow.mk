@@ -90,3 +90,11 @@ views-partition: $(partition_views)
 ci-partition: $(BUILD)/vla_partition/6_place.v $(partition_views)
 
 .PHONY: place-partition place-top views-partition ci-partition
+
+# README PICTURE
+# A small copy of the top's placement picture, committed for the README.
+readme-picture: $(BUILD)/vla_top/6_place.png
+	@mkdir -p doc/images
+	convert $< -resize 480x480 -colors 32 -strip doc/images/vla_top_placed.png
+
+.PHONY: readme-picture

@@ -1,0 +1,131 @@
+Runs
+====
+
+Each row is a run that decided something. Timing is at the slow corner (SS, 0.63 V, 100 C) with
+5% derates, 10% on the macros, 33 ps setup uncertainty and the scan flops in, with ideal clocks
+before the clock tree. Area is the placed standard-cell and macro area. A dash is a figure that
+the stage does not give.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 12 10 8 8 9 8 12 11
+
+   * - Run
+     - Level and commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - S1
+     - partition, 4de7ae9
+     - synthesis
+     - +1 (estimate)
+     - -
+     - -
+     - -
+     - -
+     - 5,729
+     - `Register bank depth`_
+   * - S2
+     - partition, db4be7a
+     - synthesis
+     - +3 (estimate)
+     - -
+     - -
+     - -
+     - -
+     - 5,763
+     - `Partition timing in the RTL`_
+   * - P1
+     - partition, db4be7a
+     - placement
+     - +37.2
+     - 0
+     - -
+     - 0.4% of bins
+     - -
+     - 6,731
+     - `First placement`_
+   * - P2
+     - top, 6f44934
+     - placement
+     - +100.5
+     - 0
+     - -
+     - 0.2% of bins
+     - -
+     - 58,043 die
+     - `First placement`_
+   * - B1
+     - top, 6f44934
+     - bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `Stream rates`_
+
+Register bank depth
+-------------------
+
+The trial synthesis of the partition at the planned depth of 16 gave 23,639 cells against the
+planned 27,000. At 24 entries it gave 24,301, and at 12 entries 22,983. The register bank depth is
+the sizing parameter that the specification allows within 12 to 24, so we set it to 24, the depth
+nearest the planned size. Every entry is addressable by the 5-bit register fields.
+
+The worst path before repair was then the register bank's write data, which fans out to 24
+entries (-239 ps). The synthesis estimate of the layout met the clock by 1 ps, which is no margin
+for the scan flops, wires and derates that placement adds.
+
+Partition timing in the RTL
+---------------------------
+
+We removed work from the tight stages without changing a latency:
+
+* the register bank's read and write selects are decoded before the T1 register into one-hot
+  registers, so the write data multiplexer is an AND-OR and the decode leaves the critical cycle;
+* the CORDIC's fold result loads the iteration registers directly, and the pass selects are
+  one-hot, so the two chained iterations no longer start behind a multiplexer;
+* the absolute difference uses a parallel B - A instead of negating A - B;
+* each lane has its own copy of the MAC readout configuration.
+
+Old and new RTL were run side by side for 1.6 million random cycles with stalls at depths 12, 16
+and 24 and compared at every port on every cycle, with no difference. No formal proof of the
+change was run. The worst slack before repair went from -239 ps to -144 ps, and the MAC's partial
+product stage (-79 ps) and the CORDIC's gain stage were left as they were.
+
+First placement
+---------------
+
+The first partition floorplan had a fixed outline. Each new netlist moved the cell area, and
+placed utilization reached 57.2%, so the floorplan stage now derives the outline from the netlist
+(see the specification's Floorplan section). With 1,773 sites by 484 rows the placed partition
+reached 53.8% utilization and +37.2 ps of setup slack. Its worst path is the CORDIC's gain stage
+(``u_lane2.u_cordic.final_x[0]`` to ``gain_b[14]``, 29 stages), followed within a few ps by the MAC
+accumulator and the CORDIC iteration. A placement density of 0.56 instead of 0.62 cost about
+25 ps, so 0.62 stays. The global-route estimate at placement used 18.2% of the routing resources,
+with 0.4% of the bins over capacity.
+
+The top, on the partition's placement-level abstract, placed with +100.5 ps. Its worst path is
+``s_axis_tvalid`` to ``u_stream_in.ready``. Hold, clock trees and routing were not run in these
+runs.
+
+Stream rates
+------------
+
+The first workload run passed every check but measured 0.573 bundles, 0.573 shuffles and 2.291
+results per cycle. Stream-out sent one beat every three cycles, because it issued a macro read
+only into an empty beat register and the read data lands two cycles later. The Sobel kernel needs
+0.5 beats per cycle out and 0.25 in.
+
+Stream-out now reads whenever its beat register, the reads in flight and two skid registers hold
+fewer than three rows, and stream-in holds two beats. One more cycle was lost at each ``wait
+tile`` bundle that found its tile already complete. ``bundle_ready`` now falls only while a wait is
+actually held. The workload run then gave 1.000 bundles, 1.000 shuffles and 4.000 results per
+cycle (256 bundles and 128 beats in 256 cycles), at commit f4d3348.

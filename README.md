@@ -1,0 +1,66 @@
+# Dillweed-VLA
+
+Dillweed-VLA is the 16-lane vector datapath of a camera SoC's vision processor, on ASAP7 at
+900 MHz. It takes one decoded move bundle per cycle from the scalar sequencer on a 96-bit
+valid/ready link, runs it in lock step on four hardened partitions of four 16-bit lanes (register
+bank, ALU, 16x16 multiply-accumulate, vectoring CORDIC and a local memory), and returns a 16-bit
+lane-flag word. A central spine holds the bundle transport, a 16-by-16 shuffle crossbar and a
+shared memory of 512 rows of 256 bits, filled and drained by two 256-bit AXI4-Stream ports.
+Configuration arrives on the chip's register ring. The design has 24 fakeram_256x64 macros.
+
+![Placed top level](doc/images/vla_top_placed.png)
+
+The top level after placement: four partitions around the spine, the shared memory in two
+stacks on the spine's east side, and the monitor keep-out north-west of the centre.
+
+**The design is not signed off.** The table gives what has been measured so far. `signoff/pending`
+lists every open item with its figure.
+
+## Targets and results
+
+| Target | Specification | Measured | Run |
+| --- | --- | --- | --- |
+| Core clock, slow corner with OCV | 900 MHz (1.111 ns) | placed setup slack +37.2 ps (partition), +100.5 ps (top), ideal clocks | runs P1, P2 |
+| Bundles per cycle | at least 1 | 1.000 | bench `test=workload`, commit f4d3348 |
+| Shuffles per cycle | at least 1 | 1.000 | bench `test=workload` |
+| CORDIC results per cycle | at least 4 | 4.000 | bench `test=workload` |
+| Local load, shared load, shuffle latency | at most 5 cycles | 5, 5, 5 | bench `test=latency` |
+| Partition utilization | 54% | 53.8% placed | run P1 |
+| Channel between partitions | at most 12 um | 11.88 um | run P2, floorplan check |
+| Top outline | square | 273.24 x 273.24 um | run P2 |
+| SLVT share | at most 32% per level | 11.0% partition, 0.3% top (synthesis) | synthesis of f4d3348 |
+| Partition cells | planned 27,000 (limit 54,000) | 24,161 | synthesis |
+| Top cells | planned 13,000 (limit 26,000) | see `doc/plan.rst`, Sizes | synthesis |
+| Hold at the fast corner, IR drop, DRC, LVS | specification's limits | not run yet | |
+
+## Using it
+
+The test command, which CI runs through `.ci/run`, is:
+
+    make ci
+
+It runs the model's self-test, the sign-off command's lock, design, bench, coverage and mutant
+checks on the top's bench, the partition's flow through placement with its floorplan check, the
+proof that the placed partition's netlist equals the RTL, and the early sign-off of both levels.
+Other targets: `make synth`, `make place-partition`, `make place-top`, `make scan-shift`,
+`make reset-4state`, `make equivalence`.
+
+Required tools: the machine's `signoff` command (the project's sign-off), the synthesis, layout,
+simulation and equivalence tools described in `tools/README.rst`, OpenROAD, Verilator, KLayout,
+Python 3 and GNU make. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`. `build/` may
+be a link to a cache folder.
+
+## Where things are
+
+| Folder | Contents |
+| --- | --- |
+| `rtl/` | the RTL, one module per file |
+| `tb/`, `tests/cases/` | the top-level testbench, the memory and clock-gate models, and the generated cases |
+| `model/` | the reference model and the case generator |
+| `constraints/` | SDC of each level and mode |
+| `flow/` | the layout scripts, one per stage, and their settings |
+| `scripts/` | the project's own checks (floorplan, scan shift, four-state reset) and the picture |
+| `tools/` | everything that names the tools, with their versions |
+| `signoff/` | sign-off configurations, the locked limits and the pending list |
+| `doc/` | specification, interface, design review, workload, integration notes |
+| `runs/` | the table of runs and their records |
