@@ -1,0 +1,79 @@
+Integration notes
+=================
+
+Dillweed-VLA is delivered as one hardened block (``vla_top``) with four copies of a hardened
+partition (``vla_partition``) inside it. The SoC carries two. This note lists what the chip must
+provide and what it may assume.
+
+Clocks and resets
+-----------------
+
+=================  ==========  ===============================================================
+Pin                Edge        Requirement
+=================  ==========  ===============================================================
+``core_clk``       north       900 MHz, the clock of the sequencer link, the streams and the flags
+``ring_clk``       west        100 MHz, asynchronous to ``core_clk``, the clock of the ring ports
+``core_rst_n``     north       active low, asserted asynchronously, at least 16 ``core_clk``
+                               cycles, released synchronously inside
+``ring_rst_n``     west        active low, asserted asynchronously, at least 4 ``ring_clk``
+                               cycles, released synchronously inside
+=================  ==========  ===============================================================
+
+* ``core_rst_n`` must also reset the stream sink, because ``m_axis_tvalid`` falls without a
+  handshake when the core reset asserts.
+* After a core reset, or a ring reset alone, ``bundle_ready`` and ``s_axis_tready`` stay low until
+  the ring node has sent the whole configuration to the core again, at most 1,200 ``core_clk``
+  cycles after the release when no ring write arrives meanwhile.
+* Both clocks run at 10 ns in the scan shift mode.
+
+Interfaces
+----------
+
+* The bundle link, flags and streams are timed against the mean clock arrival at the block's
+  registers. The chip must deliver inputs and take outputs within the budgets of the
+  specification: bundle inputs 500 ps, ``bundle_ready`` and flags 500 ps, stream inputs (with
+  ``m_axis_tready``) 550 ps, stream outputs (with ``s_axis_tready``) 450 ps, ring ports 4 ns on
+  ``ring_clk``.
+* Every input is characterized with a BUFx4_ASAP7_75t_R driver and every output with 5 fF.
+* The ring node is addressed by hop count. A flit for this block is sent with ``hop`` equal to
+  the number of ring nodes before it.
+* Configuration is static. It is written while no bundle or stream is in flight, and a kernel
+  waits for a write to reach the core before it relies on it.
+
+Test
+----
+
+=================  ===================================================================
+Port               Use
+=================  ===================================================================
+``scan_en``        shift enable, 0 in functional mode, 1 in shift
+``test_mode``      1 in every test mode: the reset synchronizers pass their pins and
+                   the clock gates are enabled
+``scan_in[31:0]``  chains of the four partitions, chain 8p+i in partition p
+``scan_in[38:32]`` chains of the top's core registers, on ``core_clk``
+``scan_in[39]``    chain of the ring registers, on ``ring_clk``
+=================  ===================================================================
+
+Every chain is made of SDFH scan flops, whose only output is inverted, so a chain inverts once per
+flop. The stitch report of each level (``build/<level>/reports/scan_chains.rpt``) gives the
+order, the length and the inversion count. Synchronizers are not scanned.
+
+Power
+-----
+
+* The block's supplies are VDD and VSS. The partitions bring them out on M6. The top has an M8
+  and M9 mesh over the whole die.
+* The static IR-drop limit of 3% per rail is shared: 1.0% inside each partition and 2.0% at the
+  top. The top's analysis assumes the chip's bumps lie over the block at most 50 um apart per
+  rail and land on M9. A wider bump pitch must be analysed again.
+* Each fakeram_256x64 macro counts 2.0 mW in the analysis.
+
+Floorplan
+---------
+
+* The die is 273.24 um square. The partitions' outer edges are the die boundary.
+* A keep-out of 15 x 15 um is left for the chip's process and temperature monitor, with its east
+  edge 5 um west of the die's vertical centreline and its centre a quarter of the height below the
+  north edge. No cell, macro or wire below M8 enters it.
+* Signal routing uses M1 to M7. M8 and M9 carry power only, so the chip may route over the block
+  on M8 and above only where its own power plan allows.
