@@ -324,3 +324,35 @@ Power and clock distribution
   four partition clock pins, the spine registers and the eight macros. It is balanced to the
   partitions' insertion delay from their timing views, and the macros are clocked slightly ahead of
   their input registers to help the 50 ps macro hold at the fast corner.
+
+Sizes
+-----
+
+The register bank depth is the sizing parameter, accepted within 12 to 24 entries. A trial
+synthesis gave 23,639 partition cells at 16 entries, 22,983 at 12 and 24,301 at 24, so the depth
+is 24, the one nearest the planned 27,000 cells. Every entry is addressable by the bundle's 5-bit
+register fields. The counts below are from the synthesis at the slow corner, with registers kept
+under their RTL names.
+
+=====================================  ==========  ==========
+Unit                                   Planned     Synthesis
+=====================================  ==========  ==========
+lane: register bank                    700         about 500
+lane: ALU                              700         about 340
+lane: MAC                              2,200       about 1,310
+lane: CORDIC                           1,600       1,740 to 1,960
+lane, in all                           5,900       4,880 to 5,120
+partition: local memory control        3,400       1,294
+partition, in all                      27,000      24,161
+top: transport and flags               1,100       407
+top: crossbar                          3,200       2,829
+top: shared memory control             1,500       2,167
+top: streams                           2,000       3,725
+top: ring node and configuration       3,500       2,756
+top: resets and clock gates            200         15
+top, in all                            13,000      13,046
+=====================================  ==========  ==========
+
+The streams are larger than planned because each engine runs at one beat per cycle, which takes
+two 256-bit beat registers in stream-in and two skid registers behind the beat register in
+stream-out. The spine repeaters are added by the layout and are not in these counts.
