@@ -39,23 +39,33 @@ module vla_stream_in (
   reg [1:0]   length_head;
   reg [1:0]   length_tail;
 
+  // ACCEPT
+  // The valid arrives late in the cycle, so each next state is prepared for
+  // both outcomes and the accept selects one at the register.
+  assign s_axis_tready = ready && gate_n;
+
   wire accept = s_axis_tvalid && s_axis_tready;
+
   wire [8:0] next_row = in_base + row_offset;
   wire [8:0] range_last = in_limit - in_base;
 
   // BEAT BUFFER
   // Two beats are held so that a beat is taken in the cycle in which the one
   // before it is written.
-  wire [1:0] count_after = beat_count + {1'b0, accept} - {1'b0, write_grant};
-  wire       accept_first = accept && (beat_count == 2'd0 || write_grant);
-  wire       accept_second = accept && !accept_first;
+  wire [1:0] count_hold = beat_count - {1'b0, write_grant};
+  wire [1:0] count_take = beat_count + {1'b0, !write_grant};
+  wire       first_room = beat_count == 2'd0 || write_grant;
+  wire       accept_second = accept && !first_room;
   wire       shift_second = write_grant && beat_count == 2'd2;
+  wire       first_enable = accept ? first_room || shift_second : shift_second;
 
   always @(posedge clk) begin
     if (!rst_n)
       beat_count <= 2'd0;
+    else if (accept)
+      beat_count <= count_take;
     else
-      beat_count <= count_after;
+      beat_count <= count_hold;
   end
 
   wire first_clk;
@@ -63,7 +73,7 @@ module vla_stream_in (
 
   vla_clock_gate u_first_gate (
     .clk         (clk),
-    .enable      (accept_first || shift_second),
+    .enable      (first_enable),
     .test_enable (test_mode),
     .gclk        (first_clk)
   );
@@ -87,13 +97,16 @@ module vla_stream_in (
 
   // A restart keeps the beats already taken but drops their tile ends, since
   // stream-in then starts with no tile.
+  wire first_last_hold = shift_second ? second_last : first_last;
+  wire first_last_take = first_room ? s_axis_tlast : first_last_hold;
+
   always @(posedge clk) begin
     if (!config_complete)
       first_last <= 1'b0;
-    else if (accept_first)
-      first_last <= s_axis_tlast;
-    else if (shift_second)
-      first_last <= second_last;
+    else if (accept)
+      first_last <= first_last_take;
+    else
+      first_last <= first_last_hold;
   end
 
   always @(posedge clk) begin
@@ -108,24 +121,32 @@ module vla_stream_in (
   wire [9:0] released_rows = release_valid ? tile_length[length_head] : 10'd0;
 
   // READY
-  wire [9:0] rows_after = rows_used + {9'd0, accept} - released_rows;
-  wire [2:0] closed_after = tiles_closed + {2'd0, accept && s_axis_tlast} - {2'd0, release_valid};
-  wire       ready_next = config_complete && count_after != 2'd2 && rows_after <= {1'b0, range_last} && closed_after != 3'd4;
+  wire [9:0] rows_hold = rows_used - released_rows;
+  wire [9:0] rows_take = rows_used + 10'd1 - released_rows;
+  wire [2:0] closed_hold = tiles_closed - {2'd0, release_valid};
+  wire [2:0] closed_take = tiles_closed + {2'd0, !release_valid};
+
+  wire room_hold = config_complete && count_hold != 2'd2 && rows_hold <= {1'b0, range_last};
+  wire room_take = config_complete && count_take != 2'd2 && rows_take <= {1'b0, range_last};
+  wire ready_hold = room_hold && closed_hold != 3'd4;
+  wire ready_take = s_axis_tlast ? room_take && closed_take != 3'd4 : room_take && closed_hold != 3'd4;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       ready <= 1'b0;
-      beats_taken <= 16'd0;
-    end else begin
-      ready <= ready_next;
-      if (accept)
-        beats_taken <= beats_taken + 16'd1;
-    end
+    else if (accept)
+      ready <= ready_take;
+    else
+      ready <= ready_hold;
   end
 
   // ROWS AND TILES
   // Stream-in starts again from in_base with every row free whenever the
   // configuration copy is incomplete.
+  wire       row_wrap = next_row == in_limit;
+  wire [8:0] row_step = row_wrap ? 9'd0 : row_offset + 9'd1;
+  wire [9:0] tile_rows_take = s_axis_tlast ? 10'd0 : tile_rows + 10'd1;
+
   always @(posedge clk) begin
     if (!rst_n || !config_complete) begin
       row_offset <= 9'd0;
@@ -136,19 +157,23 @@ module vla_stream_in (
       length_head <= 2'd0;
       length_tail <= 2'd0;
     end else begin
-      rows_used <= rows_after;
-      tiles_closed <= closed_after;
       tiles_taken <= tiles_taken + {2'd0, tile_take} - {2'd0, release_valid};
 
-      if (accept && next_row == in_limit)
-        row_offset <= 9'd0;
-      else if (accept)
-        row_offset <= row_offset + 9'd1;
+      if (accept)
+        rows_used <= rows_take;
+      else
+        rows_used <= rows_hold;
 
       if (accept && s_axis_tlast)
-        tile_rows <= 10'd0;
-      else if (accept)
-        tile_rows <= tile_rows + 10'd1;
+        tiles_closed <= closed_take;
+      else
+        tiles_closed <= closed_hold;
+
+      if (accept)
+        row_offset <= row_step;
+
+      if (accept)
+        tile_rows <= tile_rows_take;
 
       if (accept && s_axis_tlast)
         length_tail <= length_tail + 2'd1;
@@ -163,8 +188,14 @@ module vla_stream_in (
       tile_length[length_tail] <= tile_rows + 10'd1;
   end
 
+  always @(posedge clk) begin
+    if (!rst_n)
+      beats_taken <= 16'd0;
+    else if (accept)
+      beats_taken <= beats_taken + 16'd1;
+  end
+
   // OUTPUTS
-  assign s_axis_tready = ready && gate_n;
   assign write_request = beat_count != 2'd0;
   assign write_row = first_row;
   assign write_data = first_data;
