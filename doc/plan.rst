@@ -350,7 +350,7 @@ top: shared memory control             1,500       2,167
 top: streams                           2,000       3,725
 top: ring node and configuration       3,500       2,756
 top: resets and clock gates            200         15
-top, in all                            13,000      13,046
+top, in all                            13,000      13,108
 =====================================  ==========  ==========
 
 The streams are larger than planned because each engine runs at one beat per cycle, which takes

@@ -60,6 +60,16 @@ the stage does not give.
      - -
      - 58,043 die
      - `First placement`_
+   * - P3
+     - top, 62fa959
+     - placement
+     - +76.1
+     - 0
+     - -
+     - -
+     - -
+     - 58,404 die
+     - `Stream-in input path`_
    * - B1
      - top, 6f44934
      - bench
@@ -129,3 +139,21 @@ fewer than three rows, and stream-in holds two beats. One more cycle was lost at
 tile`` bundle that found its tile already complete. ``bundle_ready`` now falls only while a wait is
 actually held. The workload run then gave 1.000 bundles, 1.000 shuffles and 4.000 results per
 cycle (256 bundles and 128 beats in 256 cycles), at commit f4d3348.
+
+Stream-in input path
+--------------------
+
+After the streams were brought to one beat per cycle, the top placed with WNS -160.1 ps and TNS
+-390.6 ps. Every failing endpoint was in stream-in, starting at ``s_axis_tvalid``, which arrives
+550 ps into the cycle:
+
+::
+
+    s_axis_tvalid -> accept AND -> two slew buffers -> ... 13 gates ... -> u_stream_in.ready/D
+    arrival 1196.0 ps, required 1035.9 ps, slack -160.1 ps
+
+The accepted beat fed the row and tile arithmetic, and the next value of ``s_axis_tready`` was
+computed from those sums. Stream-in now computes every next state for both outcomes from its
+registers and selects with the accept at the register. Old and new modules ran side by side for
+1,000,000 random cycles with no difference at any port. The top then placed with WNS +76.1 ps
+and TNS 0. The worst path is now ``m_axis_tready`` to ``u_stream_out.m_axis_tdata``.

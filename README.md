@@ -20,17 +20,17 @@ lists every open item with its figure.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, slow corner with OCV | 900 MHz (1.111 ns) | placed setup slack +37.2 ps (partition), +100.5 ps (top), ideal clocks | runs P1, P2 |
+| Core clock, slow corner with OCV | 900 MHz (1.111 ns) | placed setup slack +37.2 ps (partition), +76.1 ps (top), ideal clocks | runs P1, P3 |
 | Bundles per cycle | at least 1 | 1.000 | bench `test=workload`, commit f4d3348 |
 | Shuffles per cycle | at least 1 | 1.000 | bench `test=workload` |
 | CORDIC results per cycle | at least 4 | 4.000 | bench `test=workload` |
 | Local load, shared load, shuffle latency | at most 5 cycles | 5, 5, 5 | bench `test=latency` |
 | Partition utilization | 54% | 53.8% placed | run P1 |
-| Channel between partitions | at most 12 um | 11.88 um | run P2, floorplan check |
-| Top outline | square | 273.24 x 273.24 um | run P2 |
+| Channel between partitions | at most 12 um | 11.88 um | run P3, floorplan check |
+| Top outline | square | 273.24 x 273.24 um | run P3 |
 | SLVT share | at most 32% per level | 11.0% partition, 0.3% top (synthesis) | synthesis of f4d3348 |
 | Partition cells | planned 27,000 (limit 54,000) | 24,161 | synthesis |
-| Top cells | planned 13,000 (limit 26,000) | see `doc/plan.rst`, Sizes | synthesis |
+| Top cells | planned 13,000 (limit 26,000) | 13,108 | synthesis |
 | Hold at the fast corner, IR drop, DRC, LVS | specification's limits | not run yet | |
 
 ## Using it
