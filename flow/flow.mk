@@ -62,26 +62,12 @@ $(eval $(call layout_level,vla_top,top,$(BUILD)/vla_partition/vla_partition.lef 
 
 # PARTITION VIEWS
 # The layout view and one timing view a corner, each written in a session of
-# its own.
+# its own from the routed partition.
 view_corners := slow typical fast
 partition_views := $(BUILD)/vla_partition/vla_partition.lef \
 	$(foreach corner,$(view_corners),$(BUILD)/vla_partition/vla_partition_$(corner).lib)
 
-$(BUILD)/vla_partition/views.stamp: FORCE | $(BUILD)/vla_partition/6_place.odb
-	$(call write_stamp,views $(view_corners),$(BUILD)/vla_partition/6_place.def flow/abstract.tcl flow/timing_view.tcl \
-		flow/settings/vla_partition.tcl $(LAYOUT_COMMON) constraints/vla_partition.func.sdc)
-
-$(BUILD)/vla_partition/vla_partition.lef: $(BUILD)/vla_partition/views.stamp
-	@echo "layout view of vla_partition"
-	@LEVEL=vla_partition BUILD_DIR=$(@D) \
-		$(PNR) flow/abstract.tcl > $(@D)/logs/abstract.log 2>&1 \
-		|| (tail -n 30 $(@D)/logs/abstract.log; exit 1)
-
-$(BUILD)/vla_partition/vla_partition_%.lib: $(BUILD)/vla_partition/views.stamp
-	@echo "timing view of vla_partition, $* corner"
-	@LEVEL=vla_partition BUILD_DIR=$(@D) CORNER=$* SDC=constraints/vla_partition.func.sdc \
-		$(PNR) flow/timing_view.tcl > $(@D)/logs/timing_view_$*.log 2>&1 \
-		|| (tail -n 30 $(@D)/logs/timing_view_$*.log; exit 1)
+# The routed partition writes these views (flow/backend.mk).
 
 # TARGETS
 place-partition: $(BUILD)/vla_partition/6_place.odb $(BUILD)/vla_partition/6_place.png

@@ -32,7 +32,7 @@ set port_edge      right
 # pins face bank 1 across the channel that holds the bank multiplexer.
 set macro_pattern  {u_local_mem[./]u_bank([01])_half([01])[./]}
 set macro_channel  6.480            ;# between the pins of a pair
-set macro_gap      0.0              ;# between the two pairs
+set macro_gap      0.108            ;# between the two pairs, so that they stay apart after snapping
 set macro_halo     {1.08 1.08}
 set macro_x_grid   0.054
 
@@ -76,3 +76,24 @@ set sync_pattern   {[./](first|second)_stage\$}
 # PLACEMENT
 set place_density  0.62
 set place_seed     1
+
+# CLOCK TREE
+# The platform estimates clock wires at 51 ohm/um. The trunk is routed on M5
+# and M6 at about 19, so the tree is built against M5.
+set clock_wire_layer M5
+set clock_buffers  {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root     BUFx16f_ASAP7_75t_L
+set clock_max_skew 25               ;# ps, port registers within 30 of the mean
+set clock_max_slew 45               ;# ps at the slow corner, 60 allowed at typical
+set clock_port     core_clk
+set macro_clock_pin clk
+set macro_clock_buffer BUFx12_ASAP7_75t_L
+
+# REPAIR
+set setup_margin   10               ;# ps
+set hold_margin    10               ;# ps, flat timing reads hold inside a block 4 to 6 ps worse
+
+# ROUTING
+set route_adjustment 0.25           ;# capacity held back on M2 to M6 for the router
+set fill_masters   {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set extraction_rules rcx_patterns.rules
