@@ -23,6 +23,7 @@ RING_STATUS_BUNDLES = 1 << 1
 RING_STATUS_IN_BEATS = 2 << 1
 RING_STATUS_OUT_BEATS = 3 << 1
 RING_WAIT_STATUS = 1 << 4
+RING_PAUSE = 1 << 5          # the crossing is idle before this flit
 
 # Beats older than this many sends have left the queue and the beat register.
 SEND_DISTANCE = 24
@@ -70,7 +71,7 @@ def random_row(rng, bits=16):
     return [rng.randrange(1 << bits) for _ in range(model.LANES)]
 
 
-def run_case(case, on_phase=None, on_ring_reset=None):
+def run_case(case, on_phase=None, on_ring_reset=None, on_sync=None):
     """Steps the model through the case and returns the files' contents."""
     lanes = model.Lanes(case.config)
     for beats, _, _ in case.tiles:
@@ -84,6 +85,8 @@ def run_case(case, on_phase=None, on_ring_reset=None):
             on_phase(lanes, index)
         if control & CTRL_SYNC:
             sync_count += 1
+            if on_sync:
+                on_sync(lanes, index)
             if tail_kind == CTRL_KIND_RING:
                 on_ring_reset(lanes, index)
             tail_kind = 0
@@ -142,6 +145,21 @@ def emit(case, lanes, bundle_words, ring_entries, result_beats=False, extra=None
     for suffix, digits, words in extra or []:
         write_hex(os.path.join(CASES, f"{name}.{suffix}.hex"), digits, words, len(words))
     return len(bundle_words), len(beat_words), len(lanes.flags)
+
+
+def register_value(config, register):
+    ring = model.Ring()
+    ring.config = config.copy()
+    return ring.read(register)
+
+
+def shuffled_patterns(rng):
+    patterns = []
+    for _ in range(4):
+        order = list(range(16))
+        rng.shuffle(order)
+        patterns += [sum(order[4 * m + j] << (4 * j) for j in range(4)) for m in range(4)]
+    return patterns
 
 
 def simple_ring(case):
@@ -454,11 +472,7 @@ def case_random(seed):
     config = model.Config()
     config.in_limit = 63
     config.mac = 0x23 if seed == 1 else 0x11
-    patterns = []
-    for _ in range(4):
-        order = list(range(16))
-        rng.shuffle(order)
-        patterns += [sum(order[4 * m + j] << (4 * j) for j in range(4)) for m in range(4)]
+    patterns = shuffled_patterns(rng)
     config.patterns = patterns
     case = Case(f"random{seed}", config)
     case.stream_range = 64
@@ -501,6 +515,23 @@ def case_random(seed):
             program.write(index + latency, 9, source)
             send_at(index + latency + 1, reg(9))
             index += 5 if unit == "cordic" else 1
+
+    # MAC operands replaced in the bundle after the trigger, with a stall slot at each offset.
+    # The factors keep the readout clear of saturation.
+    factors = (1, 2) if config.mac_saturate else (0x6D3B, 0x51A7)
+    for operation in (1, 2, 3):
+        for offset in range(1, 6):
+            index = len(program) + 1
+            program.move(index, "mac_a", reg(5))
+            program.move(index, "mac_b", SRC_IMM)
+            program.imm(index, factors[0])
+            program[index].set("mac_op", operation)
+            program.move(index + 1, "mac_a", reg(7))
+            program.move(index + 1, "mac_b", SRC_IMM)
+            program.imm(index + 1, factors[1])
+            program[index + offset].gap = 2
+            program.write(index + 4, 9, SRC_MAC)
+            send_at(index + 5, reg(9))
 
     # R1: pixel stores to one row, back to back and with another row's store between
     def pixel_store(at, row, pixel, register):
@@ -574,11 +605,84 @@ def case_random(seed):
             slot.gap = rng.randrange(1, 9)
         index += 1
     index += 8
+
+    # Each core register is written right after 0x1F, while 0x1F is still crossing, which makes
+    # the resend scan wrap to it. The registers go in rising order because a later write to a
+    # lower register would restart the scan and hide a wrong pick.
+    rewritten = config.copy()
+    rewritten.mac = 0x0C if seed == 1 else 0x25
+    rewritten.patterns = shuffled_patterns(rng)
+    rewrite_sync = case.sync(index)
+    for register in [0x01, 0x02, 0x03] + list(range(0x10, 0x20)):
+        case.ring_line(rewrite_sync, make_flit(0, 0, 0x1F, rng.randrange(1 << 16)), RING_PAUSE)
+        case.ring_line(rewrite_sync, make_flit(0, 0, register, register_value(rewritten, register)))
+
+    # every other address takes a write that is served and ignored, then all read back
+    ignored = [register for register in range(0x100) if not 0x01 <= register <= 0x1F]
+    ignored += list(range(0x04, 0x10))
+    rng.shuffle(ignored)
+    for register in ignored:
+        case.ring_line(rewrite_sync, make_flit(0, 0, register, rng.randrange(1 << 16)))
+    for register in range(0x100):
+        if not 0x20 <= register <= 0x23:
+            case.ring_line(rewrite_sync, make_flit(1, 0, register))
+
+    # the core's new copy through the programmed patterns and the MAC readout
+    for row in (5, 6):
+        assert len(set(case.tiles[0][0][row][0])) == model.LANES, f"random{seed}: row {row} repeats"
+    rewrite_at = index
+    program[index].set("sm_op", SM_LOAD)
+    program[index].set("sm_row", 5)
+    for number in range(4):
+        program.move(index + 3 + number, "sh", SRC_SHARED)
+        program[index + 3 + number].set("sh_pat", 28 + number)
+        send_at(index + 6 + number, SRC_SHUFFLE)
+    program.move(index + 3, "mac_a", SRC_SHARED)
+    program.move(index + 3, "mac_b", SRC_IMM)
+    program.imm(index + 3, 0x3A5C)
+    program[index + 3].set("mac_op", 1)
+    program.move(index + 8, "mac_a", SRC_SHARED)
+    program.move(index + 8, "mac_b", SRC_IMM)
+    program.imm(index + 8, 0x0123)
+    program[index + 8].set("mac_op", 1)
+    send_at(index + 10, SRC_MAC)
+    send_at(index + 12, SRC_MAC)
+    index += 14
+    for _ in range(100):
+        traffic.fill(program[index])
+        index += 1
+    index += 8
+
+    # writes to 0x01 to 0x03 leave the pattern registers as they are
+    readout_sync = case.sync(index)
+    readout_at = index
+    final_mac = 0x31 if seed == 1 else 0x07
+    for register, value in ((0x01, rewritten.in_base), (0x02, rewritten.in_limit), (0x03, final_mac)):
+        case.ring_line(readout_sync, make_flit(0, 0, register, value))
+    for register in [0x01, 0x02, 0x03] + list(range(0x10, 0x20)):
+        case.ring_line(readout_sync, make_flit(1, 0, register))
+    program[index].set("sm_op", SM_LOAD)
+    program[index].set("sm_row", 6)
+    program.move(index + 3, "sh", SRC_SHARED)
+    program[index + 3].set("sh_pat", 29)
+    program.move(index + 3, "mac_a", SRC_SHARED)
+    program.move(index + 3, "mac_b", SRC_IMM)
+    program.imm(index + 3, 0x2B17)
+    program[index + 3].set("mac_op", 1)
+    send_at(index + 6, SRC_SHUFFLE)
+    send_at(index + 7, SRC_MAC)
+    index += 16
     program[index].set("sm_op", SM_SEND)
     program[index].set("sm_row", 100)
     program[index].set("so_last", 1)
 
-    lanes, words = run_case(case)
+    def on_sync(lanes, at):
+        if at == rewrite_at:
+            lanes.config = rewritten.copy()
+        elif at == readout_at:
+            lanes.config.mac = final_mac
+
+    lanes, words = run_case(case, on_sync=on_sync)
     return emit(case, lanes, words, simple_ring(case))
 
 
