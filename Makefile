@@ -127,3 +127,17 @@ early: early-partition early-top
 	equivalence-placed-partition early-partition early-top
 .PRECIOUS: $(BUILD)/%/synth.stamp $(BUILD)/%/synth.done $(BUILD)/%/synth.v $(BUILD)/%/equivalence.stamp $(BUILD)/%/equivalence.pass \
 	$(BUILD)/%/placed_equivalence.stamp $(BUILD)/%/placed_equivalence.pass
+
+# MEMORY TABLE
+# Slack from and to each macro of a level, read from its last whole sign-off run.
+memory-table-partition memory-table-top: memory-table-%:
+	@mkdir -p $(BUILD)/memory_table
+	@for corner in slow fast; do \
+		LEVEL=vla_$* CORNER=$$corner sta -no_init -no_splash -exit scripts/memory_table.tcl \
+			> $(BUILD)/memory_table/vla_$*.$$corner.tsv || exit 1; \
+	done
+	@cat $(BUILD)/memory_table/vla_$*.slow.tsv $(BUILD)/memory_table/vla_$*.fast.tsv
+
+memory-table: memory-table-partition memory-table-top
+
+.PHONY: memory-table memory-table-partition memory-table-top
