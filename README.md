@@ -13,14 +13,15 @@ Configuration arrives on the chip's register ring. The design has 24 fakeram_256
 The top level after placement: four partitions around the spine, the shared memory in two
 stacks on the spine's east side, and the monitor keep-out north-west of the centre.
 
-**The design is not signed off.** The table gives what has been measured so far. `signoff/pending`
-lists every open item with its figure.
+**The design is not signed off.** The partition passes a whole sign-off run (`SIGNOFF PASS
+vla_partition`, commit 908cb00, excerpt in `runs/signoff/vla_partition.txt`). The top has not yet
+passed one. The table gives what has been measured so far.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, slow corner with OCV | 900 MHz (1.111 ns) | placed setup slack +37.2 ps (partition), +76.1 ps (top), ideal clocks | runs P1, P3 |
+| Core clock, slow corner with OCV | 900 MHz (1.111 ns) | partition routed: setup +16.1 ps (SS), hold +11.3 ps (FF); top placed: +76.1 ps, ideal clocks | partition sign-off, run P3 |
 | Bundles per cycle | at least 1 | 1.000 | bench `test=workload`, commit f4d3348 |
 | Shuffles per cycle | at least 1 | 1.000 | bench `test=workload` |
 | CORDIC results per cycle | at least 4 | 4.000 | bench `test=workload` |
@@ -31,7 +32,10 @@ lists every open item with its figure.
 | SLVT share | at most 32% per level | 11.0% partition, 0.3% top (synthesis) | synthesis of f4d3348 |
 | Partition cells | planned 27,000 (limit 54,000) | 24,161 | synthesis |
 | Top cells | planned 13,000 (limit 26,000) | 13,108 | synthesis |
-| Hold at the fast corner, IR drop, DRC, LVS | specification's limits | not run yet | |
+| Partition static IR drop | at most 1.0% per rail (the partition's share of 3%) | 0.53% | partition sign-off |
+| Partition DRC, LVS, antennas | no violation | 0 markers, LVS clean, no antenna rules in the kit | partition sign-off |
+| Partition power, workload | | 24.2 mW | partition sign-off |
+| Top hold, IR drop, DRC, LVS | specification's limits | not run yet | |
 
 ## Using it
 
