@@ -356,3 +356,19 @@ top, in all                            13,000      13,108
 The streams are larger than planned because each engine runs at one beat per cycle, which takes
 two 256-bit beat registers in stream-in and two skid registers behind the beat register in
 stream-out. The spine repeaters are added by the layout and are not in these counts.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 62fa959, its last change (the stream-in input path). From there on an
+RTL change needs a reason from a report, a review or a failing test, and is recorded in the runs.
+At that commit, 54% partition utilization yields:
+
+==============  ========================  ==============  ===============================================
+Level           Outline                   Area            Derivation
+==============  ========================  ==============  ===============================================
+partition       95.742 x 130.68 um        12,511.6 um2    6,645 um2 placed / 0.535, 1,773 sites by 484
+                                                          rows (Floorplan section)
+top             273.24 x 273.24 um        74,660.1 um2    2 x 130.68 + 11.88 um channel, square; spine
+                                                          273.24 - 2 x 95.742 = 81.756 um
+==============  ========================  ==============  ===============================================

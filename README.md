@@ -17,6 +17,9 @@ stacks on the spine's east side, and the monitor keep-out north-west of the cent
 vla_partition`, commit 908cb00, excerpt in `runs/signoff/vla_partition.txt`). The top has not yet
 passed one. The table gives what has been measured so far.
 
+The RTL is frozen at commit 62fa959. The partition is 95.742 x 130.68 um (12,511.6 um2) and the
+top 273.24 um square (74,660.1 um2), derived in the specification's Floorplan section.
+
 ## Targets and results
 
 | Target | Specification | Measured | Run |
