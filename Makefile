@@ -141,3 +141,13 @@ memory-table-partition memory-table-top: memory-table-%:
 memory-table: memory-table-partition memory-table-top
 
 .PHONY: memory-table memory-table-partition memory-table-top
+
+# TARGETS ACROSS LEVELS
+# SLVT share of each level and the sum of the levels' IR drops, from their last
+# whole sign-off runs.
+check-levels:
+	$(PYTHON) scripts/check_levels.py \
+		$(foreach level,vla_partition vla_top,--netlist $(level)=$(BUILD)/signoff/$(level)/layout/final.v \
+		--report $(level)=$(BUILD)/signoff/$(level)/report.json)
+
+.PHONY: check-levels
