@@ -70,6 +70,16 @@ the stage does not give.
      - -
      - 58,404 die
      - `Stream-in input path`_
+   * - R1
+     - partition, 908cb00
+     - sign-off
+     - +16.1 (SS)
+     - 0
+     - +11.3 (FF)
+     - 1 edge at global route
+     - 0
+     - 6,799
+     - `Partition back end`_
    * - B1
      - top, 6f44934
      - bench
@@ -157,3 +167,34 @@ computed from those sums. Stream-in now computes every next state for both outco
 registers and selects with the accept at the register. Old and new modules ran side by side for
 1,000,000 random cycles with no difference at any port. The top then placed with WNS +76.1 ps
 and TNS 0. The worst path is now ``m_axis_tready`` to ``u_stream_out.m_axis_tdata``.
+
+Partition back end
+------------------
+
+The clock tree is built from LVT buffers with the clock wires estimated on M5, skew bounded at
+25 ps and slew at 45 ps. The four local macros are taken off the tree before it is built and
+hung on their own buffers from the root's net afterwards, which clocks them 4 to 6 ps ahead of
+their input registers at the fast corner. Timing repair then runs at the slow and fast corners
+together with the SDC read again after the tree, so the port budgets follow the mean clock
+arrival.
+
+A first route found one M4 spacing violation between the two macro pairs, which had been placed
+20 nm apart. The floorplan now leaves 0.108 um between them, and the partition routed with no
+violation.
+
+==========================  ===============  ===============  ========
+Stage                       Setup SS / FF    Hold SS / FF     Overflow
+==========================  ===============  ===============  ========
+clock tree, estimated RC    +26.8 / +166.0   +27.6 / +10.0
+global route                +16.4 / +164.2   +15.8 / -0.2     1 edge
+after global-route repair   +24.1 / +159.2   +30.4 / +10.5
+detailed route, extracted   +25.5 / +156.1   +29.4 / +10.2
+whole sign-off              +16.1 / +148.3   +28.7 / +11.3
+==========================  ===============  ===============  ========
+
+Figures are in ps. The whole sign-off run at commit 908cb00 passed every check (``SIGNOFF PASS
+vla_partition``): insertion delay 177 ps at the slow corner, skew 31 ps, clock slew 32.5 ps at the
+typical corner, port skew 16.1 ps, static IR drop 0.53% on each rail (limit 1.0%), workload power
+24.2 mW, no DRC marker beyond the stock ones, LVS and routing clean. DRC ran on 36 of the die's
+140 windows, as the command does for ASAP7, and LVS extracts no devices on ASAP7. The mutant draw
+of this run left seven survivors within the bars, which get tests of their own.
