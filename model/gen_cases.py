@@ -829,8 +829,54 @@ def case_flags():
     for _ in range(200):
         traffic.fill(program[index])
         index += 1
+    index += 4
+
+    # abs of negative operands, each magnitude bit set in some lane
+    magnitudes = [1 << lane for lane in range(15)] + [0x7FFF]
+    abs_rows = [[(-magnitude) & 0xFFFF for magnitude in magnitudes],
+                [(-(magnitudes[(lane + 5) % 16] | 0x0004)) & 0xFFFF for lane in range(16)]]
+    for row in abs_rows:
+        case.tile([row])
+    for position in range(len(abs_rows)):
+        program[index + position].set("sm_op", SM_WAIT)
+    index += len(abs_rows)
+    loaded = len(case.tiles[0][0])
+    for position in range(len(abs_rows)):
+        program[index + position].set("sm_op", SM_LOAD)
+        program[index + position].set("sm_row", loaded + position)
+        program.move(index + position + 3, "alu_a", SRC_SHARED)
+        program[index + position + 3].set("alu_op", model.ALU["abs"])
+        send_source(program, index + position + 5, SRC_ALU, out_rows())
+    for position in range(len(abs_rows) + 1):
+        program[index + len(abs_rows) + position].set("sm_op", SM_RELEASE)
+    index += len(abs_rows) + 7
+    for position, value in enumerate((0x8001, 0xFFFC, 0x8000, 0xEDCC, 0xFFFF)):
+        program.move(index + position, "alu_a", SRC_IMM)
+        program.imm(index + position, value)
+        program[index + position].set("alu_op", model.ALU["abs"])
+        send_source(program, index + position + 2, SRC_ALU, out_rows())
+    index += 9
+
+    # Each wait tile here is held, because its tile is offered only once the wait is taken. Its own
+    # ALU trigger must not replace the opcode of the trigger in the bundle before it.
+    for operation in ("add", "max", "shl"):
+        program.move(index, "alu_a", SRC_IMM)
+        program.move(index, "alu_b", SRC_IMM)
+        program.imm(index, 0x1234)
+        program[index].set("alu_op", model.ALU[operation])
+        program[index + 1].set("sm_op", SM_WAIT)
+        program[index + 1].set("alu_op", model.ALU["sub" if operation != "shl" else "xor"])
+        program.move(index + 1, "alu_a", SRC_IMM)
+        program.imm(index + 1, 0x0F0F)
+        case.tile([random_row(rng)], gate=index + 2)
+        send_source(program, index + 2, SRC_ALU, out_rows())
+        last_row = out_rows()
+        send_source(program, index + 3, SRC_ALU, last_row)
+        program[index + 5].set("sm_op", SM_RELEASE)
+        index += 6
+
     program[index + 2].set("sm_op", SM_SEND)
-    program[index + 2].set("sm_row", 0)
+    program[index + 2].set("sm_row", last_row)
     lanes, words = run_case(case)
     return emit(case, lanes, words, simple_ring(case))
 
@@ -862,6 +908,24 @@ def case_cordic():
     case.tile(rows)
     program = case.program
     program[0].set("sm_op", SM_WAIT)
+
+    # The first bundle after reset triggers, and a trigger two bundles later is dropped. The first
+    # group's trigger, in bundle 5, lands at bundle 13, and bundles 8 to 12 see bundle 0's result.
+    program.move(0, "cor_x", SRC_IMM)
+    program.move(0, "cor_y", SRC_IMM)
+    program.imm(0, 0x3A51)
+    program.move(2, "cor_x", SRC_IMM)
+    program.imm(2, 0x0123)
+    program[2].set("cor_go", 1)
+    program[0].set("cor_go", 1)
+    early_rows = RowRotation(range(370, 374))
+    send_source(program, 8, SRC_MAG, early_rows())
+    program.move(9, "st", SRC_ANG)
+    program[10].set("sm_op", SM_STORE_SEND)
+    program[10].set("sm_row", early_rows())
+    send_source(program, 11, SRC_MAG, early_rows())
+    early_beats = 3
+
     index = 1
     out_rows = RowRotation(range(300, 364))
     for group in range(len(rows) // 2):
@@ -884,12 +948,49 @@ def case_cordic():
         program[index + 14].set("sm_op", SM_STORE_SEND)
         program[index + 14].set("sm_row", out_rows())
         index += 16
+
+    # triggers every four bundles, each vector in another quadrant and octant, with stall slots
+    spaced = []
+    for number in range(16):
+        magnitude_x = rng.randrange(1000, 30000)
+        magnitude_y = rng.randrange(1000, 30000)
+        if (magnitude_y > magnitude_x) != bool(number & 4):
+            magnitude_x, magnitude_y = magnitude_y, magnitude_x
+        x = -magnitude_x if number & 1 else magnitude_x
+        y = -magnitude_y if number & 2 else magnitude_y
+        spaced.append((x, y))
+    rng.shuffle(spaced)
+    start = index + 1
+    for number, (x, y) in enumerate(spaced):
+        at = start + 4 * number
+        program.move(at - 1, "cor_x", SRC_IMM)
+        program.imm(at - 1, x)
+        program.move(at, "cor_y", SRC_IMM)
+        program.imm(at, y)
+        program[at].set("cor_go", 1)
+        program.move(at + 8, "st", SRC_ANG)
+        program[at + 9].set("sm_op", SM_STORE_SEND)
+        program[at + 9].set("sm_row", out_rows())
+        program.move(at + 9, "st", SRC_MAG)
+        program[at + 10].set("sm_op", SM_STORE_SEND)
+        program[at + 10].set("sm_row", out_rows())
+        program[at + 1 + number % 4].gap = 1 + number % 3
+    index = start + 4 * len(spaced) + 12
+
     lanes, words = run_case(case)
+    first = model.cordic(0x3A51, 0x3A51)
+    assert [lanes.beats[number][0][0] for number in range(early_beats)] == [first[0], first[1], first[0]]
     for group in range(len(rows) // 2):
         for lane in range(16):
             expected = model.cordic(rows[2 * group][lane], rows[2 * group + 1][lane])
-            got = (lanes.beats[2 * group][0][lane], lanes.beats[2 * group + 1][0][lane])
+            got = (lanes.beats[early_beats + 2 * group][0][lane],
+                   lanes.beats[early_beats + 2 * group + 1][0][lane])
             assert got == expected
+    spaced_beats = early_beats + len(rows)
+    for number, (x, y) in enumerate(spaced):
+        magnitude, angle = model.cordic(x & 0xFFFF, y & 0xFFFF)
+        assert lanes.beats[spaced_beats + 2 * number][0] == [angle] * 16
+        assert lanes.beats[spaced_beats + 2 * number + 1][0] == [magnitude] * 16
     return emit(case, lanes, words, simple_ring(case))
 
 
@@ -978,6 +1079,11 @@ def case_resets(seed):
     program[index + 2].set("sm_op", SM_STORE_SEND)
     program[index + 2].set("sm_row", out_rows())
     program.write(index + 2, 9, SRC_MAC)
+
+    # the shuffle result reads 0 until the phase's own shuffle lands
+    program.move(index + 2, "st", SRC_SHUFFLE)
+    program[index + 3].set("sm_op", SM_STORE_SEND)
+    program[index + 3].set("sm_row", out_rows())
     program.write(index + 3, 10, SRC_SHUFFLE)
     program.move(index + 3, "st", SRC_SHARED)
     program[index + 4].set("sm_op", SM_STORE_SEND)
@@ -1038,6 +1144,9 @@ def case_resets(seed):
     program[index].set("sh_pat", 28)
     program[index].set("lm_op", LM_LOAD)
     program.imm(index, 21)
+    program.move(index + 1, "st", SRC_SHUFFLE)
+    program[index + 2].set("sm_op", SM_STORE_SEND)
+    program[index + 2].set("sm_row", out_rows())
     program.write(index + 3, 10, SRC_SHUFFLE)
     program.write(index + 4, 11, SRC_PIX1)
     index = store_registers(program, index + 5, [10, 11], [out_rows() for _ in range(2)], send=True)
