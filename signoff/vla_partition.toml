@@ -47,3 +47,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement; the RTL leaves scan_in unread and scan_out low"
+
+# The partition's own output ports in every cycle, which the top's bench reads only where the
+# top uses them.
+[[extra_bench]]
+top = "vla_partition_tb"
+files = ["tb/vla_partition_tb.sv"]
+plusargs = ["+seed=1"]
