@@ -60,3 +60,59 @@ route-partition: $(partition_build)/final.def
 gds-partition: $(partition_build)/vla_partition.gds
 
 .PHONY: route-partition gds-partition signoff-partition
+
+# TOP STAGES
+top_build := $(BUILD)/vla_top
+
+$(eval $(call layout_stage,vla_top,top,7_cts,$(top_build)/6_place.odb))
+$(eval $(call layout_stage,vla_top,top,8_route,$(top_build)/7_cts.odb))
+
+$(top_build)/final.def: $(top_build)/8_route.odb
+	@test -f $@ || { echo "8_route wrote no $@"; exit 1; }
+
+# The partition's own GDS fills its cell, so it stays a cell of its own.
+$(top_build)/gds.stamp: FORCE | $(top_build)/final.def $(partition_build)/vla_partition.gds
+	$(call write_stamp,gds $(gds_vts),$(top_build)/final.def $(partition_build)/vla_partition.gds \
+		$(partition_build)/vla_partition.lef scripts/gds_merge.py flow/backend.mk)
+
+$(top_build)/vla_top.gds: $(top_build)/gds.stamp
+	@echo "GDS of vla_top"
+	@$(PYTHON) scripts/gds_merge.py --lyt $(gds_technology) --def $(top_build)/final.def \
+		$(addprefix --lef ,$(gds_lefs) $(partition_build)/vla_partition.lef) $(addprefix --gds ,$(gds_cells)) \
+		--black-box 'fakeram_*' --block vla_partition=$(partition_build)/vla_partition.gds \
+		--out $@ > $(top_build)/logs/gds.log 2>&1 || (tail -n 20 $(top_build)/logs/gds.log; exit 1)
+	@tail -n 2 $(top_build)/logs/gds.log
+
+# SIGN-OFF OF THE TOP
+# The partition's run must have passed on the same GDS and RTL first.
+signoff-top: SIGNOFF_CORES := 4
+signoff-top: $(top_build)/final.def $(top_build)/vla_top.gds
+	@echo "sign-off of vla_top"
+	$(call run_signoff,vla_top,$(BUILD)/signoff/vla_top,)
+
+route-top: $(top_build)/final.def
+gds-top: $(top_build)/vla_top.gds
+
+.PHONY: route-top gds-top signoff-top
+
+# FLAT TIMING
+# The top and the four partition copies in one netlist, each with the
+# parasitics of its own sign-off run: setup at the slow corner and hold at
+# the fast one, a session each. Both corners run before the target fails.
+FLAT_TOP ?= $(BUILD)/signoff/vla_top
+FLAT_PARTITION ?= $(BUILD)/signoff/vla_partition
+FLAT_SDC ?= constraints/vla_top.func.sdc
+flat_build := $(BUILD)/flat_timing
+
+flat-timing:
+	@mkdir -p $(flat_build)
+	@status=0; for corner in slow fast; do \
+		echo "flat timing, $$corner corner"; \
+		CORNER=$$corner TOP_DIR=$(FLAT_TOP) PARTITION_DIR=$(FLAT_PARTITION) SDC=$(FLAT_SDC) \
+			REPORT=$(flat_build)/$$corner.rpt $(PNR) scripts/flat_timing.tcl > $(flat_build)/$$corner.log 2>&1 \
+			|| status=1; \
+		head -n 9 $(flat_build)/$$corner.rpt 2>/dev/null || true; \
+		grep -h -E '^Error|^flat .* fails' $(flat_build)/$$corner.log || true; \
+	done; exit $$status
+
+.PHONY: flat-timing

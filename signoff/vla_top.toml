@@ -65,6 +65,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement; the RTL leaves scan_in unread and scan_out low"
 
+[[allow]]
+what = "unread_input"
+names = ["bundle_data[0]"]
+reason = "bit 0 of the bundle is reserved by the sequencer link, and the transport stores bits 95 to 1 only"
+
 # RESETS
 [[crossing]]
 scheme = "reset"
@@ -77,6 +82,11 @@ scheme = "other"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "test_mode replaces every synchronized reset by its pin, so scan controls the resets directly"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.u_sync.second_stage"]
+reason = "the core's synchronized reset, read by the ring node as the core's running state through u_ring_node.u_core_state_sync; a core register write is refused while it is low"
 
 # CONFIGURATION, RING TO CORE
 [[crossing]]
@@ -104,3 +114,23 @@ reason = "acknowledge and status request toggles, synchronized by u_ring_node.u_
 scheme = "qualified"
 from = ["u_config_cross*status_word*"]
 reason = "held status word, taken by the ring node only when the synchronized status toggle differs from its acknowledge"
+
+[power]
+# The chip's bumps, on a 43.2 um grid per rail over the whole die, land on the
+# M9 straps of their rail, VSS's grid shifted 16.2 um from VDD's in both axes.
+sources.VDD = [
+    ["M9", 21.6, 21.6], ["M9", 64.8, 21.6], ["M9", 108.0, 21.6], ["M9", 151.2, 21.6], ["M9", 194.4, 21.6], ["M9", 237.6, 21.6],
+    ["M9", 21.6, 64.8], ["M9", 64.8, 64.8], ["M9", 108.0, 64.8], ["M9", 151.2, 64.8], ["M9", 194.4, 64.8], ["M9", 237.6, 64.8],
+    ["M9", 21.6, 108.0], ["M9", 64.8, 108.0], ["M9", 108.0, 108.0], ["M9", 151.2, 108.0], ["M9", 194.4, 108.0], ["M9", 237.6, 108.0],
+    ["M9", 21.6, 151.2], ["M9", 64.8, 151.2], ["M9", 108.0, 151.2], ["M9", 151.2, 151.2], ["M9", 194.4, 151.2], ["M9", 237.6, 151.2],
+    ["M9", 21.6, 194.4], ["M9", 64.8, 194.4], ["M9", 108.0, 194.4], ["M9", 151.2, 194.4], ["M9", 194.4, 194.4], ["M9", 237.6, 194.4],
+    ["M9", 21.6, 237.6], ["M9", 64.8, 237.6], ["M9", 108.0, 237.6], ["M9", 151.2, 237.6], ["M9", 194.4, 237.6], ["M9", 237.6, 237.6],
+]
+sources.VSS = [
+    ["M9", 37.8, 37.8], ["M9", 81.0, 37.8], ["M9", 124.2, 37.8], ["M9", 167.4, 37.8], ["M9", 210.6, 37.8], ["M9", 253.8, 37.8],
+    ["M9", 37.8, 81.0], ["M9", 81.0, 81.0], ["M9", 124.2, 81.0], ["M9", 167.4, 81.0], ["M9", 210.6, 81.0], ["M9", 253.8, 81.0],
+    ["M9", 37.8, 124.2], ["M9", 81.0, 124.2], ["M9", 124.2, 124.2], ["M9", 167.4, 124.2], ["M9", 210.6, 124.2], ["M9", 253.8, 124.2],
+    ["M9", 37.8, 167.4], ["M9", 81.0, 167.4], ["M9", 124.2, 167.4], ["M9", 167.4, 167.4], ["M9", 210.6, 167.4], ["M9", 253.8, 167.4],
+    ["M9", 37.8, 210.6], ["M9", 81.0, 210.6], ["M9", 124.2, 210.6], ["M9", 167.4, 210.6], ["M9", 210.6, 210.6], ["M9", 253.8, 210.6],
+    ["M9", 37.8, 253.8], ["M9", 81.0, 253.8], ["M9", 124.2, 253.8], ["M9", 167.4, 253.8], ["M9", 210.6, 253.8], ["M9", 253.8, 253.8],
+]

@@ -51,6 +51,7 @@ set pin_groups {
 set pin_layers_h   {M4 M6}
 set pin_layers_v   {M5 M7}
 set pin_spacing    2                ;# tracks
+set pin_strap_clearance 0.12        ;# um from a strap edge to the nearest pin
 
 # POWER
 set tap_master     TAPCELL_ASAP7_75t_R
@@ -62,12 +63,16 @@ set m5_offset      1.08
 set m6_width       0.288
 set m6_pitch       4.32
 set m6_offset      2.16
+set m7_width       0.544            ;# under the 640 nm that M7 allows
+set m7_pitch       10.8
+set m7_offset      5.4
 set m8_width       1.6
-set m8_pitch       21.6
+set m8_pitch       10.8             ;# at 21.6 the top dropped 2.5%, over its 2%
 set m8_offset      5.4
 set m9_width       1.6
-set m9_pitch       21.6
+set m9_pitch       10.8
 set m9_offset      5.4
+set m6_cut_pitch   {0.34 0.08}      ;# V6 cuts 45 nm apart, as the deck wants
 set m9_cut_pitch   0.114            ;# closer V8 cuts fail the GDS wire check
 set supply_pin_layer M9
 set signal_layers  M2-M7
@@ -92,3 +97,30 @@ set sync_pattern   {[./](first|second)_stage\$}
 # PLACEMENT
 set place_density  0.62
 set place_seed     1
+
+# CLOCK TREE
+# The partitions' clock pins are sinks with the insertion delay of their
+# timing views, so the tree reaches them that much ahead of the spine
+# registers. The shared macros come off the tree before it is built.
+set clock_wire_layer M5
+set clock_buffers  {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root     BUFx16f_ASAP7_75t_L
+set clock_max_skew 25               ;# ps, port registers within 30 of the mean
+set clock_max_slew 45               ;# ps at the slow corner, 60 allowed at typical
+set clock_port     core_clk
+set macro_clock_pin clk
+set macro_clock_buffer BUFx12_ASAP7_75t_L
+set macro_clock_levels 3            ;# tree levels above the leaf that a macro is fed from
+
+# REPAIR
+set setup_margin   10               ;# ps
+set hold_margin    10               ;# ps, as in the partition
+set port_buffer    BUFx2_ASAP7_75t_R
+set test_reset_ports {core_rst_n}
+set reset_delay_cell BUFx2_ASAP7_75t_R
+set reset_delay_stages 5             ;# about 60 ps at the fast corner, where removal missed by 23 without them
+
+# ROUTING
+set route_adjustment 0.25           ;# capacity held back on M2 to M7 for the router
+set fill_masters   {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set extraction_rules rcx_patterns.rules

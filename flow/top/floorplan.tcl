@@ -126,5 +126,21 @@ foreach {group patterns edge} $pin_groups {
     lassign [dict get $regions $edge] side low high
     set_io_pin_constraint -pin_names [dict get $groups $group] -region $side:$low-$high
 }
+
+# The M5 to M7 straps of the grid run out to the die edge, VDD and VSS
+# alternating at half their pitch. Pins on the same layer beside a strap end
+# break its spacing, so each edge keeps its pins clear of the straps that
+# meet it.
+set exclusions {}
+foreach {sides offset pitch width} [list {top bottom} $m5_offset $m5_pitch $m5_width \
+        {top bottom} $m7_offset $m7_pitch $m7_width {left} $m6_offset $m6_pitch $m6_width] {
+    set reach [expr {$width / 2 + $pin_strap_clearance}]
+    for {set centre [expr {fmod($offset, $pitch / 2)}]} {$centre < $die_width} {set centre [expr {$centre + $pitch / 2}]} {
+        foreach side $sides {
+            lappend exclusions -exclude [format "%s:%.3f-%.3f" $side [expr {max(0.0, $centre - $reach)}] \
+                [expr {min($die_width, $centre + $reach)}]]
+        }
+    }
+}
 place_pins -hor_layers $pin_layers_h -ver_layers $pin_layers_v \
-    -min_distance $pin_spacing -min_distance_in_tracks
+    -min_distance $pin_spacing -min_distance_in_tracks {*}$exclusions
