@@ -80,7 +80,7 @@ their plusargs.
      - minor
      - The tree clocks the macros slightly ahead of their input registers. Remaining hold buffers
        are counted in the estimates.
-     - not run yet (needs the clock tree)
+     - fast-corner hold in both sign-off runs, and the memory table
    * - C1
      - Local loads A and B in consecutive bundles followed by a stall slot. B's read lands at the
        stall edge and replaces A before a later bundle moves A.

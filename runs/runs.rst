@@ -80,6 +80,26 @@ the stage does not give.
      - 0
      - 6,799
      - `Partition back end`_
+   * - R2
+     - top, before 2e55636
+     - sign-off, run 1
+     - -
+     - -
+     - -32.7 (removal, shift)
+     - -
+     - many
+     - -
+     - `Top back end`_
+   * - R3
+     - top, 2e55636
+     - sign-off, run 4
+     - +97.8 (SS)
+     - 0
+     - +4.2 (FF)
+     - 12 tracks on M6
+     - 0
+     - 74,660 die
+     - `Top back end`_
    * - B1
      - top, 6f44934
      - bench
@@ -198,3 +218,39 @@ typical corner, port skew 16.1 ps, static IR drop 0.53% on each rail (limit 1.0%
 24.2 mW, no DRC marker beyond the stock ones, LVS and routing clean. DRC ran on 36 of the die's
 140 windows, as the command does for ASAP7, and LVS extracts no devices on ASAP7. The mutant draw
 of this run left seven survivors within the bars, which get tests of their own.
+
+Top back end
+------------
+
+The top's tree runs from ``core_clk`` on the north edge down the spine. The partitions' clock pins
+stay on it as sinks, balanced with the insertion delay of their routed views (177 ps at the slow
+corner). The eight shared macros are taken off before the tree is built and fed from their own
+buffers afterwards, which clocks them 28 to 61 ps ahead of the mean register arrival at the slow
+corner and 12 to 31 ps at the fast corner. That is more lead than planned, and setup still holds.
+
+The first whole sign-off run of the top failed six checks:
+
+* ``structure``: ``bundle_data[0]`` is unread. The bit is reserved by the bundle format, so it is
+  listed with that reason.
+* ``crossings``: the core's reset state, which the ring node reads through a plain synchronizer,
+  had no entry. It is listed as a synchronizer crossing.
+* ``lvs`` and most of ``drc``: the GDS merge placed the three mirrored partition copies wrongly,
+  because the reader resolved a relative LEF path differently. The merge now takes absolute paths.
+* ``slack``: removal at the reset synchronizers missed by up to 32.7 ps in the shift mode, which
+  the flow did not repair because the functional constraints drop hold from the reset ports. Five
+  buffers now precede the synchronizers' clear pins.
+* ``ir``: 2.50% on VDD and 2.52% on VSS against the top's 2.0%, at the shared macros. M7 straps
+  were added under the M9 straps and the M8 and M9 pitch was halved to 10.8 um.
+
+The second run lost only the port buffer of ``s_axis_tvalid`` (repair had removed it), the third a
+2.7 ps removal miss at the fast corner. The fourth passed every check but ``record``: setup
++97.8 ps, hold +4.2 ps, IR drop 1.14% (VDD) and 1.12% (VSS), power 137.0 mW. Global route left
+12 tracks of overflow on M6 between the paired shared macros, and detailed route finished with no
+violation. DRC ran on 157 of the die's 784 windows, as the command samples ASAP7.
+
+Flat timing across the hierarchy, from both levels' sign-off netlists and parasitics, gave
++35.3 ps of setup at the slow corner (inside a partition's CORDIC) and +10.0 ps of hold at the
+fast corner. Paths across the boundary kept at least 326 ps of setup: the top used at most 40.4%
+of the period against its 70%, and a partition at most 16.6% against its 30%. Paths to and from
+the top's ports are reported but not judged by that script. They read -6.1 ps there, because its
+mean clock arrival also counts the partitions' registers, which the top's own sign-off leaves out.

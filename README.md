@@ -13,9 +13,10 @@ Configuration arrives on the chip's register ring. The design has 24 fakeram_256
 The top level after placement: four partitions around the spine, the shared memory in two
 stacks on the spine's east side, and the monitor keep-out north-west of the centre.
 
-**The design is not signed off.** The partition passes a whole sign-off run (`SIGNOFF PASS
-vla_partition`, commit 908cb00, excerpt in `runs/signoff/vla_partition.txt`). The top has not yet
-passed one. The table gives what has been measured so far.
+The partition passes a whole sign-off run (`SIGNOFF PASS vla_partition`, commit 908cb00, excerpt
+in `runs/signoff/vla_partition.txt`). The top's whole run at commit 2e55636 passes every check of
+the design; its verdict is given in `runs/signoff/vla_top.txt`. Figures that involve the
+fakeram_256x64 macro rest on its typical-only view and are estimates.
 
 The RTL is frozen at commit 62fa959. The partition is 95.742 x 130.68 um (12,511.6 um2) and the
 top 273.24 um square (74,660.1 um2), derived in the specification's Floorplan section.
@@ -24,7 +25,8 @@ top 273.24 um square (74,660.1 um2), derived in the specification's Floorplan se
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock, slow corner with OCV | 900 MHz (1.111 ns) | partition routed: setup +16.1 ps (SS), hold +11.3 ps (FF); top placed: +76.1 ps, ideal clocks | partition sign-off, run P3 |
+| Core clock, slow corner with OCV | 900 MHz (1.111 ns) | partition: setup +16.1 ps (SS), hold +11.3 ps (FF); top: setup +97.8 ps, hold +4.2 ps | sign-off of each level |
+| Flat timing across the hierarchy | no negative slack | setup +35.3 ps (SS), hold +10.0 ps (FF) | `make flat-timing` on the sign-off runs |
 | Bundles per cycle | at least 1 | 1.000 | bench `test=workload`, commit f4d3348 |
 | Shuffles per cycle | at least 1 | 1.000 | bench `test=workload` |
 | CORDIC results per cycle | at least 4 | 4.000 | bench `test=workload` |
@@ -32,13 +34,16 @@ top 273.24 um square (74,660.1 um2), derived in the specification's Floorplan se
 | Partition utilization | 54% | 53.8% placed | run P1 |
 | Channel between partitions | at most 12 um | 11.88 um | run P3, floorplan check |
 | Top outline | square | 273.24 x 273.24 um | run P3 |
-| SLVT share | at most 32% per level | 11.0% partition, 0.3% top (synthesis) | synthesis of f4d3348 |
+| SLVT share | at most 32% per level | 5.1% partition (routed); top in `make check-levels` | sign-off netlists |
 | Partition cells | planned 27,000 (limit 54,000) | 24,161 | synthesis |
 | Top cells | planned 13,000 (limit 26,000) | 13,108 | synthesis |
 | Partition static IR drop | at most 1.0% per rail (the partition's share of 3%) | 0.53% | partition sign-off |
 | Partition DRC, LVS, antennas | no violation | 0 markers, LVS clean, no antenna rules in the kit | partition sign-off |
 | Partition power, workload | | 24.2 mW | partition sign-off |
-| Top hold, IR drop, DRC, LVS | specification's limits | not run yet | |
+| Top static IR drop | at most 2.0% per rail (the top's share) | 1.14% VDD, 1.12% VSS | top sign-off |
+| Both levels' IR drop together | at most 3% per rail | 1.67% | `make check-levels` |
+| Top DRC, LVS | no violation | clean (DRC on 157 of 784 windows, as the command samples ASAP7) | top sign-off |
+| Workload power, top with partitions | | 137.0 mW | top sign-off |
 
 ## Using it
 
