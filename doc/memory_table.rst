@@ -56,11 +56,25 @@ macros (``write_half0``, ``write_half1``) meet the macro's 50 ps hold time with 
 spare. The read data leaves the macro about 240 ps after its clock at SS and passes the bank select
 to the load registers (``load_pixel0``, ``load_pixel1``) with more than 600 ps left.
 
-The top's shared memory has no figures yet. Its routed sign-off run did not exist when the table
-was made (``build/signoff/vla_top`` held only the bench and design checks), so the script stopped
-on the missing ``layout/final.v``. A trial on the top's placed netlist, without parasitics, found
-all eight macros and their pins, but its slacks mean nothing before the clock tree and are not
-given.
+The top's shared memory, from its whole sign-off run at commit 2e55636 (``make
+memory-table-top``), in ps and estimates for the same reason:
+
+=====================================  ================  ==============  ================
+Replacement                            rd_out setup SS   rd_out hold FF  input hold FF
+=====================================  ================  ==============  ================
+u_shared_mem/u_bank0_slice0            554.1             162.4           34.1
+u_shared_mem/u_bank0_slice1            563.6             153.4           33.3
+u_shared_mem/u_bank0_slice2            589.4             179.7           35.8
+u_shared_mem/u_bank0_slice3            605.3             175.8           15.7
+u_shared_mem/u_bank1_slice0            555.4             159.7           36.1
+u_shared_mem/u_bank1_slice1            562.7             151.7           32.6
+u_shared_mem/u_bank1_slice2            588.1             178.9           25.0
+u_shared_mem/u_bank1_slice3            605.6             173.2           13.3
+=====================================  ================  ==============  ================
+
+The read data reach the stream-out beat and skid registers and the shared load register with more
+than 550 ps to spare. The tightest figure is again hold into the macro, 13.3 ps after the 50 ps
+hold time, on the store data that come from partition ``u_part_se``.
 
 Method
 ------
@@ -106,7 +120,6 @@ the two gives the 0.4 ps.
 Not checked
 -----------
 
-* The top's shared memory, until its routed sign-off run exists.
 * Paths through a partition into the shared memory, which the top times by the partition's
   Liberty view.
 * The macro at SS or FF. Its typical view serves both corners with the 10% derate.

@@ -13,9 +13,10 @@ Configuration arrives on the chip's register ring. The design has 24 fakeram_256
 The top level after placement: four partitions around the spine, the shared memory in two
 stacks on the spine's east side, and the monitor keep-out north-west of the centre.
 
-The partition passes a whole sign-off run (`SIGNOFF PASS vla_partition`, commit 908cb00, excerpt
-in `runs/signoff/vla_partition.txt`). The top's whole run at commit 2e55636 passes every check of
-the design; its verdict is given in `runs/signoff/vla_top.txt`. Figures that involve the
+Both levels pass a whole sign-off run: `SIGNOFF PASS vla_partition` at commit 908cb00 and
+`SIGNOFF PASS vla_top` at commit 2e55636 (excerpts in `runs/signoff/`). The partition's own bench
+was added after its whole run and has passed the partition's design, bench, coverage and mutant
+checks since, but the partition's whole run has not been repeated with it. Figures that involve the
 fakeram_256x64 macro rest on its typical-only view and are estimates.
 
 The RTL is frozen at commit 62fa959. The partition is 95.742 x 130.68 um (12,511.6 um2) and the
@@ -34,7 +35,7 @@ top 273.24 um square (74,660.1 um2), derived in the specification's Floorplan se
 | Partition utilization | 54% | 53.8% placed | run P1 |
 | Channel between partitions | at most 12 um | 11.88 um | run P3, floorplan check |
 | Top outline | square | 273.24 x 273.24 um | run P3 |
-| SLVT share | at most 32% per level | 5.1% partition (routed); top in `make check-levels` | sign-off netlists |
+| SLVT share | at most 32% per level | 5.1% partition, 0.1% top | `make check-levels` on the sign-off netlists |
 | Partition cells | planned 27,000 (limit 54,000) | 24,161 | synthesis |
 | Top cells | planned 13,000 (limit 26,000) | 13,108 | synthesis |
 | Partition static IR drop | at most 1.0% per rail (the partition's share of 3%) | 0.53% | partition sign-off |
