@@ -151,3 +151,13 @@ check-levels:
 		--report $(level)=$(BUILD)/signoff/$(level)/report.json)
 
 .PHONY: check-levels
+
+# SIGN-OFF OF EVERY LEVEL
+# Both levels from the RTL to GDS, their whole sign-off runs one after the
+# other, and the project's own checks.
+signoff:
+	@$(MAKE) --no-print-directory signoff-partition
+	@$(MAKE) --no-print-directory signoff-top
+	@$(MAKE) --no-print-directory flat-timing check-levels scan-shift reset-4state memory-table
+
+.PHONY: signoff

@@ -55,7 +55,7 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the model's self-test, the sign-off command's lock, design, bench, coverage and mutant
 checks on the top's bench, the partition's flow through placement with its floorplan check, the
 proof that the placed partition's netlist equals the RTL, and the early sign-off of both levels.
-Other targets: `make synth`, `make place-partition`, `make place-top`, `make scan-shift`,
+`make signoff` builds both levels to GDS and runs both whole sign-off runs and the own checks, one after the other. It has not been run as a single target yet; its steps were run one by one for the figures above. Other targets: `make synth`, `make place-partition`, `make place-top`, `make scan-shift`,
 `make reset-4state`, `make equivalence`.
 
 Required tools: the machine's `signoff` command (the project's sign-off), the synthesis, layout,
