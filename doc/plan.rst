@@ -238,8 +238,8 @@ lie on the die boundary. The spine holds the transport in its north band, the cr
 middle band, the shared memory in two stacks on its east side, and the stream engines at its south
 end. The channel between the north and the south partitions is at most 12 um wide.
 
-Sizes snap to the ASAP7 rows (0.270 um) and sites (0.054 um). The outline is derived from each
-synthesis by the floorplan stage, from the netlist's cell and macro area:
+Sizes snap to the ASAP7 rows (0.270 um) and sites (0.054 um). The outline was derived from the
+synthesis at the RTL freeze, from the netlist's cell and macro area:
 
 * placed area = (cell area + growth of the flops into their scan twins) x 1.03 for port and repair
   buffers + macro area;
@@ -266,6 +266,12 @@ channel                            11.88 um            44 rows, at most 12 um
 die                                273.24 x 273.24 um  2 x 130.68 + 11.88, square
 spine                              81.756 um           273.24 - 2 x 95.742
 =================================  ==================  ==========================================
+
+Since the freeze the outline is a fixed figure. The floorplan stage takes 1,773 sites by 484 rows
+for the partition and checks that the top comes to 273.24 um square, so that a later netlist
+cannot move the partition's edges and pins under the top. It still reports the derivation from
+the current netlist, with the utilization that the frozen outline gives (53.6% expected at the
+freeze netlist).
 
 The first cut of the plan (92.5 x 126.5 um partitions on a 265 um die) came from 27,000 cells at an
 assumed 0.15 um2 a cell. The measured netlist has fewer cells but more area per cell, so the

@@ -28,10 +28,14 @@ set core [expr {$placed / ($utilization / 100.0 - $tap_share)}]
 set excess [expr {($spine_width - $channel_height) / 2}]
 set width [expr {(-$excess + sqrt($excess * $excess + 4 * $core)) / 2}]
 
-# Whole sites across. Whole rows up, in a count of 4 modulo 8, so that the
-# height is 24 nm over a multiple of the M4 pitch (see m4_track_offset).
-set die_width [expr {round($width / $site_width) * $site_width}]
-set rows [expr {round(($width + $excess) / $row_height / 8.0 - 0.5) * 8 + 4}]
-set die_height [expr {$rows * $row_height}]
+# The outline is frozen at 1,773 sites by 484 rows, so that a later netlist
+# moves no edge or pin under the top. The derivation above is reported for
+# comparison, with the utilization that the frozen outline gives.
+set derived_width [expr {round($width / $site_width) * $site_width}]
+set derived_rows [expr {round(($width + $excess) / $row_height / 8.0 - 0.5) * 8 + 4}]
+set die_width [expr {$frozen_sites * $site_width}]
+set die_height [expr {$frozen_rows * $row_height}]
+set frozen_utilization [expr {100.0 * ($placed + $tap_share * $die_width * $die_height) / ($die_width * $die_height)}]
 puts [format "outline: cells %.1f, scan growth %.1f, macros %.1f, placed %.1f um2" $cells $scan $macros $placed]
-puts [format "outline: core %.1f um2 for %.1f %%, %.3f x %.3f um" $core $utilization $die_width $die_height]
+puts [format "outline: derived %.3f x %.3f um for %.1f %%" $derived_width [expr {$derived_rows * $row_height}] $utilization]
+puts [format "outline: frozen %.3f x %.3f um, %.1f %% utilization expected" $die_width $die_height $frozen_utilization]

@@ -11,6 +11,8 @@ set level_dir      partition
 set dont_use       {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL*}
 
 # FLOORPLAN
+set frozen_sites     1773           ;# 95.742 um, fixed at RTL freeze
+set frozen_rows      484            ;# 130.68 um
 set utilization      54.0           ;# placed cells, taps and macros over the core
 set placement_growth 0.03           ;# port and repair buffers, share of the cell area
 set tap_share        0.0051         ;# taps and end caps, share of the core

@@ -12,6 +12,7 @@ set dont_use       {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DL
 # The channel of 44 rows keeps the die on whole rows and sites and the pins
 # of the north copies on the M4 tracks.
 set channel_height 11.88
+set frozen_side    273.24           ;# um, fixed at RTL freeze
 set m4_track_offset 0.036
 set site_name      asap7sc7p5t
 
