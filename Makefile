@@ -25,7 +25,7 @@ vla_top_files := $(call design_files,$(vla_top_design))
 include tools/tools.mk
 include flow/flow.mk
 include flow/backend.mk
-include tools/own_checks.mk scripts/scan_shift.mk scripts/reset_4state.mk
+include tools/own_checks.mk scripts/scan_shift.mk scripts/reset_4state.mk scripts/pictures.mk
 
 # CONTENT STAMPS
 # A stamp holds the checksums of a stage's inputs and its settings. It is
@@ -129,18 +129,36 @@ early: early-partition early-top
 	$(BUILD)/%/placed_equivalence.stamp $(BUILD)/%/placed_equivalence.pass
 
 # MEMORY TABLE
-# Slack from and to each macro of a level, read from its last whole sign-off run.
-memory-table-partition memory-table-top: memory-table-%:
-	@mkdir -p $(BUILD)/memory_table
-	@for corner in slow fast; do \
-		LEVEL=vla_$* CORNER=$$corner sta -no_init -no_splash -exit scripts/memory_table.tcl \
-			> $(BUILD)/memory_table/vla_$*.$$corner.tsv || exit 1; \
-	done
-	@cat $(BUILD)/memory_table/vla_$*.slow.tsv $(BUILD)/memory_table/vla_$*.fast.tsv
+# Slack from and to each macro of both levels at SS and FF, read from their
+# last whole sign-off runs, one timing session a level and corner. Each run is
+# given with the commit whose tracked files equal the inputs that it recorded,
+# and a commit that does not match fails. memory-table-doc copies the tables
+# into doc/memory_table.rst.
+memory_table_runs := vla_partition=HEAD vla_top=HEAD
+memory_table_sessions := $(foreach level,vla_partition vla_top,$(foreach corner,slow fast,\
+	$(BUILD)/memory_table/$(level).$(corner).tsv))
 
-memory-table: memory-table-partition memory-table-top
+$(memory_table_sessions): $(BUILD)/memory_table/%.tsv: scripts/memory_table.tcl FORCE
+	@mkdir -p $(@D)
+	@LEVEL=$(basename $*) CORNER=$(subst .,,$(suffix $*)) sta -no_init -no_splash -exit scripts/memory_table.tcl \
+		> $@.new 2> $(@:.tsv=.log) || { tail -n 3 $@.new; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+	@tail -n 1 $@
 
-.PHONY: memory-table memory-table-partition memory-table-top
+$(BUILD)/memory_table/memory_table.rst: $(memory_table_sessions) scripts/memory_table_rst.py
+	@$(PYTHON) scripts/memory_table_rst.py --tables $(@D) --out $@ \
+		$(foreach run,$(memory_table_runs),--level $(word 1,$(subst =, ,$(run))) \
+		$(BUILD)/signoff/$(word 1,$(subst =, ,$(run))) $(word 2,$(subst =, ,$(run))))
+
+memory-table-partition memory-table-top: memory-table-%: $(BUILD)/memory_table/vla_%.slow.tsv $(BUILD)/memory_table/vla_%.fast.tsv
+	@cat $^
+
+memory-table: $(BUILD)/memory_table/memory_table.rst
+
+memory-table-doc: $(BUILD)/memory_table/memory_table.rst
+	@$(PYTHON) scripts/memory_table_rst.py --out $< --doc doc/memory_table.rst
+
+.PHONY: memory-table memory-table-partition memory-table-top memory-table-doc
 
 # TARGETS ACROSS LEVELS
 # SLVT share of each level and the sum of the levels' IR drops, from their last

@@ -10,10 +10,6 @@ if {[info exists ::env(SIGNOFF_RUN)]} {
 }
 set master fakeram_256x64
 
-# Replacement macros at each level
-set macro_counts {vla_partition 4 vla_top 8}
-set macro_pattern {^u_(local|shared)_mem[./]u_bank([01])_(half|slice)([0-3])[./]u_macro$}
-
 proc fail {message} {
     puts stderr "memory_table: $message"
     exit 1
@@ -26,15 +22,13 @@ proc need {path} {
     return $path
 }
 
-if {![dict exists $macro_counts $level]} {
+if {$level ni {vla_partition vla_top}} {
     fail "unknown level $level"
 }
 if {![dict exists {slow SS fast FF} $corner]} {
     fail "CORNER must be slow or fast, not $corner"
 }
 set tag [dict get {slow SS fast FF} $corner]
-set check [dict get {slow setup fast hold} $corner]
-set side [dict get {slow max fast min} $corner]
 
 # LIBRARIES
 suppress_msg 1212 1010
@@ -109,27 +103,46 @@ if {$bare > 0 || ![regexp {Found 0 partially} $annotation]} {
 }
 
 # MACROS
-proc worst {args} {
-    global side
-    set ends [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1 {*}$args]
+proc worst {delay args} {
+    set ends [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1 {*}$args]
     if {![llength $ends]} {
         return {}
     }
     set end [lindex $ends 0]
-    list [format %.1f [expr {[$end slack] * 1e12}]] [get_full_name [$end pin]] \
+    set slack [$end slack]
+    # An unconstrained path reports an infinite slack.
+    if {![string is double -strict $slack] || abs($slack) > 1e-6} {
+        return {}
+    }
+    list [format %.1f [expr {$slack * 1e12}]] [get_full_name [$end pin]] \
         [get_full_name [get_property $end startpoint]]
 }
 
-set macros [get_cells -hierarchical -filter "ref_name == $master" *]
-set expected [dict get $macro_counts $level]
-if {[llength $macros] != $expected} {
-    fail "$level holds [llength $macros] $master instances, not $expected"
+set memory [dict get {vla_partition u_local_mem vla_top u_shared_mem} $level]
+set units [dict get {vla_partition {half0 half1} vla_top {slice0 slice1 slice2 slice3}} $level]
+set macros {}
+foreach bank {0 1} {
+    foreach unit $units {
+        set macro [get_cells -quiet $memory.u_bank${bank}_$unit.u_macro]
+        if {$macro eq ""} {
+            set macro [get_cells -quiet $memory/u_bank${bank}_$unit/u_macro]
+        }
+        if {$macro eq "" || [get_property $macro ref_name] ne $master} {
+            fail "no $master at $memory.u_bank${bank}_$unit.u_macro in $netlist"
+        }
+        lappend macros $macro
+    }
+}
+set all_macros [get_cells -hierarchical -filter "ref_name == $master" *]
+if {[llength $all_macros] != [llength $macros]} {
+    fail "$level holds [llength $all_macros] $master instances, not [llength $macros]"
 }
 
-set found 0
-foreach macro [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $macros] {
+# Setup and hold are both reported at each corner. The limits check setup at
+# SS and hold at both, the other figures are given for the margin.
+foreach macro $macros {
     set name [get_full_name $macro]
-    if {![regexp $macro_pattern $name -> memory bank unit index]} {
+    if {![regexp {u_bank([01])_(half|slice)([0-3])} $name -> bank unit index]} {
         fail "macro $name is not a bank of the local or shared memory"
     }
     set low [expr {$unit eq "slice" && $index >= 2 ? 128 : 0}]
@@ -149,17 +162,21 @@ foreach macro [lsort -command {apply {{a b} {string compare [get_full_name $a] [
         fail "$name has [llength $outputs] rd_out and [llength $inputs] input pins, not 64 and 74"
     }
 
-    set from_output [worst -from $outputs]
-    set into_input [worst -to $inputs]
-    if {![llength $from_output] || ![llength $into_input]} {
-        fail "$name: no $check path from rd_out or into its inputs at $tag"
+    set fields [list macro $level $tag $name $assumed]
+    foreach {direction pins} [list from $outputs to $inputs] {
+        foreach delay {max min} {
+            set path [worst $delay -$direction $pins]
+            if {![llength $path]} {
+                fail "$name: no $delay path $direction its pins at $tag"
+            }
+            lassign $path slack end start
+            lappend fields $slack [expr {$direction eq "from" ? $end : $start}]
+        }
     }
-    lassign $from_output output_slack output_end
-    lassign $into_input input_slack - input_start
-    puts [join [list macro $level $tag $check $name $assumed $output_slack $output_end $input_slack $input_start] \t]
-    incr found
+    puts [join $fields \t]
 }
 
-set design_worst [format %.1f [expr {[sta::worst_slack_cmd $side] * 1e12}]]
-puts [join [list design $level $tag $check $design_worst] \t]
-puts "memory_table: $found macros of $level timed at $tag"
+set design_setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]]
+set design_hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]]
+puts [join [list design $level $tag $design_setup $design_hold] \t]
+puts "memory_table: [llength $macros] macros of $level timed at $tag"
