@@ -29,16 +29,37 @@ Pin                Edge        Requirement
 Interfaces
 ----------
 
-* The bundle link, flags and streams are timed against the mean clock arrival at the block's
-  registers. The chip must deliver inputs and take outputs within the budgets of the
-  specification: bundle inputs 500 ps, ``bundle_ready`` and flags 500 ps, stream inputs (with
-  ``m_axis_tready``) 550 ps, stream outputs (with ``s_axis_tready``) 450 ps, ring ports 4 ns on
-  ``ring_clk``.
+* The chip must deliver inputs and take outputs within the budgets of the specification: bundle
+  inputs 500 ps, ``bundle_ready`` and flags 500 ps, stream inputs (with ``m_axis_tready``)
+  550 ps, stream outputs (with ``s_axis_tready``) 450 ps, ring ports 4 ns on ``ring_clk``. The
+  budgets count from the reference given below.
 * Every input is characterized with a BUFx4_ASAP7_75t_R driver and every output with 5 fF.
 * The ring node is addressed by hop count. A flit for this block is sent with ``hop`` equal to
   the number of ring nodes before it.
 * Configuration is static. It is written while no bundle or stream is in flight, and a kernel
   waits for a write to reach the core before it relies on it.
+
+Port timing reference
+---------------------
+
+Every port budget counts from the mean clock arrival over the top's own registers, at each
+corner. These are the flops of ``vla_top`` outside the four partitions. The partitions' registers
+do not count, because the top is signed off with the partitions as timing views, and the shared
+macros and clock gates are left out as well. The chip should therefore launch into the block and
+capture from it as if its clock reached the block's registers this long after the clock pin.
+
+==============  =========  ============  ============  ============
+Clock           Registers  Slow (SS)     Typical (TT)  Fast (FF)
+==============  =========  ============  ============  ============
+``core_clk``    2,880      343.9 ps      255.9 ps      206.2 ps
+``ring_clk``    420        108.0 ps      77.8 ps       61.2 ps
+==============  =========  ============  ============  ============
+
+The arrivals are midway between the early and the late arrival, from the top's sign-off run at
+commit 2e55636. Flat timing across the hierarchy takes the same reference. Counting the
+partitions' registers as well would move the ``core_clk`` reference 23.0 ps earlier at the slow
+corner and 8.5 ps earlier at the fast one, which takes that much from the hold margin of the
+inputs and the setup margin of the outputs.
 
 Test
 ----

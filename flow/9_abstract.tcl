@@ -1,5 +1,5 @@
 source flow/load.tcl
-load_design 8_route
+load_design 9_eco
 
 # The top routes over the partition on M7 alone, so every routing layer of
 # the partition is blocked in full. Its signal pins and the M6 supply pins

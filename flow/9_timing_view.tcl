@@ -1,5 +1,5 @@
 source flow/load.tcl
-load_design 8_route
+load_design 9_eco
 
 # One corner is loaded in each session. With several, every view would get
 # the slow corner's clock-to-output and hide hold misses at the top. The

@@ -3,9 +3,18 @@ partition_build := $(BUILD)/vla_partition
 
 $(eval $(call layout_stage,vla_partition,partition,7_cts,$(partition_build)/6_place.odb))
 $(eval $(call layout_stage,vla_partition,partition,8_route,$(partition_build)/7_cts.odb))
+$(eval $(call layout_stage,vla_partition,partition,9_eco,$(partition_build)/8_route.odb))
 
-$(partition_build)/final.def: $(partition_build)/8_route.odb
-	@test -f $@ || { echo "8_route wrote no $@"; exit 1; }
+# ECO RESULT
+# The ECO stage's DEF is the hand-off, with the stage's verdict. It is copied
+# only when it differs, because the route stage writes a final.def of its own.
+define eco_result
+@cmp -s $(1)/9_eco.def $@ || cp $(1)/9_eco.def $@
+@grep -h '^9_eco: .*\(unchanged\|repaired\)' $(1)/logs/9_eco.log
+endef
+
+$(partition_build)/final.def: $(partition_build)/9_eco.odb FORCE
+	$(call eco_result,$(partition_build))
 
 # GDS
 # The cells' layouts come from the platform. The macro has none and stays an
@@ -28,10 +37,11 @@ $(partition_build)/vla_partition.gds: $(partition_build)/gds.stamp
 	@tail -n 1 $(partition_build)/logs/gds.log
 
 # VIEWS FOR THE TOP
-# Written from the routed partition with extracted parasitics, one corner a
-# session. These rules replace those that write the views from the placement.
-$(partition_build)/routed_views.stamp: FORCE | $(partition_build)/8_route.odb
-	$(call write_stamp,routed views $(view_corners),$(partition_build)/8_route.def flow/9_abstract.tcl \
+# Written from the partition after its ECO stage, with extracted parasitics,
+# one corner a session. These rules replace those that write the views from
+# the placement.
+$(partition_build)/routed_views.stamp: FORCE | $(partition_build)/9_eco.odb
+	$(call write_stamp,routed views $(view_corners),$(partition_build)/9_eco.def flow/9_abstract.tcl \
 		flow/9_timing_view.tcl flow/settings/vla_partition.tcl $(LAYOUT_COMMON) constraints/vla_partition.func.sdc)
 
 $(partition_build)/vla_partition.lef: $(partition_build)/routed_views.stamp
@@ -56,19 +66,21 @@ signoff-partition: $(partition_build)/final.def $(partition_build)/vla_partition
 	$(call run_signoff,vla_partition,$(BUILD)/signoff/vla_partition,)
 
 # TARGETS
-route-partition: $(partition_build)/final.def
+route-partition: $(partition_build)/8_route.odb
+eco-partition: $(partition_build)/final.def
 gds-partition: $(partition_build)/vla_partition.gds
 
-.PHONY: route-partition gds-partition signoff-partition
+.PHONY: route-partition eco-partition gds-partition signoff-partition
 
 # TOP STAGES
 top_build := $(BUILD)/vla_top
 
 $(eval $(call layout_stage,vla_top,top,7_cts,$(top_build)/6_place.odb))
 $(eval $(call layout_stage,vla_top,top,8_route,$(top_build)/7_cts.odb))
+$(eval $(call layout_stage,vla_top,top,9_eco,$(top_build)/8_route.odb,$(partition_build)/vla_partition.lef $(routed_timing_views)))
 
-$(top_build)/final.def: $(top_build)/8_route.odb
-	@test -f $@ || { echo "8_route wrote no $@"; exit 1; }
+$(top_build)/final.def: $(top_build)/9_eco.odb FORCE
+	$(call eco_result,$(top_build))
 
 # The partition's own GDS fills its cell, so it stays a cell of its own.
 $(top_build)/gds.stamp: FORCE | $(top_build)/final.def $(partition_build)/vla_partition.gds
@@ -90,15 +102,17 @@ signoff-top: $(top_build)/final.def $(top_build)/vla_top.gds
 	@echo "sign-off of vla_top"
 	$(call run_signoff,vla_top,$(BUILD)/signoff/vla_top,)
 
-route-top: $(top_build)/final.def
+route-top: $(top_build)/8_route.odb
+eco-top: $(top_build)/final.def
 gds-top: $(top_build)/vla_top.gds
 
-.PHONY: route-top gds-top signoff-top
+.PHONY: route-top eco-top gds-top signoff-top
 
 # FLAT TIMING
 # The top and the four partition copies in one netlist, each with the
-# parasitics of its own sign-off run: setup at the slow corner and hold at
-# the fast one, a session each. Both corners run before the target fails.
+# parasitics of its own sign-off run. Setup and hold are judged at the slow
+# and the fast corner, a session each, and both corners run before the target
+# fails. A session that ends without its PASS line fails too.
 FLAT_TOP ?= $(BUILD)/signoff/vla_top
 FLAT_PARTITION ?= $(BUILD)/signoff/vla_partition
 FLAT_SDC ?= constraints/vla_top.func.sdc
@@ -107,12 +121,15 @@ flat_build := $(BUILD)/flat_timing
 flat-timing:
 	@mkdir -p $(flat_build)
 	@status=0; for corner in slow fast; do \
-		echo "flat timing, $$corner corner"; \
+		rm -f $(flat_build)/$$corner.rpt; \
 		CORNER=$$corner TOP_DIR=$(FLAT_TOP) PARTITION_DIR=$(FLAT_PARTITION) SDC=$(FLAT_SDC) \
 			REPORT=$(flat_build)/$$corner.rpt $(PNR) scripts/flat_timing.tcl > $(flat_build)/$$corner.log 2>&1 \
 			|| status=1; \
-		head -n 9 $(flat_build)/$$corner.rpt 2>/dev/null || true; \
-		grep -h -E '^Error|^flat .* fails' $(flat_build)/$$corner.log || true; \
+		test ! -f $(flat_build)/$$corner.rpt || cat $(flat_build)/$$corner.rpt; \
+		grep -q "^PASS flat timing $$corner corner$$" $(flat_build)/$$corner.rpt 2>/dev/null || { \
+			status=1; \
+			grep -q '^FAIL' $(flat_build)/$$corner.rpt 2>/dev/null \
+				|| echo "FAIL flat timing $$corner corner: no verdict, see $(flat_build)/$$corner.log"; }; \
 	done; exit $$status
 
 .PHONY: flat-timing

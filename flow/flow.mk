@@ -58,7 +58,7 @@ check-floorplan-$(1): $(BUILD)/$(1)/6_place.odb scripts/check_floorplan.tcl
 endef
 
 $(eval $(call layout_level,vla_partition,partition,))
-$(eval $(call layout_level,vla_top,top,$(BUILD)/vla_partition/vla_partition.lef $(BUILD)/vla_partition/vla_partition_slow.lib))
+$(eval $(call layout_level,vla_top,top,$(BUILD)/vla_partition/vla_partition.lef $(foreach corner,slow typical fast,$(BUILD)/vla_partition/vla_partition_$(corner).lib)))
 
 # PARTITION VIEWS
 # The layout view and one timing view a corner, each written in a session of

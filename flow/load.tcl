@@ -32,6 +32,8 @@ if {[info exists timing_corners]} {
     set corner_reads [list {} $corner_tag]
 }
 
+# A hardened block's view is read for each corner from its own file, since a
+# slow view at the fast corner hides hold misses on the block's outputs.
 # The kit holds a second, later SIMPLE library for RVT at the fast corner.
 # The platform and synthesis use the earlier one, so only the first by date
 # is read. The macro has a typical view alone, which serves every corner.
@@ -46,7 +48,7 @@ foreach {corner_option tag} $corner_reads {
         read_liberty {*}$corner_option $platform/lib/NLDM/$master.lib
     }
     foreach lib $block_libs {
-        read_liberty {*}$corner_option $lib
+        read_liberty {*}$corner_option [string map [list CORNER [dict get {SS slow TT typical FF fast} $tag]] $lib]
     }
 }
 

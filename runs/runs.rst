@@ -100,6 +100,36 @@ the stage does not give.
      - 0
      - 74,660 die
      - `Top back end`_
+   * - E1
+     - partition, R1 database
+     - ECO stage
+     - +25.5 (SS)
+     - 0
+     - +10.2 (FF)
+     - -
+     - 0
+     - as R1
+     - `Post-route ECO stage`_
+   * - E2
+     - top, R3 database
+     - ECO stage
+     - +86.7 (SS)
+     - 0
+     - +3.5 (FF)
+     - -
+     - 0
+     - as R3
+     - `Post-route ECO stage`_
+   * - E3
+     - partition, R1 copy with hold misses planted
+     - ECO stage, sign-off slack
+     - +16.1 (SS)
+     - 0
+     - +11.3 (FF)
+     - -
+     - 0
+     - +55 buffers
+     - `Post-route ECO stage`_
    * - B1
      - top, 6f44934
      - bench
@@ -252,5 +282,208 @@ Flat timing across the hierarchy, from both levels' sign-off netlists and parasi
 +35.3 ps of setup at the slow corner (inside a partition's CORDIC) and +10.0 ps of hold at the
 fast corner. Paths across the boundary kept at least 326 ps of setup: the top used at most 40.4%
 of the period against its 70%, and a partition at most 16.6% against its 30%. Paths to and from
-the top's ports are reported but not judged by that script. They read -6.1 ps there, because its
-mean clock arrival also counts the partitions' registers, which the top's own sign-off leaves out.
+the top's ports were reported by that script but not judged. Flat timing below judges them.
+
+Post-route ECO stage
+--------------------
+
+The ECO stage (``9_eco``) runs on the routed database of each level and writes the database that
+the hand-off is made from: ``final.def``, the GDS and the partition's layout and timing views. It
+extracts the routed wires once and reads the result back for the slow and the fast corner. It then
+counts the endpoints with negative setup or hold slack at either corner and the slew, capacitance
+and fanout violators. With none, the routed database and DEF are copied under the stage's name
+unchanged, and the log says so. Otherwise the stage works as follows:
+
+* only the checks that fail are repaired, on global-route estimates, to the level's margins of
+  10 ps for setup and hold;
+* cells that the repair left alone are locked while the new and resized cells are legalized;
+* every net whose pins changed, or that reaches a new, resized or moved cell, loses its wire and
+  is routed again by an incremental global route and the detailed router;
+* the stage stops if the router leaves a violation, and writes no database;
+* fill, the supply connections, a new extraction and the corner report follow, as at the route
+  stage.
+
+``make eco-partition`` and ``make eco-top`` run the stage alone, and ``make signoff`` runs it ahead
+of the GDS. The route targets now stop at the route stage.
+
+In this run neither level had anything to repair. The figures are the stage's own, on the flow's
+extraction:
+
+==========================  ===============  ===============  ==========  =================
+Level                       Setup SS / FF    Hold SS / FF     Violations  Result
+==========================  ===============  ===============  ==========  =================
+partition, R1 database      +25.5 / +156.1   +29.4 / +10.2    0           copy of the route
+top, R3 database            +86.7 / +290.9   +16.7 / +3.5     0           copy of the route
+==========================  ===============  ===============  ==========  =================
+
+::
+
+    9_eco: violations setup 0, hold 0, slew 0, capacitance 0, fanout 0, repair margins setup 10 ps and hold 10 ps
+    9_eco: no violation at either corner, design unchanged, 9_eco is a copy of 8_route
+
+On both levels ``9_eco.odb``, ``9_eco.def`` and ``final.def`` are byte for byte the route stage's
+files (the partition's DEF has SHA-256 ``2cd80f4a...``). The partition's LEF and its three timing
+views, written again from ``9_eco.odb``, are identical to those from the route, and so are both
+GDS files. The stage took about 5 s on each level, with four threads. Note that the top's
+fast-corner hold of +3.5 ps lies under its 10 ps margin. The stage repairs only negative slack,
+as the route stage does, so the top that passed sign-off in R3 is left as it is.
+
+We planted hold misses on a copy of the partition's routed database to run the repair once
+(``tests/cases/eco_hold_plant.tcl``). The script removes the 29 hold buffers that lie on the 20
+worst hold paths at the fast corner and routes the copy again, with no violation from the router.
+Most of those paths run from an input port to its first register (``config_mac_shift`` to
+``mac_shift``, ``bundle_lane`` to ``t1_bundle``). The ten worst misses that result all run from
+``bundle_lane`` to ``t1_bundle``. The script runs like a flow stage, with ``LEVEL``, ``BUILD_DIR``
+and ``SDC`` set and ``BUILD_DIR`` holding a copy of ``8_route.odb`` and ``8_route.def``. The stage
+then ran on the copy through make, with the route stage held as it was::
+
+    make BUILD=build/eco_demo THREADS=4 -o build/eco_demo/vla_partition/8_route.odb \
+        build/eco_demo/vla_partition/final.def
+
+Both copies then went through sign-off's slack check.
+
+==========================  =================  =================  =================
+Figure                      Planted copy       After the ECO      R1 database
+==========================  =================  =================  =================
+stage, setup SS / FF        +25.5 / +156.1     +25.4 / +156.1     +25.5 / +156.1
+stage, hold SS              -25.2 (TNS -332)   +29.4              +29.4
+stage, hold FF              -21.3 (TNS -291)   +10.2              +10.2
+stage, hold endpoints miss  15                 0                  0
+sign-off slack              FAIL               PASS               PASS
+sign-off setup / hold       +16.1 / -14.1      +16.1 / +11.3      +16.1 / +11.3
+sign-off hold misses        14 of 8,374        0                  0
+==========================  =================  =================  =================
+
+::
+
+    9_eco: violations setup 0, hold 15, slew 0, capacitance 0, fanout 0, repair margins setup 10 ps and hold 10 ps
+    9_eco: 55 cells added, 0 removed, 5 resized, 0 moved, 104 nets to route again
+    9_eco: fast corner, worst setup slack  156.1 ps, worst hold slack   10.2 ps
+    9_eco: design repaired, 0 violations left
+
+Sign-off's worst planted miss was ``bundle_lane[26]`` to ``t1_bundle[26]`` at -14.1 ps (FF), in the
+functional and shift modes alike. The detailed router started from 4 violations on the rerouted
+nets and ended with none. The repaired copy also passed sign-off's electrical and routing checks.
+The stage took 9 s and the whole make call 16 s.
+
+Two earlier versions of the repair step were dropped:
+
+* Hold repair on the extracted annotation inserted 333 buffers and resized 62 cells for 16
+  endpoints under the margin, because it padded endpoints that had not missed. On global-route
+  estimates it inserted 55.
+* A setup repair called with no failing endpoint still resized 255 cells and took setup from
+  +25.5 to +21.6 ps, so each repair runs only when its own check fails.
+
+The router check of the stage was seen to fail once. With the router cut to its first pass, the
+stage stopped with ``detailed route left 10 violations`` and wrote no database.
+
+Sign-off's slack, electrical and routing checks passed on the partition's ECO result (run
+``eco_trial``, ``SIGNOFF PARTIAL``, setup +16.1 ps and hold +11.3 ps, as in R1). No whole sign-off
+run was made after the change, and the top went through none of sign-off's checks. The following
+are not covered:
+
+* The stage times the functional mode only, as the route stage does. Hold in the shift mode is
+  left to sign-off.
+* The top's stages read the partition's slow timing view at both corners, so the fast-corner
+  hold of paths out of a partition used the slow clock-to-output. The top's stages now read each
+  corner's own view. With that alone the top's flow reads +8.3 ps of hold at FF on the R3 layout
+  flow, against +3.5 ps before.
+* The repair has run on the partition copy only, never at the top.
+* The stage has no recovery for a router that finds no access to a pin. The stage stops there,
+  and the nets concerned would have to lose their wires by hand.
+* The route stage still writes a ``final.def`` of its own. The make rule replaces it with the ECO
+  stage's DEF whenever the two differ.
+
+Flat timing
+-----------
+
+The first flat script timed the top's port paths at -6.1 ps of hold at the fast corner and left
+them out of its verdict. Its port budgets counted from the mean clock arrival over every register
+of the flat netlist, and the partitions' registers, clocked earlier than the top's, pulled that
+mean 8.5 ps ahead of the reference of the top's own sign-off (23.0 ps at the slow corner). It
+also read the parasitics only after the constraints, so the mean was taken without wires.
+
+``make flat-timing`` now reads the parasitics before the constraints and again after them, and
+cuts the partitions' clock pins while the SDC is read, so the helper's mean covers the top's own
+registers alone. The mean comes out at 343.9 ps (SS) and 206.2 ps (FF), equal to the top's
+sign-off run at commit 2e55636. The SEQ libraries are the sign-off run's copies. Each corner runs
+in a session of its own and judges setup and hold by path class, and the worst of all path ends
+must fall in one of the classes. Any negative slack fails, and so do a missing input, a loaded
+net without parasitics, a partition register without a clock, a port delay without a reference
+in the top, an unreadable figure or a session that ends without its PASS line.
+
+The run below reads the sign-off runs of the partition (908cb00) and the top (2e55636). Both
+corners pass. Figures are in ps.
+
+=====================  ========  ========  ========  ========
+Class                  Setup SS  Hold SS   Setup FF  Hold FF
+=====================  ========  ========  ========  ========
+Inside a partition     +35.3     +28.8     +499.4    +11.3
+Partition to top       +449.1    +74.7     +750.0    +11.9
+Top to partition       +326.5    +182.7    +700.2    +73.6
+Partition to partition no path   no path   no path   no path
+Top                    +94.7     +38.8     +585.8    +10.0
+From the inputs        +101.7    +22.0     +291.6    +2.7
+To the outputs         +211.3    +101.8    +429.6    +47.2
+=====================  ========  ========  ========  ========
+
+The worst paths of the judged checks are these:
+
+* inside a partition, setup at SS: ``u_lane1.u_cordic.iterate_x[7]`` to ``final_x[19]``, the same
+  in all four copies
+* inside a partition, hold at FF: ``u_lane3.shuffle_source[0]`` to the scan input of
+  ``u_lane3.shared_load[2]``
+* partition to top, hold at FF: ``u_part_se/u_lane2.store_operand[5]`` to ``wd_in[37]`` of
+  ``u_shared_mem.u_bank1_slice3.u_macro``
+* top to partition, setup at SS: ``u_transport.bundle_word[77]`` to
+  ``u_part_se/write_select[13]``
+* top, setup at SS: ``u_stream_in.tiles_taken[1]`` to ``u_stream_in.ready``
+* inputs, setup at SS: ``s_axis_tvalid`` to the enable of ``u_stream_in.u_first_gate``
+* inputs, hold at FF: ``s_axis_tdata[164]`` to ``u_stream_in.second_data[164]``
+
+The worst port hold went from -6.1 to +2.7 ps. As a cross-check, the same script ran in OpenSTA
+3.1.0 on the same inputs, through a small local wrapper that stands in for two commands it lacks
+and is not part of the project. It matched the router's timer within 1 ps inside the partitions
+and across the boundary, and the top's sign-off within 0.2 ps on the top's own paths at SS:
+
+==========================================  ==============  =======  ========
+Path (ps)                                   Router's timer  OpenSTA  Sign-off
+==========================================  ==============  =======  ========
+``s_axis_tvalid``, setup SS                 +101.7          +97.9    +97.8
+``s_axis_tdata[164]``, hold SS              +22.0           +18.1    +18.2
+``s_axis_tdata[164]``, hold FF              +2.7            +2.7     +4.2
+``m_axis_tdata[96]``, setup SS              +211.3          +241.4   +241.6
+``scan_out[39]``, hold SS                   +101.8          +115.1   +115.1
+``u_stream_in.ready``, setup SS             +94.7           +108.9   +108.9
+==========================================  ==============  =======  ========
+
+Three causes account for the gaps. The router's timer adds a delay where one net drives several
+inputs of a cell (10.9 ps on ``u_stream_in._1956_``, an OA332x1 whose A1, B1 and C1 share a net),
+which OpenSTA does not. At setup on an output, the router's timer counts the required time from the
+reference register's early arrival plus the reconvergence credit, as for a capturing register,
+where OpenSTA takes its late arrival. On ``m_axis_tdata[96]`` that is 28.3 ps, with equal data
+arrivals in both timers. Output hold differs in the same direction (13.3 ps on ``scan_out[39]``)
+and was not traced further. On an input, both take the late arrival for setup and the early one for
+hold, but the register that the SDC helper picks as the reference differs. Many registers sit
+within 0.1 ps of the mean, and the pick fell on ``u_shuffle.select[21]`` in the router's timer,
+``u_stream_out.m_axis_tdata[251]`` in OpenSTA and ``m_axis_tdata[226]`` in sign-off at SS. The
+early and late arrivals of the first two span 45.7 ps and 53.4 ps, so the input slacks move by
+about 4 ps with the pick, and the fast corner's input hold reads 1.5 ps less than in sign-off in
+both timers. Flat timing is the more pessimistic of the two on every row above but the inputs at
+the slow corner, where it reads 3.8 ps (setup) and 3.9 ps (hold) better than sign-off.
+
+``tests/faults/late_stream_valid.patch`` puts 200 ps of wire delay on ``s_axis_tvalid``. Planted
+in a copy of the project with the sign-off runs' netlists, parasitics and libraries, outside the
+sign-off run's own fault check, it failed the slow corner while the clean copy passed both:
+
+.. code-block:: text
+
+   from inputs            setup     -94.6  s_axis_tvalid -> u_stream_in.u_first_gate.u_icg/ENA
+   FAIL flat timing slow corner: negative setup slack -94.6 ps, worst in class from inputs from s_axis_tvalid to u_stream_in.u_first_gate.u_icg/ENA
+   PASS flat timing fast corner
+
+A missing parasitics file, a session with no report and three port nets cut from the partition's
+fast SPEF were planted the same way. The first two failed. The third passed, because the timer
+counts a net as annotated by its driver, and the top's SPEF covers the driver's side of every
+boundary net. The partition's side is held to the partition's own sign-off run. The typical
+corner, the shift mode, pulse widths and minimum periods are not timed flat.

@@ -1,108 +1,258 @@
-set corner    $::env(CORNER)
-set top_dir   $::env(TOP_DIR)
-set block_dir $::env(PARTITION_DIR)
-set report    $::env(REPORT)
-set platform  $::env(PLATFORM_DIR)
-set tag  [dict get {slow SS typical TT fast FF} $corner]
-set side [dict get {slow max typical max fast min} $corner]
+set corner $::env(CORNER)
+set report $::env(REPORT)
+set tag [dict get {slow SS typical TT fast FF} $corner]
 set copies {u_part_nw u_part_ne u_part_sw u_part_se}
-set_thread_count $::env(THREADS)
-
-# LIBRARIES
-# As in the layout, the first SIMPLE library by date serves each corner.
-foreach vt {R L SL} {
-    foreach group {AO INVBUF OA SIMPLE SEQ} {
-        read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_*.lib*]] 0]
-    }
-}
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
-
-# NETLISTS
-read_verilog $top_dir/layout/final.v
-read_verilog $block_dir/layout/final.v
-link_design vla_top
-foreach copy $copies {
-    if {[get_cells -quiet $copy] eq "" || [get_cells -quiet $copy/*] eq ""} {
-        error "partition copy $copy is not linked to its netlist"
-    }
-}
-
-# CONSTRAINTS
-# The top's constraints cover the whole die. Port budgets then count from
-# the mean arrival over the registers of both levels.
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
-
-# PARASITICS
-# Read after the constraints, since a load set later is timed wrongly until
-# the parasitics are read again.
-read_spef $top_dir/parasitics/$tag.spef
-foreach copy $copies {
-    read_spef -path $copy $block_dir/parasitics/$tag.spef
-}
-
-# WORST PATHS
-# The mean arrival behind the port budgets takes in the partitions'
-# registers here, which sign-off of the top leaves out, so paths from and
-# to the top's ports are reported but judged only there. The verdict is on
-# paths from register to register.
-set check [dict get {max setup min hold} $side]
-set registers [all_registers]
-set internal [lindex [find_timing_paths -path_delay $side -from $registers -to $registers \
-    -group_path_count 1 -sort_by_slack] 0]
-set worst [get_property $internal slack]
+set failures {}
 set out [open $report w]
-puts $out [format "%s %s worst slack %.1f ps from register to register, %.1f ps with the ports, tns %.1f ps" \
-    $corner $check $worst [worst_slack -$side] [total_negative_slack -$side]]
 
-# BOUNDARY PATHS
-# For the worst path through each side of each copy, the share spent inside
-# the partition against its 30% of the period (333 ps), and the rest against
-# the top's 70% (778 ps). The flat path has no point at the block pin, so
-# the split lies at the first cell pin inside the copy on the way in, and at
-# the last on the way out.
-set period [get_property [get_clocks core_clk] period]
-
-foreach copy $copies {
-    foreach direction {input output} {
-        set pins [get_pins -quiet $copy/* -filter "direction == $direction"]
-        set pins [lsearch -all -inline -not -regexp [lmap pin $pins {get_full_name $pin}] {/(core_clk|scan_en|test_mode|core_rst_n)$}]
-        set path_end [lindex [find_timing_paths -through [get_pins $pins] -path_delay $side -group_path_count 1] 0]
-        if {$path_end eq ""} {
-            puts $out [format "%-10s %-6s no constrained path" $copy $direction]
-            continue
-        }
-        set launch [get_property [lindex [get_property $path_end points] 0] arrival]
-        set arrival [get_property $path_end arrival]
-        set boundary {}
-        foreach point [get_property $path_end points] {
-            set name [get_full_name [get_property $point pin]]
-            set inside_copy [string match $copy/* $name]
-            if {($direction eq "input" && $inside_copy && $boundary eq "")
-                || ($direction eq "output" && $inside_copy)} {
-                set boundary [get_property $point arrival]
-                set pin $name
-            }
-        }
-        if {$direction eq "input"} {
-            set inside [expr {$arrival - $boundary}]
-            set outside [expr {$boundary - $launch}]
-        } else {
-            set inside [expr {$boundary - $launch}]
-            set outside [expr {$arrival - $boundary}]
-        }
-        puts $out [format "%-10s %-6s slack %7.1f ps at %-44s top %6.1f ps (%4.1f%%) partition %6.1f ps (%4.1f%%)" \
-            $copy $direction [get_property $path_end slack] $pin \
-            $outside [expr {100.0 * $outside / $period}] $inside [expr {100.0 * $inside / $period}]]
-    }
+proc note {text} {
+    puts $::out $text
+    puts $text
 }
-close $out
-report_checks -path_delay $side -from $registers -to $registers -group_path_count 10 -sort_by_slack \
-    -format full_clock_expanded -digits 1 >> $report
-puts [read [open $report]]
 
-if {$worst < 0} {
-    puts "flat $check timing at the $corner corner fails: worst slack [format %.1f $worst] ps"
+proc fail {text} {
+    lappend ::failures $text
+    note "FAIL flat timing $::corner corner: $text"
+}
+
+proc input {path} {
+    if {![file isfile $path]} { error "missing $path" }
+    return $path
+}
+
+if {[catch {
+    set_thread_count $::env(THREADS)
+
+    # LIBRARIES
+    # The same views as sign-off: its copies of the SEQ libraries, whose clock
+    # gate arcs carry no condition, and the kit's for the rest.
+    set kit $::env(PLATFORM_DIR)/lib/NLDM
+    set stripped $::env(TOP_DIR)/liberty$kit
+    foreach vt {RVT LVT SLVT} {
+        read_liberty [input $kit/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz]
+        read_liberty [input $kit/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz]
+        read_liberty [input $kit/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz]
+        read_liberty [input $stripped/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib]
+        read_liberty [input $kit/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz]
+    }
+    read_liberty [input $kit/fakeram_256x64.lib]
+
+    # NETLISTS
+    read_verilog [input $::env(TOP_DIR)/layout/final.v]
+    read_verilog [input $::env(PARTITION_DIR)/layout/final.v]
+    link_design vla_top
+    foreach copy $copies {
+        if {[get_cells -quiet $copy/*] eq ""} { error "partition copy $copy is not linked to its netlist" }
+    }
+
+    # PARASITICS
+    set spefs [list [input $::env(TOP_DIR)/parasitics/$tag.spef] {}]
+    foreach copy $copies {
+        lappend spefs [input $::env(PARTITION_DIR)/parasitics/$tag.spef] $copy
+    }
+    foreach {spef path} $spefs {
+        if {$path eq ""} { read_spef $spef } else { read_spef -path $path $spef }
+    }
+
+    # CONSTRAINTS
+    # The top's sign-off sees the partitions as Liberty models, so its port
+    # budgets count from the mean clock arrival over the top's own registers.
+    # The partitions' clock pins are cut while the SDC is read to keep their
+    # registers out of that mean, and joined again before any path is timed.
+    set ::clock_tree_built 1
+    set_disable_timing [get_pins [lmap copy $copies { string cat $copy/core_clk }]]
+    source [input $::env(SDC)]
+    set top_mean [mean_clock_arrival core_clk]
+    set reached [lsearch -all -regexp [lmap pin [all_registers -clock core_clk -clock_pins] { get_full_name $pin }] {^u_part_}]
+    if {[llength $reached]} { error "[llength $reached] partition registers kept their clock while the SDC was read" }
+    unset_disable_timing [get_pins [lmap copy $copies { string cat $copy/core_clk }]]
+    set_propagated_clock [all_clocks]
+    set all_mean [mean_clock_arrival core_clk]
+
+    # The SDC sets loads after the parasitics, which are timed wrongly until
+    # the parasitics are read again.
+    foreach {spef path} $spefs {
+        if {$path eq ""} { read_spef $spef } else { read_spef -path $path $spef }
+    }
+
+    # ANNOTATION
+    # A driver whose net reaches no other pin (an unread input, a spare tie or
+    # carry output) has nothing routed and is passed over, as in sign-off.
+    with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+    if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers\.\n(.*)$} \
+            $annotation -> count listed partial rest]} {
+        error "report_parasitic_annotation gave no count"
+    }
+    set drivers [lmap line [split [string trim "$listed\n$rest"] \n] { string trim [string map {\\ {}} $line] }]
+    set drivers [lsearch -all -inline -not -exact $drivers {}]
+    if {[llength $drivers] != $count + $partial} {
+        error "report_parasitic_annotation lists [llength $drivers] drivers against its count of [expr {$count + $partial}]"
+    }
+    set dangling 0
+    set loaded {}
+    foreach driver $drivers {
+        set object [get_ports -quiet $driver]
+        if {$object eq ""} { set object [get_pins -quiet $driver] }
+        set net [get_nets -quiet -of_objects $object]
+        if {$object ne "" && $net ne ""
+            && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] == 1} {
+            incr dangling
+        } else {
+            lappend loaded $driver
+        }
+    }
+    note "parasitics: $count unannotated and $partial partially annotated drivers, $dangling of them on nets with no load"
+    if {[llength $loaded]} {
+        fail "[llength $loaded] loaded nets without parasitics, driven from [join [lrange $loaded 0 4] {, }]"
+    }
+
+    # REFERENCE
+    # Every port delay must name a register of the top as its reference.
+    set written [file rootname $report].sdc
+    write_sdc -no_timestamp $written
+    set references {}
+    set bare 0
+    foreach line [split [read [set file [open $written]]] \n] {
+        if {![regexp {^set_(input|output)_delay } $line]} continue
+        if {[regexp {\-reference_pin \[get_pins \{([^\}]*)\}\]} $line -> pin]} {
+            dict incr references $pin
+        } else {
+            incr bare
+        }
+    }
+    close $file
+    note [format "mean clock arrival of core_clk: %.1f ps over the top's registers, %.1f ps over all registers" \
+        $top_mean $all_mean]
+    dict for {pin count} $references {
+        with_output_to_variable arrival { report_arrival [get_pins $pin] }
+        if {![regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $arrival -> clock early late]} {
+            error "no rising clock arrival at reference $pin"
+        }
+        note [format "reference of %s for %d port delays: %s, clock arrival %.1f ps (%.1f to %.1f)" \
+            $clock $count $pin [expr {($early + $late) / 2}] $early $late]
+        if {[regexp {^u_part_} $pin]} { fail "port budgets count from $pin inside a partition" }
+    }
+    if {$bare > 0 || ![dict size $references]} { fail "$bare port delays without a reference pin" }
+
+    # CLOCKS AND ENDPOINTS
+    # The top's own ports and registers are judged by its sign-off. Inside a
+    # partition every register must be clocked and every endpoint constrained.
+    with_output_to_variable loose { check_setup -verbose -no_clock -unconstrained_endpoints }
+    set loose_inside [regexp -all -line {^\s+u_part_\S+} $loose]
+    set loose_all [regexp -all -line {^\s+\S+} $loose]
+    note "unclocked or unconstrained: $loose_inside pins inside the partitions, [expr {$loose_all - $loose_inside}] in the top"
+    if {$loose_inside > 0} { fail "$loose_inside unclocked or unconstrained pins inside the partitions" }
+
+    # PATH CLASSES
+    set top_registers {}
+    foreach copy $copies { set registers($copy) {} }
+    foreach register [all_registers] {
+        set name [get_full_name $register]
+        if {[regexp {^(u_part_[a-z]+)/} $name -> copy] && $copy in $copies} {
+            lappend registers($copy) $register
+        } else {
+            lappend top_registers $register
+        }
+    }
+    set partition_registers [concat {*}[lmap copy $copies { set registers($copy) }]]
+
+    set classes {}
+    foreach copy $copies {
+        lappend classes "partition $copy" [list -from $registers($copy) -to $registers($copy)] 1
+    }
+    lappend classes "partition to top" [list -from $partition_registers -to $top_registers] 1
+    lappend classes "top to partition" [list -from $top_registers -to $partition_registers] 1
+    foreach copy $copies {
+        set others [concat {*}[lmap other $copies { if {$other eq $copy} continue; set registers($other) }]]
+        lappend classes "$copy to others" [list -from $registers($copy) -to $others] 0
+    }
+    lappend classes "top" [list -from $top_registers -to $top_registers] 1
+    lappend classes "from inputs" [list -from [all_inputs]] 1
+    lappend classes "to outputs" [list -to [all_outputs]] 1
+
+    note [format "%-22s %-5s %9s  %s" class check "slack ps" path]
+    foreach {side check} {max setup min hold} {
+        set worst ""
+        foreach {class filter must} $classes {
+            set path_end [lindex [find_timing_paths -path_delay $side {*}$filter -group_path_count 1 -sort_by_slack] 0]
+            if {$path_end eq ""} {
+                note [format "%-22s %-5s %9s" $class $check none]
+                if {$must} { fail "no $check path in class $class" }
+                continue
+            }
+            set slack [get_property $path_end slack]
+            if {![string is double -strict $slack]} { error "unreadable $check slack '$slack' in class $class" }
+            set from [get_full_name [get_property $path_end startpoint]]
+            set to [get_full_name [get_property $path_end endpoint]]
+            note [format "%-22s %-5s %9.1f  %s -> %s" $class $check $slack $from $to]
+            if {$worst eq "" || $slack < [lindex $worst 0]} { set worst [list $slack $class $from $to] }
+        }
+
+        # Every path end at this corner must fall in some class.
+        set overall [worst_slack -$side]
+        if {![string is double -strict $overall]} { error "unreadable worst $check slack '$overall'" }
+        if {$worst eq "" || abs($overall - [lindex $worst 0]) > 0.05} {
+            fail [format "worst %s slack %.1f ps lies outside every class" $check $overall]
+        }
+        if {$overall < 0} {
+            lassign $worst slack class from to
+            fail [format "negative %s slack %.1f ps, worst in class %s from %s to %s" $check $overall $class $from $to]
+        }
+    }
+
+    # BOUNDARY SHARES
+    # For the worst setup path through each side of each copy, the share spent
+    # inside the partition against its 30% of the period, and the rest against
+    # the top's 70%. The flat path has no point at the block pin, so the split
+    # lies at the first cell pin inside the copy on the way in, and at the last
+    # on the way out.
+    set period [get_property [get_clocks core_clk] period]
+    foreach copy $copies {
+        foreach direction {input output} {
+            set pins [lmap pin [get_pins -quiet $copy/* -filter "direction == $direction"] { get_full_name $pin }]
+            set pins [lsearch -all -inline -not -regexp $pins {/(core_clk|scan_en|test_mode|core_rst_n)$}]
+            set path_end [lindex [find_timing_paths -through [get_pins $pins] -path_delay max -group_path_count 1] 0]
+            if {$path_end eq ""} {
+                fail "no setup path through the ${direction}s of $copy"
+                continue
+            }
+            set points [get_property $path_end points]
+            set launch [get_property [lindex $points 0] arrival]
+            set arrival [get_property $path_end arrival]
+            set boundary ""
+            foreach point $points {
+                set name [get_full_name [get_property $point pin]]
+                if {[string match $copy/* $name] && ($direction eq "output" || $boundary eq "")} {
+                    set boundary [get_property $point arrival]
+                    set pin $name
+                }
+            }
+            if {$direction eq "input"} {
+                set inside [expr {$arrival - $boundary}]
+                set outside [expr {$boundary - $launch}]
+            } else {
+                set inside [expr {$boundary - $launch}]
+                set outside [expr {$arrival - $boundary}]
+            }
+            note [format "%-9s %-6s setup %6.1f ps at %-36s top %5.1f ps (%4.1f%%) partition %5.1f ps (%4.1f%%)" \
+                $copy $direction [get_property $path_end slack] $pin \
+                $outside [expr {100.0 * $outside / $period}] $inside [expr {100.0 * $inside / $period}]]
+        }
+    }
+
+    # WORST PATHS
+    set paths [file rootname $report].paths
+    file delete $paths
+    foreach {side check} {max setup min hold} {
+        report_checks -path_delay $side -group_path_count 3 -sort_by_slack -format full_clock_expanded -digits 1 >> $paths
+    }
+} message]} {
+    fail $message
+}
+
+if {[llength $failures]} {
+    close $out
     exit 1
 }
+note "PASS flat timing $corner corner"
+close $out

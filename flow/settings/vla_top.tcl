@@ -5,7 +5,7 @@ set vt_list        {R L SL}
 set corner_tag     SS
 set macro_masters  {fakeram_256x64}
 set block_lefs     {build/vla_partition/vla_partition.lef}
-set block_libs     {build/vla_partition/vla_partition_slow.lib}
+set block_libs     {build/vla_partition/vla_partition_CORNER.lib}
 set dont_use       {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL*}
 
 # FLOORPLAN
