@@ -482,6 +482,11 @@ sign-off run's own fault check, it failed the slow corner while the clean copy p
    FAIL flat timing slow corner: negative setup slack -94.6 ps, worst in class from inputs from s_axis_tvalid to u_stream_in.u_first_gate.u_icg/ENA
    PASS flat timing fast corner
 
+The fault is planted by hand and not listed in the top's sign-off configuration. A sign-off
+run plants its faults in a copy that holds only the report of each earlier run, not its netlists
+and parasitics, and the top's own run is still in progress when its faults are planted. A trial of
+the entry (``--only faults``) failed on the clean copy for that reason.
+
 A missing parasitics file, a session with no report and three port nets cut from the partition's
 fast SPEF were planted the same way. The first two failed. The third passed, because the timer
 counts a net as annotated by its driver, and the top's SPEF covers the driver's side of every

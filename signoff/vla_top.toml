@@ -115,27 +115,6 @@ scheme = "qualified"
 from = ["u_config_cross*status_word*"]
 reason = "held status word, taken by the ring node only when the synchronized status toggle differs from its acknowledge"
 
-# FLAT TIMING
-[[fault]]
-name = "late_stream_valid"
-patch = "tests/faults/late_stream_valid.patch"
-command = "make flat-timing"
-says = "FAIL flat timing slow corner: negative setup slack"
-needs = [
-    "build/signoff/vla_top/layout/final.v",
-    "build/signoff/vla_top/parasitics/SS.spef",
-    "build/signoff/vla_top/parasitics/FF.spef",
-    "build/signoff/vla_top/liberty/opt/orfs/flow/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib",
-    "build/signoff/vla_top/liberty/opt/orfs/flow/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib",
-    "build/signoff/vla_top/liberty/opt/orfs/flow/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib",
-    "build/signoff/vla_top/liberty/opt/orfs/flow/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib",
-    "build/signoff/vla_top/liberty/opt/orfs/flow/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib",
-    "build/signoff/vla_top/liberty/opt/orfs/flow/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_SLVT_FF_nldm_220123.lib",
-    "build/signoff/vla_partition/layout/final.v",
-    "build/signoff/vla_partition/parasitics/SS.spef",
-    "build/signoff/vla_partition/parasitics/FF.spef",
-]
-
 [power]
 # The chip's bumps, on a 43.2 um grid per rail over the whole die, land on the
 # M9 straps of their rail, VSS's grid shifted 16.2 um from VDD's in both axes.
