@@ -25,6 +25,7 @@ vla_top_files := $(call design_files,$(vla_top_design))
 include tools/tools.mk
 include flow/flow.mk
 include flow/backend.mk
+include flow/handoff.mk
 include tools/own_checks.mk scripts/scan_shift.mk scripts/reset_4state.mk scripts/pictures.mk
 
 # CONTENT STAMPS

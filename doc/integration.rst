@@ -64,20 +64,32 @@ inputs and the setup margin of the outputs.
 Test
 ----
 
-=================  ===================================================================
-Port               Use
-=================  ===================================================================
-``scan_en``        shift enable, 0 in functional mode, 1 in shift
-``test_mode``      1 in every test mode: the reset synchronizers pass their pins and
-                   the clock gates are enabled
-``scan_in[31:0]``  chains of the four partitions, chain 8p+i in partition p
-``scan_in[38:32]`` chains of the top's core registers, on ``core_clk``
-``scan_in[39]``    chain of the ring registers, on ``ring_clk``
-=================  ===================================================================
+====================  ========================================================================
+Port                  Use
+====================  ========================================================================
+``scan_en``           shift enable, 0 in functional mode, 1 in shift
+``test_mode``         1 in every test mode: the reset synchronizers pass their pins and the
+                      clock gates are enabled
+``scan_in[31:0]``     chains of the four partitions, chain 8p+i in partition p
+``scan_in[38:32]``    chains of the top's core registers, on ``core_clk``
+``scan_in[39]``       chain of the ring registers, on ``ring_clk``
+====================  ========================================================================
+
+=================  =============  ========  ==========================================
+Chains             Clock          Length    Note
+=================  =============  ========  ==========================================
+8p to 8p+6         ``core_clk``   499       each partition p, 3,991 flops in all
+8p+7               ``core_clk``   498
+32 to 37           ``core_clk``   410       the top's core registers
+38                 ``core_clk``   408
+39                 ``ring_clk``   410       the ring node's registers
+=================  =============  ========  ==========================================
 
 Every chain is made of SDFH scan flops, whose only output is inverted, so a chain inverts once per
-flop. The stitch report of each level (``build/<level>/reports/scan_chains.rpt``) gives the
-order, the length and the inversion count. Synchronizers are not scanned.
+flop and a chain of even length returns its input. The stitch report of each level
+(``build/<level>/reports/scan_chains.rpt``) gives the order and the inversion count.
+Synchronizers are not scanned. Both clocks run at 10 ns in shift, so the longest chain shifts in
+about 5 us.
 
 Power
 -----
@@ -98,3 +110,39 @@ Floorplan
   north edge. No cell, macro or wire below M8 enters it.
 * Signal routing uses M1 to M7. M8 and M9 carry power only, so the chip may route over the block
   on M8 and above only where its own power plan allows.
+
+Views
+-----
+
+``make handoff`` builds the views of each level from its final routed database into
+``build/handoff/<level>``. The partition's views are those that the top reads.
+
+============  ================================  ===================================================
+View          Files                             Notes
+============  ================================  ===================================================
+GDS           ``<level>.gds``                   The top's holds the partition's GDS as one cell,
+                                                placed four times. The macros are empty cells.
+LEF abstract  ``<level>.lef``                   Signal pins on the edges where the floorplan
+                                                places them. Supply pins on M9 at the top and M6
+                                                in the partition. The top blocks M1 to M9 in
+                                                full, the partition M1 to M6.
+Liberty       ``<level>_<corner>.lib``          Slow, typical and fast, functional mode. The
+                                                insertion delay is given as clock tree path arcs,
+                                                so clocks must be propagated. Setup and hold arcs
+                                                hold the block's 5% derates, clock-to-output arcs
+                                                do not.
+Netlist       ``<level>.v``, ``<level>.pg.v``   Without and with supply pins.
+SPEF          ``<level>_<corner>.spef``         One a corner, from the router's extraction.
+SDC           ``<level>.func.sdc``,             The block's own constraints. The budgets count
+              ``<level>.shift.sdc``             from the named register clock pin, which stands
+                                                for the mean clock arrival at the block's
+                                                registers.
+============  ================================  ===================================================
+
+* The SDC is for timing the block alone with its netlist and SPEF. With the Liberty model the
+  chip times its own registers against the model's arcs and sets no delays on the block's pins.
+* The model agrees with the routed timing under the same SPEF within 1 ps. Against the parasitics
+  of sign-off's own extraction it reads up to 24 ps more setup on the ring inputs and up to 2.7 ps
+  less hold requirement on ``m_axis_tready``.
+* The models leave out the bounds on paths between ``core_clk`` and ``ring_clk``, so such paths
+  through the ports may be timed too tightly.

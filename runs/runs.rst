@@ -492,3 +492,158 @@ fast SPEF were planted the same way. The first two failed. The third passed, bec
 counts a net as annotated by its driver, and the top's SPEF covers the driver's side of every
 boundary net. The partition's side is held to the partition's own sign-off run. The typical
 corner, the shift mode, pulse widths and minimum periods are not timed flat.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels into ``build/handoff/vla_partition`` and
+``build/handoff/vla_top``, all from the routed database of the stage that ``HANDOFF_STAGE`` names
+(the post-route ECO stage, ``9_eco``). Each level has one router session
+for the two netlists, the DEF of the GDS and the abstract, and one session a corner for the SPEF
+and the Liberty model, so that no view carries another corner's arcs. The top's sessions read the
+partition through the partition's hand-off views of the same corner. The GDS is merged as for
+sign-off, with the partition's GDS placed four times in the top's.
+
+The run was made at commit 12fbd2e from the routed databases that the last whole sign-off runs
+read. The DEF written from each is byte-identical to the one its sign-off run exported, both GDS
+files are byte-identical to those that the sign-off configurations name, and the partition's LEF
+and Liberty views equal those that the top was built and signed off against, apart from the
+generator line. The copied build's stage stamps predate the frozen-outline
+settings, so make was kept from rebuilding the layout with ``-o`` on both ``8_route.odb`` files
+(``make THREADS=4 -o build/vla_partition/8_route.odb -o build/vla_top/8_route.odb handoff``). From
+an empty ``build/handoff`` it took 5 min 0 s, and ``make handoff-signoff-comparison`` 46 s more.
+
+==============================================  =============  =======
+Step (seconds)                                  vla_partition  vla_top
+==============================================  =============  =======
+netlists, DEF and abstract                      1              2
+GDS merge                                       3              8
+three corner sessions (SPEF, Liberty, SDC)      17             14
+router read-back (two netlists, abstract)       0              0
+timer read-back (two modes, three corners)      127            79
+model and routed figures (three corners)        -              46
+==============================================  =============  =======
+
+We decided the following:
+
+* The SDC of each mode is the level's own SDC with its budget helper replaced by the register
+  clock pin that the helper picks at the slow corner: ``u_stream_out.m_axis_tdata[73]$_DFF_P_/CLK``
+  (``core_clk``) and ``u_ring_node.patterns[237]$_SDFFE_PP1P_/CLK`` (``ring_clk``) at the top,
+  ``u_local_mem.address[2]$_DFFE_PP_/CLK`` in the partition. The chip's timer then needs nothing
+  outside the views, and the budgets keep their reference.
+* The three SPEF files carry the same parasitics (97 of 766,853 lines differ in the last digit),
+  because the kit's extraction rules have one RC corner. One file a corner keeps the set complete.
+* The Liberty models give the clock insertion as clock tree path arcs, which a timer counts only
+  with propagated clocks. Their setup and hold arcs already hold the 5% derates of the block's own
+  paths. Their clock-to-output arcs do not, and take the timer's cell derate.
+
+Read-back
+~~~~~~~~~
+
+The router linked both netlists of each level (215,951 instances in the partition, 502,678 at the
+top, fill and taps included) and the abstract under a shell with one instance. The abstract check
+found every port bit as a pin on its edge (365 in the partition, 785 at the top), the supplies on
+M6 (90 shapes a rail) and M9 (25 a rail), and the routing layers blocked. The timer linked each
+netlist with the cells, the macro and the partition views of each corner, read the SPEF (23
+drivers in the partition and 7 at the top have no parasitics, all on nets without a load) and
+each mode's SDC with the driving cells in. The table gives setup and hold slack:
+
+=============  =====  ===============  ===============  ===============
+Level          Mode   Slow (ps)        Typical (ps)     Fast (ps)
+=============  =====  ===============  ===============  ===============
+vla_partition  func   +13.7 / +29.4    +102.3 / +19.9   +147.8 / +11.8
+vla_partition  shift  +2754.2 / +29.4  +2824.6 / +19.9  +2861.9 / +11.8
+vla_top        func   +98.6 / +16.6    +222.1 / +8.3    +291.0 / +3.4
+vla_top        shift  +1474.4 / +33.0  +1633.0 / +15.8  +1721.7 / +11.3
+=============  =====  ===============  ===============  ===============
+
+The sign-off runs gave +16.1 ps setup and +11.3 ps hold for the partition and +97.8 ps and +4.2 ps
+for the top. The differences come from the extraction, which is the router's here and sign-off's
+own there.
+
+Liberty model against the routed timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each port group of the top, the timer gave the worst figure at each corner twice: from the
+routed netlist with the hand-off SPEF, and from the Liberty model in a shell with the same ports.
+Both sides read the functional SDC up to its port budgets, with propagated clocks, no uncertainty
+and every port of a group at zero delay from its clock's pin. An input's setup figure is then the
+period less the slack and its hold figure the negated slack. An output's figures are its latest
+(max) and earliest (min) clock-to-output delays. The table gives routed and model figures, and the
+step fails where they differ by more than 5 ps.
+
+=============  ======  ===============  ===============  ===============
+Group          Figure  Slow (ps)        Typical (ps)     Fast (ps)
+=============  ======  ===============  ===============  ===============
+bundle_in      setup   104.4 / 105.2    48.1 / 48.6      21.2 / 21.6
+bundle_in      hold    281.2 / 281.6    214.1 / 214.5    175.4 / 175.6
+stream_in      setup   53.6 / 53.5      27.4 / 27.3      13.0 / 13.0
+stream_in      hold    294.1 / 294.2    218.5 / 218.6    176.9 / 177.0
+m_axis_tready  setup   27.1 / 27.2      7.8 / 7.9        3.9 / 3.9
+m_axis_tready  hold    248.7 / 248.8    190.5 / 190.9    158.3 / 158.5
+ring_in        setup   1009.7 / 1010.2  661.8 / 662.2    472.6 / 472.8
+ring_in        hold    28.7 / 28.6      27.2 / 27.2      27.7 / 27.8
+bundle_ready   max     628.3 / 627.7    447.4 / 446.8    345.3 / 344.8
+bundle_ready   min     510.3 / 510.8    369.7 / 370.1    289.5 / 289.9
+flags          max     608.2 / 608.9    435.5 / 435.9    337.2 / 337.5
+flags          min     467.0 / 466.7    339.4 / 339.3    265.9 / 265.9
+s_axis_tready  max     656.8 / 657.3    466.2 / 466.5    358.6 / 359.0
+s_axis_tready  min     546.3 / 546.8    392.9 / 393.4    304.7 / 305.1
+stream_out     max     744.0 / 744.5    516.1 / 516.6    388.6 / 389.1
+stream_out     min     444.9 / 444.9    322.6 / 322.6    252.9 / 252.9
+ring_out       max     486.3 / 486.6    336.3 / 336.6    251.6 / 252.1
+ring_out       min     196.4 / 196.4    139.3 / 139.3    106.6 / 106.6
+=============  ======  ===============  ===============  ===============
+
+The largest difference is 0.8 ps. The input hold figures are large because they count from the
+clock pin, and the late clock reaches the input registers about 370 ps after it at the slow corner.
+
+``make handoff-signoff-comparison`` repeats the routed side with the netlist and the SS, TT and FF
+parasitics of the top's last whole sign-off run. It fails on six figures:
+
+=======  =============  ======  ==============  ===========  ==========
+Corner   Group          Figure  Sign-off (ps)   Model (ps)   Difference
+=======  =============  ======  ==============  ===========  ==========
+slow     ring_in        setup   986.0           1010.2       +24.2
+typical  ring_in        setup   645.8           662.2        +16.4
+fast     ring_in        setup   461.8           472.8        +11.0
+slow     s_axis_tready  max     651.6           657.3        +5.7
+slow     bundle_in      setup   100.1           105.2        +5.1
+slow     s_axis_tready  min     541.7           546.8        +5.1
+=======  =============  ======  ==============  ===========  ==========
+
+The router's extraction reads about 3% more wire capacitance than sign-off's. On the ring_in path
+(``ring_in_data[16]`` to ``u_ring_node.patterns[126]``, twenty stages) every net shows it, and the
+arrival grows from 5151.8 to 5174.6 ps. The model therefore errs towards pessimism on setup. On hold
+it is optimistic by at most 2.7 ps (``m_axis_tready`` input hold at the typical corner) and 2.4 ps
+at the fast corner. The misses stay recorded here. The model agrees with the SPEF that is handed
+off with it, and making the two extractions agree is outside this work.
+
+Bad inputs
+~~~~~~~~~~
+
+Each check was seen to fail once:
+
+* An emptied ``vla_top_typical.spef`` stopped make at the views:
+  ``view vla_top_typical.spef of vla_top is missing or empty``.
+* The abstract with the pin ``flag_word[3]`` deleted linked in the router with a warning only
+  (``the LEF of vla_top lacks bits of port flag_word``). The abstract check failed it:
+  ``port flag_word[3] has no pin in the abstract`` and ``784 signal pins for 785 port bits``.
+* The slow model with the setup arc of ``bundle_valid`` raised by 10 ps failed the comparison:
+  ``slow bundle_in setup: +10.8 ps`` against the 5 ps tolerance.
+
+Not covered
+~~~~~~~~~~~
+
+* The router warns that ``write_timing_model`` leaves out exceptions with ``-to``, which are the
+  top's clock-crossing bounds. Paths between the clocks may read too tight in the model.
+* The comparison covers the functional groups. Reset and scan ports and the shift mode are not
+  compared, and the models are written for the functional mode only.
+* The top's abstract blocks M8 and M9 as well, because its mesh occupies them. The chip lands on
+  the M9 supply pins from above and routes nothing over the block below its bumps.
+* The flow's own top sessions read the partition's slow view at every corner, fast-corner repair
+  included. Sign-off and the hand-off sessions read the view of each corner.
+* A view edited after it was written is not rebuilt by make until its step is forced again. The
+  read-back catches the edit, because the views' checksums decide whether it runs.
+* No DRC or LVS was run on the hand-off GDS. At this stage it is byte-identical to the GDS that the
+  sign-off runs checked, which will not hold after the ECO stage until sign-off runs again.
