@@ -9,6 +9,11 @@ set_propagated_clock [all_clocks]
 
 # GLOBAL ROUTE
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
+if {[info exists route_layer_adjustments]} {
+    dict for {layer adjustment} $route_layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+}
 global_route -congestion_report_file $build/reports/8_route.congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_corners 8_route.global
@@ -43,9 +48,36 @@ global_connect
 check_placement
 check_supplies
 
-save_stage 8_route
-write_def $build/final.def
-
 # EXTRACTED TIMING
 extract_parasitics -ext_model_file $platform/$extraction_rules -for_timing
+
+# HOLD AGAINST THE EXTRACTION
+# The estimates give a short data wire about twice its extracted delay, so a
+# hold path repaired to the margin before routing can come out several ps
+# under it. A level that sets extracted_hold_margin has such paths repaired
+# once more on the extracted parasitics. Every wire is then taken up and the
+# design routed again, because an incremental route of the touched nets
+# leaves overflow where the new cells stand.
+if {[info exists extracted_hold_margin] && [worst_slack -min] < $extracted_hold_margin} {
+    remove_fillers
+    repair_timing -hold -hold_margin $extracted_hold_margin
+    detailed_placement
+    check_placement
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -congestion_report_file $build/reports/8_route.congestion.rpt -verbose
+    detailed_route -output_drc $build/reports/8_route.drc.rpt -verbose 1
+    check_antennas
+    filler_placement $fill_masters
+    global_connect
+    check_placement
+    check_supplies
+    extract_parasitics -ext_model_file $platform/$extraction_rules -for_timing
+}
+
+save_stage 8_route
+write_def $build/final.def
 report_corners 8_route

@@ -130,6 +130,16 @@ the stage does not give.
      - 0
      - +55 buffers
      - `Post-route ECO stage`_
+   * - R4
+     - top, 12fbd2e and the changes in `Top closure`_
+     - trial sign-off (slack, clocks, electrical)
+     - +92.6 (SS)
+     - 0
+     - +11.4 (FF)
+     - 4 tracks on M6 at global route
+     - 0
+     - 74,660 die
+     - `Top closure`_
    * - B1
      - top, 6f44934
      - bench
@@ -647,3 +657,183 @@ Not covered
   read-back catches the edit, because the views' checksums decide whether it runs.
 * No DRC or LVS was run on the hand-off GDS. At this stage it is byte-identical to the GDS that the
   sign-off runs checked, which will not hold after the ECO stage until sign-off runs again.
+
+Top closure
+-----------
+
+This run took up three items left by R3: the overflow of the top's global route, the lead of the
+shared macros' clocks, and the thin hold at the fast corner. The changes are in the top's clock
+tree script, its settings and the routing stage, on top of commit 12fbd2e and not yet committed.
+The partition was routed again with the changed routing stage and gave the same figures as R1
+(setup +25.5 ps and hold +10.2 ps on the flow's own extraction), because the new steps are set by
+the top's settings alone. Its layout and slow timing views were written again from that layout
+before the top ran.
+
+Global-route overflow
+~~~~~~~~~~~~~~~~~~~~~
+
+The overflow sits on M6 over the pin edge of the bank 0 macros, between x = 148 and 151 um, in
+every slice. Over a macro M1 to M4 are blocked and M5 and M7 are vertical, so M6 is the only layer
+on which a wire can cross a stack. Bank 0 is turned MY so that its pins face the shared channel,
+which puts the spine, where most of its drivers and loads are placed, behind the macro. The global
+routes of R3 crossed the pin edge of slice 0's pair with 336 nets on M6: 219 between the channel
+and the spine west of it, and 117 that go on across the channel, most of them to the north-east
+partition's port edge. At six tracks per 0.57 um gcell after the router's 25% reserve, that edge
+is full over nearly the whole height of the pair:
+
+::
+
+    violation type: Horizontal congestion
+        comment: capacity:6 usage:7 congestion:1
+        bbox = (150.4800, 110.5800) - (151.0500, 111.1500) on Layer -
+
+The M7 straps that were added for IR are not the cause. On one placement a global route with every
+M7 strap removed overflowed by 6 tracks, against none with them, and the M5 and M7 straps take no
+M6 track.
+The straps that do are the core grid's M6 straps, 0.288 um wide every 2.16 um, which hold 16% of
+M6 over the macros. We tried the following, each from the floorplan through global route:
+
+========================================================  ===========================  ============
+Change                                                    First global route (M6)      Kept
+========================================================  ===========================  ============
+none (R3)                                                 12 tracks                    -
+macro grid with its own M6 straps at half the count       9 tracks                     no
+macro grid with M6 straps at a quarter of the count       0 to 3 tracks                no
+pair gap 8.64 um instead of 4.32 um                       4 tracks                     no
+pair gap 8.64 um and M6 reserve 15%                       none on M6, 1 track on M3    no
+channel 6.804 um and M6 reserve 15%                       5 tracks                     no
+M6 reserve 15% instead of 25% at the top                  2 to 4 tracks                yes
+========================================================  ===========================  ============
+
+The grid cannot give up M6 over the macros. With a quarter of the straps, a trial run of the
+``ir`` group read 2.42% on VDD at ``u_bank1_slice1`` against the top's 2.0% (1.14% in R3), because
+the macro grid's straps end at the macro's edge and meet only one M7 strap of their net. Half the
+straps did not clear the overflow, so their drop was not measured. The wider gap and channel moved
+the congestion into the stream nets at the south end of the lower stack and over bank 1. At the
+top, M6 carries no cell pin, so its reserve was lowered to 15%, which is kept. The first global
+route of the final layout still leaves 4 tracks of overflow on M6 at bank 0's pin edge, and the
+routing stage's later global routes leave 1 and 2 tracks (one on M3). The target of no overflow is
+not met. The fix at the cause is to turn bank 0 so that its pins face the spine, which takes its
+own 139 wires a macro off M6. This changes the floorplan of the specification (pins of a pair
+facing a shared channel) and needs its review, so it was not done. Detailed route finished with no
+violation.
+
+Shared macro clock lead
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The lead is bounded by three paths, measured on the sign-off parasitics of R3 and taken back to a
+lead of zero (macro clocked at the mean register arrival):
+
+* Read paths, from the macro's clock through its 218 ps clock-to-output (240 ps with the 10%
+  derate) to the first register, keep at least 503 ps of setup at SS. They need no lead.
+* Macro inputs keep at least 198 ps of setup at SS, so a lead of up to about 190 ps costs nothing.
+* The macro's 50 ps hold holds at every corner, because its view is typical only, while the
+  registers that drive it get faster. The tightest input, ``u_shared_mem/u_bank1_slice3`` from
+  ``u_part_se/shared_out_data``, had 13.3 ps of hold at a lead of 11.6 ps, so 1.7 ps at no lead.
+  The repair's margin of 10 ps then needs a lead of at least 8.3 ps at FF.
+
+We build the macros to 12 ps at FF, which keeps the 10 ps margin on every macro input without hold
+cells, with 4 ps for the difference between the estimate and the extraction. Each stack now has a
+branch of its own: a BUFx12 halfway between its two pairs, one BUFx12 between the facing clock
+pins of each pair, and BUFx2 delay cells ahead of the first buffer. The script tries the tap from
+the nearest leaf's input up to four levels higher with none to three delay cells of either Vt, and
+keeps the combination nearest 12 ps at the fast corner (north stack: ``clknet_3_1_0_core_clk`` and
+one LVT cell, 11.9 ps; south: ``clknet_3_2__f_core_clk`` and one RVT cell, 11.1 ps). The clock tree
+stage fails when a stack is more than 4 ps off. With every wire of the branch short or lightly
+loaded, the lead at the clock tree stage comes within 2 to 6 ps of the sign-off extraction, where
+the first branches, with one buffer driving all four macros, read up to 20 ps more lead after
+extraction than on the estimate.
+
+Leads and spreads on the sign-off parasitics, in ps, before (R3) and after (R4):
+
+=================  ============  ============  ============  ============
+Macro              SS before     SS after      FF before     FF after
+=================  ============  ============  ============  ============
+bank 0, slice 0    44.2          27.9          23.4          15.3
+bank 0, slice 1    59.8          28.7          30.4          16.0
+bank 0, slice 2    31.2          19.9          16.9          13.1
+bank 0, slice 3    25.1          20.0          10.8          13.3
+bank 1, slice 0    46.0          28.8          24.8          16.1
+bank 1, slice 1    59.7          30.1          30.3          17.4
+bank 1, slice 2    30.1          21.4          15.8          14.5
+bank 1, slice 3    26.1          20.6          11.6          13.8
+spread, bank 0     34.7          8.8           19.6          2.9
+spread, bank 1     33.6          9.5           18.7          3.6
+=================  ============  ============  ============  ============
+
+The mean register arrival is 345.1 ps at SS and 206.5 ps at FF. The four macros of a stack lie
+within 1.0 ps of each other on the estimate. The spread within a bank is now the difference
+between the stacks. At SS the north stack leads the south one by about 8 ps, because their taps
+sit at different depths of the tree and the script holds the fast corner alone. The tightest input
+is still ``u_bank1_slice3`` from ``u_part_se``, with 11.7 ps of hold at FF (13.3 ps in R3). Its
+lead grew by 2.2 ps while its slack fell by 1.6 ps. The partition's clock pin moved 0.9 ps earlier
+against the mean, and the rest lies in the path, which we did not examine further. The read paths
+keep at least 499 ps of setup at SS.
+
+Hold margin and the worst paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hold of R3 (+4.2 ps at FF) was a class: stream-in data ports that land on a register through
+their port buffer and one rebuffer, about 37 ps at FF. Their capture registers sit behind the stream
+engine's clock gates and are clocked up to 25 ps after the register that the input delay is
+referenced to. The ring's input ports followed at +10.6 ps. The flow repairs hold to 10 ps at the
+clock tree stage, on placement estimates, and again at global route only when the slack is negative.
+The estimate gives the short wire from the rebuffer to ``u_stream_in.second_data[164]`` 15.1 ps and
+the extraction 7.6 ps, whose faster slew also raises the register's hold time by 2.1 ps:
+
+::
+
+    placement estimate   rebuffer2013/Y -> second_data[164]/D   15.1 ps   slack 15.8 ps
+    extracted            rebuffer2013/Y -> second_data[164]/D    7.6 ps   slack  3.5 ps
+
+The routing stage now repairs hold once more on the extracted parasitics, to 5 ps (the flow's
+extraction read within 1 ps of sign-off's hold in these runs), and routes the design again from the
+start, because an incremental route of the touched nets left overflow where the new cells stood. In
+the final run that pass added 189 hold cells. The layout has 2,035 hold cells against 2,376 in R3.
+
+The second thin class was removal at the ring reset synchronizer in the shift mode, from
+``ring_rst_n`` (+11.3 ps in R3, +8.3 ps in the first trial of this run). Repair cannot see it,
+because the functional constraints drop hold from the reset ports. ``core_rst_n`` already had five
+delay cells ahead of its synchronizers, and ``ring_rst_n`` now has them too. The worst removal in
+the shift mode is then +21.2 ps, from ``core_rst_n`` into ``u_north_gate_sync``.
+
+No uncertainty, derate or budget was changed. Worst paths, before and after (the partition's
+layout did not change):
+
+=========  ==============  ==========================================================================
+Level      Path            Start, end and the stages that dominate
+=========  ==============  ==========================================================================
+top        setup, R3       ``s_axis_tvalid`` to the enable of ``u_stream_in.u_first_gate``, +97.8 ps:
+                           the 550 ps input budget, a slew and a port buffer and four gates, against
+                           the gate's own clock pin, which the tree reaches 167 ps before the
+                           register that the input delay is referenced to
+top        setup, R4       the same path, +92.6 ps
+top        hold, R3        ``s_axis_tdata[164]`` to ``u_stream_in.second_data[164]``, +4.2 ps at FF:
+                           port buffer and rebuffer (37 ps) against a capture clock behind
+                           ``u_second_gate`` and three buffer levels, 24.7 ps after the reference
+top        hold, R4        ``ring_in_data[19]`` to ``u_ring_node.ring_out_data[19]``, +11.4 ps at FF
+                           in both modes: the port buffer and one hold cell (33 ps) against a capture
+                           leaf 10 ps after the input's reference register. The macro input of
+                           ``u_bank1_slice3`` from ``u_part_se`` follows at +11.7 ps
+partition  setup, R1       ``bundle_lane[75]`` to ``read_select_a[22]``, +16.1 ps: the 778 ps input
+                           budget, three hold cells on the port path (80 ps), the input buffer and an
+                           INV, NOR2 and AND4 of the read select decode
+partition  hold, R1        ``u_lane3.shuffle_source[0]`` to the scan input of
+                           ``u_lane3.shared_load[2]``, +11.3 ps: a direct QN to SI wire against
+                           19 ps of skew between two leaves of the tree
+=========  ==============  ==========================================================================
+
+Not run and not met
+~~~~~~~~~~~~~~~~~~~
+
+* Zero overflow at global route is not met at either level. The top leaves 4 tracks on M6 (cause
+  and the fix that remains above). The partition still leaves 1 edge on M4 at (53.6, 42.2) um in
+  its first global route and 1 edge after its repair. We did not look into its cause.
+* The trial runs were ``--only slack,clocks,electrical`` on the final layout (folder
+  build/signoff/top_trial2, all three passed), and ``--only grid,routing,ir`` on the layout with a
+  quarter of the M6 straps over the macros, whose ``ir`` failure is quoted above. ``routing`` passed
+  on the layout of the run before the ``ring_rst_n`` delay cells were added. The final layout had
+  no ``routing``, ``grid`` or ``ir`` run; its grid is that of R3, but its 2,035 hold cells and the
+  new clock branch were not checked for IR. No whole sign-off run and no flat timing were run, and
+  the partition was not signed off again.
+* The lead is held at the fast corner only. The 8 ps between the stacks at SS was left.

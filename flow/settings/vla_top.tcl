@@ -111,17 +111,27 @@ set clock_max_slew 45               ;# ps at the slow corner, 60 allowed at typi
 set clock_port     core_clk
 set macro_clock_pin clk
 set macro_clock_buffer BUFx12_ASAP7_75t_L
-set macro_clock_levels 3            ;# tree levels above the leaf that a macro is fed from
+set macro_clock_levels 1            ;# tree levels above the nearest leaf where the search for a tap starts
+set macro_stacks   {north {0 1} south {2 3}}
+set macro_clock_lead 12             ;# ps ahead of the mean register arrival, fast corner
+set macro_clock_tolerance 4         ;# ps
+set macro_clock_delay_cells {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
+set macro_clock_max_delays 3
+set macro_clock_climb 4            ;# levels above the first tap that are tried
 
 # REPAIR
 set setup_margin   10               ;# ps
 set hold_margin    10               ;# ps, as in the partition
+set extracted_hold_margin 5         ;# ps, on the routed parasitics, within about 1 ps of sign-off
 set port_buffer    BUFx2_ASAP7_75t_R
-set test_reset_ports {core_rst_n}
+set test_reset_ports {core_rst_n ring_rst_n}
 set reset_delay_cell BUFx2_ASAP7_75t_R
 set reset_delay_stages 5             ;# about 60 ps at the fast corner, where removal missed by 23 without them
 
 # ROUTING
 set route_adjustment 0.25           ;# capacity held back on M2 to M7 for the router
+# Over the shared macros M6 is the only horizontal layer, and no cell pin
+# needs its tracks there, so less of it is held back.
+set route_layer_adjustments {M6 0.15}
 set fill_masters   {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set extraction_rules rcx_patterns.rules

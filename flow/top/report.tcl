@@ -32,7 +32,7 @@ proc report_corners {name} {
 # CLOCK ARRIVALS
 # Rising core_clk arrival, midway between early and late, at the partitions'
 # and macros' clock pins, against the mean over the top's own registers.
-proc report_sink_arrivals {corner} {
+proc mean_register_arrival {corner} {
     set registers {}
     foreach pin [all_registers -clock core_clk -clock_pins] {
         if {![get_property [$pin instance] is_macro]} {
@@ -43,8 +43,12 @@ proc report_sink_arrivals {corner} {
     foreach pin $registers {
         set total [expr {$total + [pin_arrival $pin $corner]}]
     }
-    set lines [list [format "%s: mean core_clk arrival at %d register clock pins %.1f" $corner \
-        [llength $registers] [expr {$total / [llength $registers]}]]]
+    return [list [expr {$total / [llength $registers]}] [llength $registers]]
+}
+
+proc report_sink_arrivals {corner} {
+    lassign [mean_register_arrival $corner] mean count
+    set lines [list [format "%s: mean core_clk arrival at %d register clock pins %.1f" $corner $count $mean]]
     foreach pin [get_pins {u_part_*/core_clk u_shared_mem*/clk}] {
         lappend lines [format "%s: %-45s %.1f" $corner [get_full_name $pin] [pin_arrival $pin $corner]]
     }
