@@ -710,13 +710,28 @@ The grid cannot give up M6 over the macros. With a quarter of the straps, a tria
 the macro grid's straps end at the macro's edge and meet only one M7 strap of their net. Half the
 straps did not clear the overflow, so their drop was not measured. The wider gap and channel moved
 the congestion into the stream nets at the south end of the lower stack and over bank 1. At the
-top, M6 carries no cell pin, so its reserve was lowered to 15%, which is kept. The first global
-route of the final layout still leaves 4 tracks of overflow on M6 at bank 0's pin edge, and the
-routing stage's later global routes leave 1 and 2 tracks (one on M3). The target of no overflow is
-not met. The fix at the cause is to turn bank 0 so that its pins face the spine, which takes its
-own 139 wires a macro off M6. This changes the floorplan of the specification (pins of a pair
-facing a shared channel) and needs its review, so it was not done. Detailed route finished with no
-violation.
+top, M6 carries no cell pin, so its reserve was lowered to 15%, which is kept.
+
+With these changes and the partition's own timing view at each corner (commit a338ecb), the
+top's global route ends with no overflow: its extra iterations go from 292 tracks to 9 and then
+to none, and the final congestion report has no edge over the adjusted capacity on any layer. The
+hold pass on the extracted parasitics did not trigger, so there is no second global route. The
+margin is thin, because the pin edge of bank 0 stays at its capacity: placements of the trials
+above ended between none and 4 tracks.
+
+The cause can be taken away by turning bank 0 so that its pins face the spine, which takes its
+own 139 wires a macro off M6. We ran that once on the same commit, from the floorplan through
+routing. The macro edges were then clear, and the single edge left (1 track) lay at the ring
+node, at the west partitions' port edge in the mouth of the channel (95.2, 141.9 um). The flow
+read +121.2 ps of setup and +13.8 ps of hold at FF, against +72.4 ps and +5.9 ps. It changes the
+floorplan of the specification (pins of a pair facing a shared channel) and was judged only at
+the route stage, so it is not taken into this release.
+
+The partition's global route leaves 1 track over the adjusted capacity on one M4 edge, at
+(63.3, 65.0) um in lane 0's logic, 24 um south of the second macro pair, with free tracks left
+below the reserve. Timing-driven placement with the router's congestion estimate gave the same
+placement, and a placement density of 0.56 instead of 0.62 gave 5 tracks. That target is not met
+at the partition. Detailed route finished with no violation at both levels.
 
 Shared macro clock lead
 ~~~~~~~~~~~~~~~~~~~~~~~
