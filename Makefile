@@ -73,6 +73,53 @@ $(BUILD)/%/placed_equivalence.stamp: $(BUILD)/%/6_place.v FORCE
 $(BUILD)/%/placed_equivalence.pass: $(BUILD)/%/placed_equivalence.stamp
 	$(call PROVE_EQUIVALENCE,$(@D)/6_place.v,$(@D)/placed_equivalence,$(scan_outputs),$(scan_hold))
 
+# EQUIVALENT MUTANT
+# The surviving CORDIC mutant is applied to a copy of the RTL, synthesized, and
+# compared with the unchanged RTL at the CORDIC's ports and at the partition's.
+# The draw mutates one lane, the patch all four, so the CORDIC's own proof is
+# the one that covers a single lane. Both comparisons start after the reset,
+# because the mutant's quadrant register differs from the RTL's in states that
+# only a power-up without reset reaches.
+MUTANT_DIR := $(BUILD)/mutant
+mutant_patch := tests/cases/cordic_fold_valid.patch
+mutant_levels := vla_partition vla_cordic
+partition_rtl := $(vla_partition_files)
+
+vla_cordic_files := rtl/vla_cordic.v
+vla_cordic_sdc := tests/cases/vla_cordic.sdc
+vla_cordic_blackbox :=
+vla_cordic_clocks := clk
+
+# The reset and the cycles for which it is held.
+vla_partition_mutant_reset := core_rst_n=0 2
+vla_cordic_mutant_reset := reset=1 1
+
+$(MUTANT_DIR)/rtl.done: $(partition_rtl) $(mutant_patch)
+	@rm -rf $(MUTANT_DIR)/rtl
+	@mkdir -p $(MUTANT_DIR)/rtl
+	@cp $(partition_rtl) $(MUTANT_DIR)/rtl/
+	@patch --quiet -d $(MUTANT_DIR) -p1 < $(mutant_patch)
+	@touch $@
+
+$(MUTANT_DIR)/vla_partition/synth.v: vla_partition_files = $(patsubst rtl/%,$(MUTANT_DIR)/rtl/%,$(partition_rtl))
+$(MUTANT_DIR)/vla_cordic/synth.v: vla_cordic_files = $(MUTANT_DIR)/rtl/vla_cordic.v
+
+$(foreach level,$(mutant_levels),$(MUTANT_DIR)/$(level)/synth.v): $(MUTANT_DIR)/%/synth.v: $(MUTANT_DIR)/rtl.done
+	@mkdir -p $(@D)
+	$(SYNTHESIZE)
+	@mv $(@D)/synth.next.v $@
+
+$(foreach level,$(mutant_levels),$(MUTANT_DIR)/$(level)/equivalence.pass): $(MUTANT_DIR)/%/equivalence.pass: \
+		$(MUTANT_DIR)/%/synth.v
+	$(call PROVE_EQUIVALENCE_FROM_RESET,$(@D)/synth.v,$(@D)/equivalence,$(word 1,$($*_mutant_reset)),$(word 2,$($*_mutant_reset)))
+
+# The partition's comparison has given no answer so far, and a target of its
+# own keeps it from failing the CORDIC's proof.
+equivalence-mutant: $(MUTANT_DIR)/vla_cordic/equivalence.pass
+equivalence-mutant-partition: $(MUTANT_DIR)/vla_partition/equivalence.pass
+
+.PHONY: equivalence-mutant equivalence-mutant-partition
+
 # EARLY SIGN-OFF
 # The partition is judged on its placed layout, taps included. The top has no
 # layout in CI and is judged on its netlist, with the partition's placed views.

@@ -171,3 +171,42 @@ their plusargs.
        consecutive source rows would remove the loss at the cost of 256 spine flops and a crossbar
        of twice the size.
      - ``test=workload``
+
+Equivalent mutant
+-----------------
+
+The partition's mutant draw leaves one survivor in the control logic that no bench can catch.
+Mutant 107 inverts the condition of ``iterate_quadrant <= fold_quadrant`` in the CORDIC of lane 3,
+so the quadrant register loads on every advance except the one on which ``fold_valid`` is high.
+
+The quadrant register is read only on the advance with ``pass_done[3]`` high, four advances after
+``fold_valid``. ``fold_quadrant`` changes only at the end of an advance with ``start`` high, and
+``fold_valid`` is high on the advance after it. A vector is accepted at most every fourth advance,
+so no other fold lands between the load and the read, and the RTL and the mutant both hold the
+quadrant of the vector in flight when it is read. They differ only from a state with folds on
+consecutive advances, which a power-up without reset can reach and the reset never does.
+
+The proof takes the mutant as a patch to a copy of the RTL. The patched copy is synthesized and
+compared with the unchanged RTL after the reset, with every clock listed, at the CORDIC's ports
+(``make equivalence-mutant``) and at the partition's (``make equivalence-mutant-partition``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - Compared at
+     - Result
+     - Scope
+   * - CORDIC ports (``vla_cordic``)
+     - equivalent, exit 0, 32 s
+     - From one cycle of ``reset``, every register reset. This covers the single mutated lane of
+       the draw.
+   * - partition ports (``vla_partition``)
+     - no answer, exit 2, after 44 and 35 min
+     - All four lanes mutated, from two cycles of ``core_rst_n`` low. No proof.
+
+The mutant is listed as equivalent on the proof at the CORDIC's ports. Every CORDIC of the
+partition sees its ``reset`` one cycle after ``core_rst_n`` falls. By that argument, not by a
+proof of the checker, the result carries over to the partition's ports. Note that a related
+change, loading the quadrant on ``start`` instead of ``fold_valid``, gave a counterexample at the
+CORDIC's ports in 3 s, so the comparison does see a change of the quadrant timing.

@@ -54,3 +54,22 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 top = "vla_partition_tb"
 files = ["tb/vla_partition_tb.sv"]
 plusargs = ["+seed=1"]
+
+# OWN CHECKS SEEN TO FAIL
+# The commands keep the placement stages from being remade, because the copy
+# holds only their DEF.
+[[fault]]
+name = "macro_pair_off_edge"
+build = "python3 tests/faults/move_macros.py build/vla_partition/6_place.def 'u_bank[01]_half1[.]u_macro$' 2160"
+command = "make -o build/vla_partition/6_place.odb check-floorplan-vla_partition"
+says = "FAIL  pair 1 flush with the outer edge"
+needs = ["build/vla_partition/6_place.def"]
+
+# The scan-shift netlist is removed so that it is written again from the
+# planted DEF.
+[[fault]]
+name = "scan_inputs_swapped"
+build = "python3 tests/faults/swap_scan_inputs.py build/vla_partition/6_place.def && rm -f build/scan_shift/vla_partition.v"
+command = "make -o build/vla_partition/6_place.odb scan-shift-partition"
+says = "scan shift vla_partition: FAIL"
+needs = ["build/vla_partition/6_place.def", "build/scan_shift/vla_partition.v", "build/scan_shift/cells.v"]

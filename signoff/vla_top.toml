@@ -134,3 +134,26 @@ sources.VSS = [
     ["M9", 37.8, 210.6], ["M9", 81.0, 210.6], ["M9", 124.2, 210.6], ["M9", 167.4, 210.6], ["M9", 210.6, 210.6], ["M9", 253.8, 210.6],
     ["M9", 37.8, 253.8], ["M9", 81.0, 253.8], ["M9", 124.2, 253.8], ["M9", 167.4, 253.8], ["M9", 210.6, 253.8], ["M9", 253.8, 253.8],
 ]
+
+# OWN CHECKS SEEN TO FAIL
+[[fault]]
+name = "reset_sync_clear_open"
+patch = "tests/faults/reset_sync_clear_open.patch"
+command = "make reset-4state"
+says = "reset 4-state: FAIL"
+
+# This run empties its own report folder first, so the level checks read the
+# partition alone. Its synthesized netlist stands in for the routed one, which
+# a copy of the project does not hold.
+[[fault]]
+name = "ir_drop_raised"
+build = "python3 tests/faults/raise_ir_drop.py build/signoff/vla_partition/report.json 3.2"
+command = "python3 scripts/check_levels.py --report vla_partition=build/signoff/vla_partition/report.json"
+says = "FAIL  IR drop of the levels together"
+
+[[fault]]
+name = "slvt_share_raised"
+build = "python3 tests/faults/raise_slvt_share.py build/vla_partition/synth.v"
+command = "python3 scripts/check_levels.py --netlist vla_partition=build/vla_partition/synth.v"
+says = "FAIL  SLVT share of vla_partition"
+needs = ["build/vla_partition/synth.v"]
