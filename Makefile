@@ -220,10 +220,13 @@ check-levels:
 
 # SIGN-OFF OF EVERY LEVEL
 # Both levels from the RTL to GDS, their whole sign-off runs one after the
-# other, and the project's own checks.
+# other, and the project's own checks. The checks on a level's placement run
+# ahead of its sign-off run, whose planted faults read their outputs.
 signoff:
+	@$(MAKE) --no-print-directory gds-partition check-floorplan-vla_partition scan-shift-partition
 	@$(MAKE) --no-print-directory signoff-partition
+	@$(MAKE) --no-print-directory gds-top check-floorplan-vla_top scan-shift-top reset-4state
 	@$(MAKE) --no-print-directory signoff-top
-	@$(MAKE) --no-print-directory flat-timing check-levels scan-shift reset-4state memory-table
+	@$(MAKE) --no-print-directory flat-timing check-levels memory-table
 
 .PHONY: signoff
