@@ -94,12 +94,16 @@ about 5 us.
 Power
 -----
 
-* The block's supplies are VDD and VSS. The partitions bring them out on M6. The top has an M8
-  and M9 mesh over the whole die.
+* The block's supplies are VDD and VSS. The top brings them out as M9 pins, one on each M9 strap
+  of its rail (1.6 um wide, 10.8 um pitch, VDD and VSS straps alternating), over the whole die.
+  The partitions bring them out on M6, and the top joins them through its M7, M8 and M9 mesh.
 * The static IR-drop limit of 3% per rail is shared: 1.0% inside each partition and 2.0% at the
-  top. The top's analysis assumes the chip's bumps lie over the block at most 50 um apart per
-  rail and land on M9. A wider bump pitch must be analysed again.
-* Each fakeram_256x64 macro counts 2.0 mW in the analysis.
+  top. The top's analysis takes the chip's bumps as ideal sources on the M9 straps, on a 43.2 um
+  grid per rail (36 points a rail), the VSS grid shifted by 16.2 um in both axes from the VDD
+  grid (first VDD point at 21.6, 21.6 um from the die's south-west corner). A coarser bump grid,
+  or other positions, must be analysed again.
+* The drop of the chip's own bump and package network above M9 is not part of the block's 3%.
+* Each fakeram_256x64 macro counts 2.0 mW in the analysis, because its view has no power data.
 
 Floorplan
 ---------

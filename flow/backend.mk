@@ -60,10 +60,13 @@ $(routed_timing_views): $(partition_build)/vla_partition_%.lib: $(partition_buil
 
 # SIGN-OFF
 # A whole run takes most of the machine's memory, so it gets four cores.
+# SIGNOFF_OPTIONS passes --record after a change that moves the figures, or
+# --release for the release bars.
+SIGNOFF_OPTIONS ?=
 signoff-partition: SIGNOFF_CORES := 4
 signoff-partition: $(partition_build)/final.def $(partition_build)/vla_partition.gds
 	@echo "sign-off of vla_partition"
-	$(call run_signoff,vla_partition,$(BUILD)/signoff/vla_partition,)
+	$(call run_signoff,vla_partition,$(BUILD)/signoff/vla_partition,$(SIGNOFF_OPTIONS))
 
 # TARGETS
 route-partition: $(partition_build)/8_route.odb
@@ -100,7 +103,7 @@ $(top_build)/vla_top.gds: $(top_build)/gds.stamp
 signoff-top: SIGNOFF_CORES := 4
 signoff-top: $(top_build)/final.def $(top_build)/vla_top.gds
 	@echo "sign-off of vla_top"
-	$(call run_signoff,vla_top,$(BUILD)/signoff/vla_top,)
+	$(call run_signoff,vla_top,$(BUILD)/signoff/vla_top,$(SIGNOFF_OPTIONS))
 
 route-top: $(top_build)/8_route.odb
 eco-top: $(top_build)/final.def
