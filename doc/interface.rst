@@ -93,22 +93,22 @@ Sources
 Every move field (``ws``, ``alu_a``, ``alu_b``, ``mac_a``, ``mac_b``, ``cor_x``, ``cor_y``, ``sh``,
 ``st``) names one of the lane's 16-bit sources. Code 0 means that the field makes no move.
 
-====  =======================================================================================
-Code  Source
-====  =======================================================================================
-1     read port A, bank entry ``ra``
-2     read port B, bank entry ``rb``
-3     ``imm``
-4     ALU result register
-5     MAC result register (the accumulator read out, below)
-6     CORDIC magnitude register
-7     CORDIC angle register
-8     local load register, pixel 0
-9     local load register, pixel 1
-10    shared load register (this lane's element of the loaded row)
-11    shuffle result register
-12-15 reserved, read as 0
-====  =======================================================================================
+=====  =======================================================================================
+Code   Source
+=====  =======================================================================================
+1      read port A, bank entry ``ra``
+2      read port B, bank entry ``rb``
+3      ``imm``
+4      ALU result register
+5      MAC result register (the accumulator read out, below)
+6      CORDIC magnitude register
+7      CORDIC angle register
+8      local load register, pixel 0
+9      local load register, pixel 1
+10     shared load register (this lane's element of the loaded row)
+11     shuffle result register
+12-15  reserved, read as 0
+=====  =======================================================================================
 
 Bundle timing
 ~~~~~~~~~~~~~
@@ -122,9 +122,9 @@ Bundle k reads its sources once, after bundle k-1's write move and before its ow
 The following table gives the first bundle that sees each result, counted from the bundle k that
 triggers it. A result stays visible until the next result of the same unit lands.
 
-===============================  ===================  =================================================
+================================  ===================  =================================================
 Unit                              First bundle to see  Notes
-===============================  ===================  =================================================
+================================  ===================  =================================================
 write move                        k+1                  read ports
 ALU result                        k+2
 MAC result                        k+4                  readout of the accumulator after bundle k's op
@@ -132,7 +132,7 @@ CORDIC magnitude and angle        k+8                  both land together
 local load                        k+3                  both pixels
 shared load                       k+3
 shuffle                           k+3
-===============================  ===================  =================================================
+================================  ===================  =================================================
 
 A write move in bundle k+3 therefore places a load or shuffle result in the register bank. Counted
 in cycles from T0 to the edge that writes the bank, a local load, a shared load and a shuffle each
@@ -193,7 +193,7 @@ magnitude and angle, as the reference document "CORDIC rectangular-to-polar coor
 (OpenCores cordic project, rect2polar) describes, with eight iterations and unsigned folding. The
 following integer steps are exact.
 
-1. Fold. ``xa = |X|``, ``ya = |Y|`` as unsigned 16-bit numbers (|-32768| = 32768).
+1. Fold. ``xa = |X|``, ``ya = |Y|`` as unsigned 16-bit numbers (``|-32768| = 32768``).
    ``q_xneg = X < 0``, ``q_yneg = Y < 0``, ``q_swap = ya > xa``. If ``q_swap``, exchange xa and ya.
 2. Start. ``x = xa * 16`` and ``y = ya * 16`` as 21-bit two's complement numbers (zero-extended;
    both start non-negative), ``z = 0`` as a 20-bit number.
@@ -429,7 +429,7 @@ bundle shared store and stream-in beat to one row           undefined while stre
 load of a row that stream-in is filling                     free order; use ``wait tile``
 bundle load and stream-out read of the same bank            the bundle goes first; the beat waits
 stream-out read and stream-in write in a free bank cycle    free order; neither is lost
-send, then a store to the row within its next 7 sends      free order; the beat may show either
+send, then a store to the row within its next 7 sends       free order; the beat may show either
 send, then a store after the eighth later send              the beat shows the row before the store
 a CORDIC trigger while the CORDIC is busy                   dropped
 a send while the queue is full                              cannot happen: ``bundle_ready`` falls first

@@ -15,13 +15,13 @@ the floorplan, and the sizes and margins that the layout is built to.
 Levels
 ------
 
-=========  ===============  =========  ==================================================
-Level      Module           Instances  Sign-off configuration
-=========  ===============  =========  ==================================================
-top        ``vla_top``      1          ``signoff/vla_top.toml``, ``design.json``
-partition  ``vla_partition`` 4         ``signoff/vla_partition.toml``,
-                                       ``designs/vla_partition.json``
-=========  ===============  =========  ==================================================
+=========  =================  =========  ==================================================
+Level      Module             Instances  Sign-off configuration
+=========  =================  =========  ==================================================
+top        ``vla_top``        1          ``signoff/vla_top.toml``, ``design.json``
+partition  ``vla_partition``  4          ``signoff/vla_partition.toml``,
+                                         ``designs/vla_partition.json``
+=========  =================  =========  ==================================================
 
 The partition instances are ``u_part_nw`` (R0), ``u_part_ne`` (MY), ``u_part_sw`` (MX) and
 ``u_part_se`` (R180). Partition p serves lanes 4p to 4p+3 in the order nw, ne, sw, se. The
