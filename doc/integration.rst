@@ -150,3 +150,14 @@ SDC           ``<level>.func.sdc``,             The block's own constraints. The
   less hold requirement on ``m_axis_tready``.
 * The models leave out the bounds on paths between ``core_clk`` and ``ring_clk``, so such paths
   through the ports may be timed too tightly.
+
+The views leave out the following:
+
+* The Liberty models cover the functional mode only. The scan shift mode has its SDC but no
+  timing model, so the chip times shift against the netlist and SPEF.
+* The fakeram_256x64 macros have a typical view alone, which every corner's model and SPEF session
+  reads, derated by 10%. Paths through the macros are estimates in every view.
+* The macros have no layout, so their GDS cells are empty and their power comes from a fixed
+  2.0 mW each.
+* The SPEF comes from the router's extraction, which reads about 3% more wire capacitance than
+  sign-off's own, so the models are slightly pessimistic in setup against sign-off.
