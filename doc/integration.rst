@@ -51,15 +51,18 @@ capture from it as if its clock reached the block's registers this long after th
 ==============  =========  ============  ============  ============
 Clock           Registers  Slow (SS)     Typical (TT)  Fast (FF)
 ==============  =========  ============  ============  ============
-``core_clk``    2,880      343.9 ps      255.9 ps      206.2 ps
-``ring_clk``    420        108.0 ps      77.8 ps       61.2 ps
+``core_clk``    2,880      345.4 ps      256.8 ps      206.8 ps
+``ring_clk``    420        109.8 ps      79.0 ps       62.2 ps
 ==============  =========  ============  ============  ============
 
-The arrivals are midway between the early and the late arrival, from the top's sign-off run at
-commit 2e55636. Flat timing across the hierarchy takes the same reference. Counting the
-partitions' registers as well would move the ``core_clk`` reference 23.0 ps earlier at the slow
-corner and 8.5 ps earlier at the fast one, which takes that much from the hold margin of the
-inputs and the setup margin of the outputs.
+These are also the clock insertion delays of the block, from each clock pin to the mean of its
+registers. The arrivals are midway between the early and the late arrival, from the sign-off
+parasitics of the closure run F1 at commit 23f576d, timed flat with the top's own reference (the
+top's sign-off gives the same 345.4 ps at SS). At SS the top's registers on ``core_clk`` span
+318.6 to 372.1 ps around the mean. Counting the partitions' registers as well would move the
+``core_clk`` reference 24.0 ps earlier at the slow corner and 8.8 ps earlier at the fast one,
+which takes that much from the hold margin of the inputs and the setup margin of the outputs.
+The Liberty models give the same insertion as clock tree path arcs.
 
 Test
 ----
@@ -102,7 +105,10 @@ Power
   grid per rail (36 points a rail), the VSS grid shifted by 16.2 um in both axes from the VDD
   grid (first VDD point at 21.6, 21.6 um from the die's south-west corner). A coarser bump grid,
   or other positions, must be analysed again.
-* The drop of the chip's own bump and package network above M9 is not part of the block's 3%.
+* The budget gives the whole 3% to the block (1.0% and 2.0%), so none of it is planned for the
+  chip's bump and package network above M9, which the chip budgets on its own. Measured, the two
+  levels drop 1.67% together at most (0.53% and 1.14%, run F1), which leaves 1.33% of the 3%
+  unused. The chip may count that against its own network where its budget ties to the same 3%.
 * Each fakeram_256x64 macro counts 2.0 mW in the analysis, because its view has no power data.
 
 Floorplan
