@@ -94,6 +94,15 @@ flop and a chain of even length returns its input. The stitch report of each lev
 Synchronizers are not scanned. Both clocks run at 10 ns in shift, so the longest chain shifts in
 about 5 us.
 
+The chain inputs have the thinnest hold of the block's ports. From ``scan_in[37]`` to the scan
+input of ``u_stream_in.tile_rows[6]`` sign-off reads +6.4 ps at the fast corner with the
+BUFx4_ASAP7_75t_R driver, in the functional mode where the input has a budget of 0 to 100 ps.
+With no driver, as the Liberty models are written, the same path lies 5.8 ps inside its hold
+requirement at the slow corner and 1.9 ps at the fast one, so the model's hold arc on
+``scan_in[37]`` asks for that much delay after the reference (release run V1 at commit a536ab9).
+A chip that drives the chain inputs straight from flops next to the block meets it with its own
+driver, or with one delay cell on each ``scan_in`` bit.
+
 Power
 -----
 
@@ -151,9 +160,11 @@ SDC           ``<level>.func.sdc``,             The block's own constraints. The
 
 * The SDC is for timing the block alone with its netlist and SPEF. With the Liberty model the
   chip times its own registers against the model's arcs and sets no delays on the block's pins.
-* The model agrees with the routed timing under the same SPEF within 1 ps. Against the parasitics
-  of sign-off's own extraction it reads up to 24 ps more setup on the ring inputs and up to 2.7 ps
-  less hold requirement on ``m_axis_tready``.
+* The model agrees with the routed timing under the same SPEF within 0.7 ps at every corner
+  (release run V1 at commit a536ab9). Against the parasitics of sign-off's own extraction it reads
+  up to 27.1 ps more setup on the ring inputs at the slow corner, and is optimistic on hold by up
+  to 4.6 ps at the slow corner (``bundle_ready`` minimum clock-to-output) and 2.3 ps at the fast
+  one (``ring_in`` input hold).
 * The models leave out the bounds on paths between ``core_clk`` and ``ring_clk``, so such paths
   through the ports may be timed too tightly.
 
