@@ -8,7 +8,7 @@ lane-flag word. A central spine holds the bundle transport, a 16-by-16 shuffle c
 shared memory of 512 rows of 256 bits, filled and drained by two 256-bit AXI4-Stream ports.
 Configuration arrives on the chip's register ring. The design has 24 fakeram_256x64 macros.
 
-![Routed top level, drawn from its signed-off GDS (run F1, commit 23f576d)](doc/images/vla_top_routed.png)
+![Routed top level, drawn from its signed-off GDS (run F1, commit 23f576d, the layout of release 1.0)](doc/images/vla_top_routed.png)
 
 The routed top level, drawn by `make pictures` from its GDS with the four routed partitions merged
 in. M1 to M7 are drawn, and the M8 and M9 supply mesh is left out. White outlines mark the
@@ -18,22 +18,39 @@ monitor keep-out. The routed partition is in `doc/images/vla_partition_routed.pn
 
 ## Status
 
-One `make signoff` from a clean checkout with an empty build folder, at commit 23f576d, gives
-`SIGNOFF PASS vla_partition` and `SIGNOFF PASS vla_top`, and every own check passes: flat timing
-at both corners, scan shift through all 8 partition and 40 top chains, the four-state reset
-simulation, the floorplan checks, the SLVT and IR-sum check and the memory table (run F1 in
-`runs/runs.rst`, 49 min 10 s, excerpts in `runs/signoff/`). Figures that involve the
-fakeram_256x64 macro rest on its typical-only view and are estimates.
+**Release 1.0 is commit a536ab9.** At that commit, in run V1 from a clean checkout with an empty
+build folder, one `make signoff` gives `SIGNOFF PASS vla_partition` and `SIGNOFF PASS vla_top`
+and every own check passes: flat timing at both corners, scan shift through all 8 partition and
+40 top chains, the four-state reset simulation, the floorplan checks, the SLVT and IR-sum check
+and the memory table. On that build the release bars, `signoff run signoff/NAME.toml --release`,
+give `SIGNOFF PASS vla_partition` (30 passed)
+and `SIGNOFF PASS vla_top` (31 passed), and `make handoff` builds and reads back every view of both levels. The
+record is in `runs/runs.rst` (Release 1.0), the verdict excerpts in `runs/signoff/`. The layout
+and its figures are those of the closure run F1 at commit 23f576d: the commits between changed
+documents, records and pictures only. Figures that involve the fakeram_256x64 macro rest on its
+typical-only view and are estimates.
+
+Release 1.0 contains the RTL (`rtl/`), the reference model (`model/`), the testbenches and their
+cases (`tb/`, `tests/`), the constraints of both levels and modes (`constraints/`), the flow
+scripts and settings (`flow/`), the sign-off configurations and record (`signoff/`,
+`runs/signoff.csv`), the own checks (`scripts/`) and the documents. The partition and top
+databases, the hand-off views and the memory table are rebuilt from these by make (see Using it);
+no netlist, database, GDS or SPEF is committed.
 
 Open points, each with its record in `runs/runs.rst`:
 
-* The partition's global route leaves 1 track over the router's adjusted capacity on one M4 edge
-  (the top's ends with none). Detailed route is clean at both levels.
+* The partition's global route leaves 1 track over the router's adjusted capacity on one edge
+  (the top's ends with none). Three attempts (placement density, routability-driven placement,
+  the router's rounds and layer reserves) left 1 track, which stays the best figure: the router
+  ends its rounds once the last edge over its 25% reserve still has free tracks. Detailed route
+  is clean at both levels. The item stands in `signoff/pending`.
 * The surviving CORDIC mutant is proved equivalent at the CORDIC's ports. At the partition's ports
   the equivalence checker gave no answer.
-* The top's timing model agrees with its routed timing within 0.9 ps on the router's extraction,
-  and reads up to 24 ps more setup than sign-off's parasitics give on the ring inputs.
-* DRC runs on the windows that the sign-off command samples on ASAP7.
+* The top's timing model agrees with its routed timing within 0.7 ps on the router's extraction,
+  and reads up to 27.1 ps more setup than sign-off's parasitics give on the ring inputs
+  (`make handoff-signoff-comparison` fails on five setup figures).
+* Flat timing covers the slow and fast corners in the functional mode. DRC runs on the windows
+  that the sign-off command samples on ASAP7.
 
 The RTL is frozen at commit 62fa959. The outline is frozen too: the partition is 95.742 x
 130.68 um (12,511.6 um2) and the top 273.24 um square (74,660.1 um2), derived in the
@@ -42,7 +59,7 @@ specification's Floorplan section.
 ## Targets and results
 
 Every figure below comes from run F1 (`make signoff` at commit 23f576d) unless the row names
-another run.
+another run. The release run V1 (`make signoff` at commit a536ab9) gave the same figures.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -63,9 +80,9 @@ another run.
 | Top static IR drop | at most 2.0% per rail (the top's share) | 1.14% | F1, top sign-off |
 | Both levels' IR drop together | at most 3% per rail | 1.67% | F1, `make check-levels` |
 | DRC, LVS | no violation beyond a stock block's | clean at both levels (DRC on 36 of 140 and 157 of 784 windows) | F1, sign-off of each level |
-| Global route overflow | none at either level | partition 1 track on M4, top none | F1, route stage logs |
+| Global route overflow | none at either level | partition 1 track on M4 (not met, in `signoff/pending`), top none | F1, route stage logs; V1 the same |
 | Workload power | | partition 24.2 mW, top with partitions 137.0 mW | F1, sign-off of each level |
-| Hand-off views | every view built and read back | both levels, model within 0.9 ps of the routed timing | `make handoff` at ab1e407, on the top layout before the closure work |
+| Hand-off views | every view built and read back | both levels; top model within 0.7 ps of the routed timing, up to 27.1 ps over sign-off's parasitics on ring_in setup | V1, `make handoff` and `make handoff-signoff-comparison` at a536ab9 |
 
 ## Using it
 
@@ -84,7 +101,7 @@ Every deliverable rebuilds from a checkout:
 | Netlists of both levels | `make synth` | `build/<level>/synth.v` |
 | Both levels to GDS, through the post-route ECO stage | `make gds-partition gds-top` | `build/<level>/final.def`, `<level>.gds` |
 | Sign-off of both levels and every own check | `make signoff` | `build/signoff/<level>/`, `build/flat_timing/`, `build/memory_table/` |
-| Release bars | `make signoff SIGNOFF_OPTIONS=--release` | as above |
+| Release bars | after `make signoff`: `signoff run signoff/<level>.toml --release -j 4 --out build/signoff/<level>.release`, one level after the other (as run for release 1.0) | `build/signoff/<level>.release/` |
 | Hand-off views | `make handoff` | `build/handoff/<level>/` |
 | Memory table | `make memory-table-doc` | the tables of `doc/memory_table.rst` |
 | Pictures | `make pictures` | `doc/images/<level>_routed.png` |
@@ -93,7 +110,8 @@ Every deliverable rebuilds from a checkout:
 
 `make signoff` runs both levels' flows, the placement checks of each level ahead of its whole
 sign-off run, both runs one after the other, flat timing, the SLVT and IR-sum check and the memory
-table. It takes about 50 minutes on 15 cores and most of 48 GB.
+table. It took 49 minutes in F1 and 98 minutes in V1 on 15 cores (the sign-off checks ran slower
+in V1), in most of 48 GB.
 
 Required tools: the machine's `signoff` command (the project's sign-off), the synthesis, layout,
 simulation and equivalence tools described in `tools/README.rst`, OpenROAD with its OpenSTA,
