@@ -27,6 +27,7 @@ include flow/flow.mk
 include flow/backend.mk
 include flow/handoff.mk
 include tools/own_checks.mk scripts/scan_shift.mk scripts/reset_4state.mk scripts/pictures.mk
+include eco/eco1.mk
 
 # CONTENT STAMPS
 # A stamp holds the checksums of a stage's inputs and its settings. It is
