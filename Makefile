@@ -184,27 +184,29 @@ early: early-partition early-top
 # and a commit that does not match fails. memory-table-doc copies the tables
 # into doc/memory_table.rst.
 memory_table_runs := vla_partition=HEAD vla_top=HEAD
+MEMORY_TABLE_DIR := $(BUILD)/memory_table
 memory_table_sessions := $(foreach level,vla_partition vla_top,$(foreach corner,slow fast,\
-	$(BUILD)/memory_table/$(level).$(corner).tsv))
+	$(MEMORY_TABLE_DIR)/$(level).$(corner).tsv))
 
-$(memory_table_sessions): $(BUILD)/memory_table/%.tsv: scripts/memory_table.tcl FORCE
+$(memory_table_sessions): $(MEMORY_TABLE_DIR)/%.tsv: scripts/memory_table.tcl FORCE
 	@mkdir -p $(@D)
-	@LEVEL=$(basename $*) CORNER=$(subst .,,$(suffix $*)) sta -no_init -no_splash -exit scripts/memory_table.tcl \
+	@LEVEL=$(basename $*) CORNER=$(subst .,,$(suffix $*)) SIGNOFF_RUN=$(call level_run,$(basename $*)) \
+		sta -no_init -no_splash -exit scripts/memory_table.tcl \
 		> $@.new 2> $(@:.tsv=.log) || { tail -n 3 $@.new; rm -f $@.new; exit 1; }
 	@mv $@.new $@
 	@tail -n 1 $@
 
-$(BUILD)/memory_table/memory_table.rst: $(memory_table_sessions) scripts/memory_table_rst.py
+$(MEMORY_TABLE_DIR)/memory_table.rst: $(memory_table_sessions) scripts/memory_table_rst.py
 	@$(PYTHON) scripts/memory_table_rst.py --tables $(@D) --out $@ \
 		$(foreach run,$(memory_table_runs),--level $(word 1,$(subst =, ,$(run))) \
-		$(BUILD)/signoff/$(word 1,$(subst =, ,$(run))) $(word 2,$(subst =, ,$(run))))
+		$(call level_run,$(word 1,$(subst =, ,$(run)))) $(word 2,$(subst =, ,$(run))))
 
-memory-table-partition memory-table-top: memory-table-%: $(BUILD)/memory_table/vla_%.slow.tsv $(BUILD)/memory_table/vla_%.fast.tsv
+memory-table-partition memory-table-top: memory-table-%: $(MEMORY_TABLE_DIR)/vla_%.slow.tsv $(MEMORY_TABLE_DIR)/vla_%.fast.tsv
 	@cat $^
 
-memory-table: $(BUILD)/memory_table/memory_table.rst
+memory-table: $(MEMORY_TABLE_DIR)/memory_table.rst
 
-memory-table-doc: $(BUILD)/memory_table/memory_table.rst
+memory-table-doc: $(MEMORY_TABLE_DIR)/memory_table.rst
 	@$(PYTHON) scripts/memory_table_rst.py --out $< --doc doc/memory_table.rst
 
 .PHONY: memory-table memory-table-partition memory-table-top memory-table-doc
@@ -212,22 +214,38 @@ memory-table-doc: $(BUILD)/memory_table/memory_table.rst
 # TARGETS ACROSS LEVELS
 # SLVT share of each level and the sum of the levels' IR drops, from their last
 # whole sign-off runs.
+# level_runs gives each level's run folder as LEVEL=FOLDER.
+level_runs := vla_partition=$(BUILD)/signoff/vla_partition vla_top=$(BUILD)/signoff/vla_top
+level_run = $(word 2,$(subst =, ,$(filter $(1)=%,$(level_runs))))
+
 check-levels:
 	$(PYTHON) scripts/check_levels.py \
-		$(foreach level,vla_partition vla_top,--netlist $(level)=$(BUILD)/signoff/$(level)/layout/final.v \
-		--report $(level)=$(BUILD)/signoff/$(level)/report.json)
+		$(foreach level,vla_partition vla_top,--netlist $(level)=$(call level_run,$(level))/layout/final.v \
+		--report $(level)=$(call level_run,$(level))/report.json)
 
 .PHONY: check-levels
 
 # SIGN-OFF OF EVERY LEVEL
-# Both levels from the RTL to GDS, their whole sign-off runs one after the
-# other, and the project's own checks. The checks on a level's placement run
+# Release 1.1: release 1.0's databases of both levels from the RTL, ECO 1 on
+# them, both ECO configurations' whole runs one after the other, and the
+# project's own checks on the ECO'd design. The checks on a level's layout run
 # ahead of its sign-off run, whose planted faults read their outputs.
+eco1_runs := vla_partition=$(BUILD)/signoff/vla_partition_eco1 vla_top=$(BUILD)/signoff/vla_top_eco1
+
 signoff:
+	@$(MAKE) --no-print-directory eco1-partition eco1-equivalence eco1-check-floorplan-vla_partition eco1-scan-shift-partition
+	@$(MAKE) --no-print-directory signoff-partition-eco1
+	@$(MAKE) --no-print-directory eco1-top eco1-check-floorplan-vla_top eco1-scan-shift-top eco1-reset-4state
+	@$(MAKE) --no-print-directory signoff-top-eco1
+	@$(MAKE) --no-print-directory flat-timing FLAT_TOP=$(BUILD)/signoff/vla_top_eco1 FLAT_PARTITION=$(BUILD)/signoff/vla_partition_eco1
+	@$(MAKE) --no-print-directory check-levels memory-table level_runs='$(eco1_runs)' MEMORY_TABLE_DIR=$(BUILD)/memory_table_eco1
+
+# Release 1.0's own configurations and checks on its rebuilt databases.
+signoff-release-1.0:
 	@$(MAKE) --no-print-directory gds-partition check-floorplan-vla_partition scan-shift-partition
 	@$(MAKE) --no-print-directory signoff-partition
 	@$(MAKE) --no-print-directory gds-top check-floorplan-vla_top scan-shift-top reset-4state
 	@$(MAKE) --no-print-directory signoff-top
 	@$(MAKE) --no-print-directory flat-timing check-levels memory-table
 
-.PHONY: signoff
+.PHONY: signoff signoff-release-1.0

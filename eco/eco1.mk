@@ -17,7 +17,7 @@ done
 endef
 
 $(ECO1)/src.stamp: FORCE
-	$(call write_stamp,eco1 sources,$(eco1_sources) $(eco1_patches) eco/eco1.mk)
+	$(call write_stamp,eco1 sources,$(eco1_sources) $(eco1_patches))
 
 $(ECO1)/src.done: $(ECO1)/src.stamp
 	$(call eco1_copy,$(ECO1)/src,$(eco1_patches))
@@ -32,3 +32,184 @@ $(ECO1)/release_rtl.done: $(ECO1)/src.stamp
 eco1-sources: $(ECO1)/src.done $(ECO1)/release_rtl.done
 
 .PHONY: eco1-sources
+
+# SYNTHESIS OF THE PATCHED RTL
+# The netlist that sign-off's equivalence compares the ECO'd layout with.
+eco1_partition := $(ECO1)/vla_partition
+eco1_top := $(ECO1)/vla_top
+eco1_files = $(patsubst rtl/%,$(ECO1)/src/rtl/%,$(1))
+
+$(eco1_partition)/synth.v: private vla_partition_files = $(call eco1_files,$(partition_rtl))
+
+$(eco1_partition)/synth.v: $(ECO1)/%/synth.v: $(ECO1)/src.done
+	@mkdir -p $(@D)
+	$(SYNTHESIZE)
+	@mv $(@D)/synth.next.v $@
+
+# PARTITION ECO STAGE
+# The patch on release 1.0's final partition database (the post-route ECO
+# stage), with the partition's own settings.
+$(eco1_partition)/eco.stamp: FORCE | $(partition_build)/9_eco.odb
+	$(call write_stamp,eco1 partition $(THREADS),$(partition_build)/9_eco.def eco/eco1/partition.tcl \
+		flow/settings/vla_partition.tcl flow/partition/report.tcl $(LAYOUT_COMMON) constraints/vla_partition.func.sdc)
+
+$(eco1_partition)/9_eco.odb: $(eco1_partition)/eco.stamp
+	@mkdir -p $(@D)/logs
+	@echo "ECO 1 on vla_partition"
+	@LEVEL=vla_partition BUILD_DIR=$(@D) START_DB=$(partition_build)/9_eco.odb SDC=constraints/vla_partition.func.sdc \
+		$(PNR) eco/eco1/partition.tcl > $(@D)/logs/eco1.log 2>&1 || (tail -n 30 $(@D)/logs/eco1.log; exit 1)
+	@grep -h '^eco1: [0-9]* cells\|^eco1: .* corner\|^eco1: repair' $(@D)/logs/eco1.log
+
+$(eco1_partition)/final.def: $(eco1_partition)/9_eco.odb
+	@cmp -s $(@D)/9_eco.def $@ || cp $(@D)/9_eco.def $@
+
+$(eco1_partition)/gds.stamp: FORCE | $(eco1_partition)/final.def
+	$(call write_stamp,gds $(gds_vts),$(eco1_partition)/final.def scripts/gds_merge.py eco/eco1.mk)
+
+$(eco1_partition)/vla_partition.gds: $(eco1_partition)/gds.stamp
+	@echo "GDS of vla_partition, ECO 1"
+	@$(PYTHON) scripts/gds_merge.py --lyt $(gds_technology) --def $(eco1_partition)/final.def \
+		$(addprefix --lef ,$(gds_lefs)) $(addprefix --gds ,$(gds_cells)) --black-box 'fakeram_*' \
+		--out $@ > $(@D)/logs/gds.log 2>&1 || (tail -n 20 $(@D)/logs/gds.log; exit 1)
+	@tail -n 1 $(@D)/logs/gds.log
+
+# VIEWS OF THE ECO'D PARTITION
+# Written as release 1.0's, one corner a session, by the same scripts.
+$(eco1_partition)/views.stamp: FORCE | $(eco1_partition)/9_eco.odb
+	$(call write_stamp,eco1 views $(view_corners),$(eco1_partition)/9_eco.def flow/9_abstract.tcl \
+		flow/9_timing_view.tcl flow/settings/vla_partition.tcl $(LAYOUT_COMMON) constraints/vla_partition.func.sdc)
+
+$(eco1_partition)/vla_partition.lef: $(eco1_partition)/views.stamp
+	@echo "layout view of vla_partition, ECO 1"
+	@LEVEL=vla_partition BUILD_DIR=$(@D) $(PNR) flow/9_abstract.tcl > $(@D)/logs/9_abstract.log 2>&1 \
+		|| (tail -n 30 $(@D)/logs/9_abstract.log; exit 1)
+	@cmp -s $@ $(partition_build)/vla_partition.lef && echo "equal to release 1.0's layout view" \
+		|| echo "differs from release 1.0's layout view"
+
+eco1_timing_views := $(foreach corner,$(view_corners),$(eco1_partition)/vla_partition_$(corner).lib)
+
+$(eco1_timing_views): $(eco1_partition)/vla_partition_%.lib: $(eco1_partition)/views.stamp
+	@echo "timing view of vla_partition, ECO 1, $* corner"
+	@LEVEL=vla_partition BUILD_DIR=$(@D) CORNER=$* SDC=constraints/vla_partition.func.sdc \
+		$(PNR) flow/9_timing_view.tcl > $(@D)/logs/9_timing_view_$*.log 2>&1 \
+		|| (tail -n 30 $(@D)/logs/9_timing_view_$*.log; exit 1)
+
+eco1_partition_views := $(eco1_partition)/vla_partition.lef $(eco1_timing_views)
+
+# TOP ECO STAGE
+# The top keeps release 1.0's database. The stage times it with the ECO'd
+# partition's views at both corners and fails where they make a violation.
+$(eco1_top)/eco.stamp: FORCE | $(top_build)/9_eco.odb $(eco1_partition_views)
+	$(call write_stamp,eco1 top $(THREADS),$(top_build)/9_eco.def $(eco1_partition_views) eco/eco1/top.tcl \
+		flow/settings/vla_top.tcl flow/top/report.tcl $(LAYOUT_COMMON) constraints/vla_top.func.sdc)
+
+$(eco1_top)/9_eco.odb: $(eco1_top)/eco.stamp
+	@mkdir -p $(@D)/logs
+	@echo "ECO 1 on vla_top"
+	@LEVEL=vla_top BUILD_DIR=$(@D) START_DB=$(top_build)/9_eco.odb ECO_VIEWS=$(eco1_partition) \
+		SDC=constraints/vla_top.func.sdc $(PNR) eco/eco1/top.tcl > $(@D)/logs/eco1.log 2>&1 \
+		|| (tail -n 30 $(@D)/logs/eco1.log; exit 1)
+	@grep -h '^eco1: ' $(@D)/logs/eco1.log
+
+$(eco1_top)/final.def: $(eco1_top)/9_eco.odb
+	@cmp -s $(@D)/9_eco.def $@ || cp $(@D)/9_eco.def $@
+
+$(eco1_top)/gds.stamp: FORCE | $(eco1_top)/final.def $(eco1_partition)/vla_partition.gds
+	$(call write_stamp,gds $(gds_vts),$(eco1_top)/final.def $(eco1_partition)/vla_partition.gds \
+		$(eco1_partition)/vla_partition.lef scripts/gds_merge.py eco/eco1.mk)
+
+$(eco1_top)/vla_top.gds: $(eco1_top)/gds.stamp
+	@echo "GDS of vla_top, ECO 1"
+	@$(PYTHON) scripts/gds_merge.py --lyt $(gds_technology) --def $(eco1_top)/final.def \
+		$(addprefix --lef ,$(gds_lefs) $(eco1_partition)/vla_partition.lef) $(addprefix --gds ,$(gds_cells)) \
+		--black-box 'fakeram_*' --block vla_partition=$(eco1_partition)/vla_partition.gds \
+		--out $@ > $(@D)/logs/gds.log 2>&1 || (tail -n 20 $(@D)/logs/gds.log; exit 1)
+	@tail -n 2 $(@D)/logs/gds.log
+
+eco1-partition: $(eco1_partition)/synth.v $(eco1_partition)/final.def $(eco1_partition)/vla_partition.gds $(eco1_partition_views)
+eco1-top: $(eco1_top)/final.def $(eco1_top)/vla_top.gds
+
+.PHONY: eco1-partition eco1-top
+
+# EQUIVALENCE OF THE ECO'D PARTITION
+# The ECO'd netlist is compared in functional mode with the patched RTL, and
+# must differ from release 1.0's RTL, whose abs of 0x8000 it no longer gives.
+$(eco1_partition)/9_eco.v: $(eco1_partition)/9_eco.odb eco/eco1/netlist.tcl
+	@LEVEL=vla_partition BUILD_DIR=$(@D) $(PNR) eco/eco1/netlist.tcl > $(@D)/logs/netlist.log 2>&1 \
+		|| (tail -n 30 $(@D)/logs/netlist.log; exit 1)
+
+$(eco1_partition)/equivalence.pass: private vla_partition_files = $(call eco1_files,$(partition_rtl))
+$(eco1_partition)/equivalence.pass: $(ECO1)/%/equivalence.pass: $(ECO1)/%/9_eco.v $(ECO1)/%/synth.v
+	$(call PROVE_EQUIVALENCE,$<,$(@D)/equivalence,$(scan_outputs),$(scan_hold))
+
+$(eco1_partition)/release_equivalence.pass: $(ECO1)/%/release_equivalence.pass: $(ECO1)/%/9_eco.v $(ECO1)/%/synth.v
+	$(call PROVE_EQUIVALENCE,$<,$(@D)/release_equivalence,$(scan_outputs),$(scan_hold))
+
+eco1_difference := $(eco1_partition)/release_equivalence/run.log
+
+eco1-equivalence: $(eco1_partition)/equivalence.pass
+
+eco1-equivalence-release-rtl: $(eco1_partition)/9_eco.v $(eco1_partition)/synth.v
+	@rm -f $(eco1_partition)/release_equivalence.pass
+	@if $(MAKE) --no-print-directory $(eco1_partition)/release_equivalence.pass; then \
+		echo "FAIL  the ECO'd partition proved equal to release 1.0's RTL"; exit 1; fi
+	@grep -h 'Verdict: NOT-EQUIVALENT' $(eco1_difference) \
+		|| { echo "FAIL  no verdict of a difference in $(eco1_difference)"; exit 1; }
+
+.PHONY: eco1-equivalence eco1-equivalence-release-rtl
+
+# OWN CHECKS ON THE ECO'D DESIGN
+# Floorplan and chains of both levels, read from the ECO's layouts.
+eco1_layouts := vla_partition=$(eco1_partition)/final.def vla_top=$(eco1_top)/final.def
+
+$(foreach layout,$(eco1_layouts),eco1-check-floorplan-$(word 1,$(subst =, ,$(layout)))): eco1-check-floorplan-%: \
+		$(eco1_partition)/final.def $(eco1_top)/final.def scripts/check_floorplan.tcl
+	@echo "floorplan check of $*, ECO 1"
+	@LEVEL=$* DEF=$(ECO1)/$*/final.def $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(ECO1)/$*/logs/check_floorplan.log 2>&1 \
+		|| { grep -E '^FAIL|checks failed' $(ECO1)/$*/logs/check_floorplan.log || tail -n 20 $(ECO1)/$*/logs/check_floorplan.log; exit 1; }
+	@grep -c '^pass ' $(ECO1)/$*/logs/check_floorplan.log | sed 's/$$/ floorplan items passed/'
+	@tail -n 1 $(ECO1)/$*/logs/check_floorplan.log
+
+# The ECO adds no flop, so the chains are release 1.0's, shifted through the
+# ECO'd netlists.
+eco1_scan_shift := $(ECO1)/scan_shift
+$(eval $(call scan_shift_netlist,vla_partition,,$(eco1_scan_shift),$(eco1_partition)/9_eco.odb))
+$(eval $(call scan_shift_netlist,vla_top,$(eco1_partition)/vla_partition.lef,$(eco1_scan_shift),$(eco1_top)/9_eco.odb))
+
+$(eco1_scan_shift)/%.chains: $(SCAN_SHIFT_DIR)/%.chains
+	@mkdir -p $(@D)
+	@cp $< $@
+
+$(eco1_scan_shift)/cells.v: $(SCAN_SHIFT_DIR)/cells.v
+	@mkdir -p $(@D)
+	@cp $< $@
+
+eco1-scan-shift-partition eco1-scan-shift-top: SCAN_SHIFT_DIR := $(eco1_scan_shift)
+eco1-scan-shift-partition: $(eco1_scan_shift)/cells.v $(eco1_scan_shift)/vla_partition.v $(eco1_scan_shift)/vla_partition.chains
+	$(call scan_shift_run,vla_partition)
+
+eco1-scan-shift-top: $(eco1_scan_shift)/cells.v $(eco1_scan_shift)/vla_partition.v $(eco1_scan_shift)/vla_top.v \
+		$(eco1_scan_shift)/vla_top.chains
+	$(call scan_shift_run,vla_top)
+
+# The four-state reset simulation runs on the patched RTL.
+eco1-reset-4state: $(ECO1)/src.done
+	@$(MAKE) --no-print-directory reset-4state RESET_4STATE_DIR=$(ECO1)/reset_4state \
+		reset_4state_rtl='$(call eco1_files,$(vla_top_files))'
+
+.PHONY: eco1-check-floorplan-vla_partition eco1-check-floorplan-vla_top eco1-scan-shift-partition \
+	eco1-scan-shift-top eco1-reset-4state
+
+# SIGN-OFF OF RELEASE 1.1
+# Each ECO configuration's whole run, four cores as for release 1.0.
+signoff-partition-eco1: SIGNOFF_CORES := 4
+signoff-partition-eco1: $(eco1_partition)/synth.v $(eco1_partition)/final.def $(eco1_partition)/vla_partition.gds
+	@echo "sign-off of vla_partition, ECO 1"
+	$(call run_signoff,vla_partition_eco1,$(BUILD)/signoff/vla_partition_eco1,$(SIGNOFF_OPTIONS))
+
+signoff-top-eco1: SIGNOFF_CORES := 4
+signoff-top-eco1: $(eco1_top)/final.def $(eco1_top)/vla_top.gds $(eco1_partition_views)
+	@echo "sign-off of vla_top, ECO 1"
+	$(call run_signoff,vla_top_eco1,$(BUILD)/signoff/vla_top_eco1,$(SIGNOFF_OPTIONS))
+
+.PHONY: signoff-partition-eco1 signoff-top-eco1

@@ -216,12 +216,16 @@ if {$level eq "vla_partition"} {
 }
 
 # UTILIZATION
-# Cells, taps and macros over the core.
+# Cells, taps and macros over the core. Fill is left out, so that a routed
+# layout reads as its placement did.
 if {$level eq "vla_partition"} {
     set core [$block getCoreArea]
     set area 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
+        if {[$master getType] eq "CORE_SPACER"} {
+            continue
+        }
         set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
     }
     set measured [expr {100.0 * $area / ([um [$core dx]] * [um [$core dy]])}]

@@ -7,18 +7,19 @@ $(SCAN_SHIFT_DIR)/cells.v: scripts/scan_shift_cells.py
 	@$(PYTHON) scripts/scan_shift_cells.py $(SCAN_CELL_MODELS) $@ > $(@D)/cells.log 2>&1 \
 		|| { cat $(@D)/cells.log; exit 1; }
 
-# $(1) is the level and $(2) the layout views of its blocks.
+# $(1) is the level, $(2) the layout views of its blocks, $(3) the output
+# folder and $(4) the database whose DEF is read.
 define scan_shift_netlist
-$(SCAN_SHIFT_DIR)/$(1).v: $(BUILD)/$(1)/6_place.odb scripts/scan_shift_netlist.tcl $(2)
+$(3)/$(1).v: $(4) scripts/scan_shift_netlist.tcl $(2)
 	@mkdir -p $$(@D)
-	@BLOCK_LEFS='$(2)' DEF=$(BUILD)/$(1)/6_place.def NETLIST=$$@ \
-		$$(OPENROAD) -no_init -exit scripts/scan_shift_netlist.tcl > $(SCAN_SHIFT_DIR)/$(1).netlist.log 2>&1 \
-		|| { tail -n 20 $(SCAN_SHIFT_DIR)/$(1).netlist.log; rm -f $$@; exit 1; }
-	@test -s $$@ || { echo "no netlist written from $(BUILD)/$(1)/6_place.def"; exit 1; }
+	@BLOCK_LEFS='$(2)' DEF=$(basename $(4)).def NETLIST=$$@ \
+		$$(OPENROAD) -no_init -exit scripts/scan_shift_netlist.tcl > $(3)/$(1).netlist.log 2>&1 \
+		|| { tail -n 20 $(3)/$(1).netlist.log; rm -f $$@; exit 1; }
+	@test -s $$@ || { echo "no netlist written from $(basename $(4)).def"; exit 1; }
 endef
 
-$(eval $(call scan_shift_netlist,vla_partition,))
-$(eval $(call scan_shift_netlist,vla_top,$(BUILD)/vla_partition/vla_partition.lef))
+$(eval $(call scan_shift_netlist,vla_partition,,$(SCAN_SHIFT_DIR),$(BUILD)/vla_partition/6_place.odb))
+$(eval $(call scan_shift_netlist,vla_top,$(BUILD)/vla_partition/vla_partition.lef,$(SCAN_SHIFT_DIR),$(BUILD)/vla_top/6_place.odb))
 
 # The expected chains come from the stitch logs. The top's chains 0 to 31 are
 # the partitions' own.
