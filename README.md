@@ -43,7 +43,7 @@ Open points, each with its record in `runs/runs.rst`:
   (the top's ends with none). Three attempts (placement density, routability-driven placement,
   the router's rounds and layer reserves) left 1 track, which stays the best figure: the router
   ends its rounds once the last edge over its 25% reserve still has free tracks. Detailed route
-  is clean at both levels. The item stands in `signoff/pending`.
+  is clean at both levels. The item stands in `signoff/pending` as `partition_global_route_overflow`.
 * The surviving CORDIC mutant is proved equivalent at the CORDIC's ports. At the partition's ports
   the equivalence checker gave no answer.
 * The top's timing model agrees with its routed timing within 0.7 ps on the router's extraction,
