@@ -156,6 +156,10 @@ ci:
 	$(call run_signoff,vla_top,$(BUILD)/signoff/vla_top.ci,--only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants)
 	@echo "sign-off of vla_partition: lock, design"
 	$(call run_signoff,vla_partition,$(BUILD)/signoff/vla_partition.ci,--only lock$(comma)design)
+	@echo "sign-off of ECO 1, patched copy: lock, design, bench"
+	@$(MAKE) --no-print-directory eco1-sources
+	$(call run_signoff,vla_partition_eco1,$(BUILD)/signoff/vla_partition_eco1.ci,--only lock$(comma)design$(comma)bench)
+	$(call run_signoff,vla_top_eco1,$(BUILD)/signoff/vla_top_eco1.ci,--only lock$(comma)design)
 	@$(MAKE) --no-print-directory ci-partition
 	@head -n 3 $(BUILD)/vla_partition/reports/6_place.rpt
 	@$(MAKE) --no-print-directory check-floorplan-vla_partition
