@@ -113,26 +113,32 @@ gds-top: $(top_build)/vla_top.gds
 
 # FLAT TIMING
 # The top and the four partition copies in one netlist, each with the
-# parasitics of its own sign-off run. Setup and hold are judged at the slow
-# and the fast corner, a session each, and both corners run before the target
-# fails. A session that ends without its PASS line fails too.
+# parasitics of its own sign-off run. Setup and hold are judged in both modes
+# at the slow and the fast corner, a session each, and every session runs
+# before the target fails. A session that ends without its PASS line fails too.
+# The typical corner is left out because no target is set there: setup is held
+# at the slow corner and hold at the slow and fast ones.
 FLAT_TOP ?= $(BUILD)/signoff/vla_top
 FLAT_PARTITION ?= $(BUILD)/signoff/vla_partition
-FLAT_SDC ?= constraints/vla_top.func.sdc
+FLAT_STITCH_LOG ?= $(BUILD)/vla_top/logs/5_scan_stitch.log
+FLAT_CONSTRAINTS ?= constraints
 flat_build := $(BUILD)/flat_timing
 
+flat-timing: override THREADS := 4
 flat-timing:
 	@mkdir -p $(flat_build)
-	@status=0; for corner in slow fast; do \
-		rm -f $(flat_build)/$$corner.rpt; \
-		CORNER=$$corner TOP_DIR=$(FLAT_TOP) PARTITION_DIR=$(FLAT_PARTITION) SDC=$(FLAT_SDC) \
-			REPORT=$(flat_build)/$$corner.rpt $(PNR) scripts/flat_timing.tcl > $(flat_build)/$$corner.log 2>&1 \
-			|| status=1; \
-		test ! -f $(flat_build)/$$corner.rpt || cat $(flat_build)/$$corner.rpt; \
-		grep -q "^PASS flat timing $$corner corner$$" $(flat_build)/$$corner.rpt 2>/dev/null || { \
+	@status=0; for mode in func shift; do for corner in slow fast; do \
+		session=$$mode.$$corner; \
+		rm -f $(flat_build)/$$session.rpt; \
+		MODE=$$mode CORNER=$$corner TOP_DIR=$(FLAT_TOP) PARTITION_DIR=$(FLAT_PARTITION) \
+			SDC=$(FLAT_CONSTRAINTS)/vla_top.$$mode.sdc PARTITION_SDC=$(FLAT_CONSTRAINTS)/vla_partition.$$mode.sdc \
+			STITCH_LOG=$(FLAT_STITCH_LOG) REPORT=$(flat_build)/$$session.rpt \
+			$(PNR) scripts/flat_timing.tcl > $(flat_build)/$$session.log 2>&1 || status=1; \
+		test ! -f $(flat_build)/$$session.rpt || cat $(flat_build)/$$session.rpt; \
+		grep -q "^PASS flat timing $$mode mode $$corner corner$$" $(flat_build)/$$session.rpt 2>/dev/null || { \
 			status=1; \
-			grep -q '^FAIL' $(flat_build)/$$corner.rpt 2>/dev/null \
-				|| echo "FAIL flat timing $$corner corner: no verdict, see $(flat_build)/$$corner.log"; }; \
-	done; exit $$status
+			grep -q '^FAIL' $(flat_build)/$$session.rpt 2>/dev/null \
+				|| echo "FAIL flat timing $$mode mode $$corner corner: no verdict, see $(flat_build)/$$session.log"; }; \
+	done; done; exit $$status
 
 .PHONY: flat-timing

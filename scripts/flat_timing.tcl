@@ -1,3 +1,4 @@
+set mode $::env(MODE)
 set corner $::env(CORNER)
 set report $::env(REPORT)
 set tag [dict get {slow SS typical TT fast FF} $corner]
@@ -12,7 +13,7 @@ proc note {text} {
 
 proc fail {text} {
     lappend ::failures $text
-    note "FAIL flat timing $::corner corner: $text"
+    note "FAIL flat timing $::mode mode $::corner corner: $text"
 }
 
 proc input {path} {
@@ -74,6 +75,40 @@ if {[catch {
     foreach {spef path} $spefs {
         if {$path eq ""} { read_spef $spef } else { read_spef -path $path $spef }
     }
+
+    # PARTITION MODE
+    # The partitions' views and their own sign-off assume the clock period and
+    # the test pin values of their SDC for this mode. Here those pins are driven
+    # by the top, so the values must arrive at every load inside each copy.
+    set partition_sdc [read [set file [open [input $::env(PARTITION_SDC)]]]]
+    close $file
+    if {![regexp -line {^create_clock -name core_clk -period (\S+) } $partition_sdc -> partition_period]} {
+        error "no core_clk period in $::env(PARTITION_SDC)"
+    }
+    set cases [regexp -all -inline -line {^set_case_analysis ([01]) \[get_ports \{([^\}]*)\}\]} $partition_sdc]
+    if {![llength $cases]} { error "no case analysis in $::env(PARTITION_SDC)" }
+    set top_period [get_property [get_clocks core_clk] period]
+    if {abs($top_period - $partition_period) > 0.01} {
+        fail [format "core_clk has a period of %.0f ps at the top and %.0f ps in the partition" $top_period $partition_period]
+    }
+    set held 0
+    foreach {line value ports} $cases {
+        foreach copy $copies {
+            foreach port $ports {
+                set loads [get_pins -quiet -of_objects [get_nets -quiet $copy/$port] -filter "is_hierarchical == false"]
+                if {![llength $loads]} { error "no loads on $copy/$port" }
+                foreach load $loads {
+                    if {[sta::pin_sim_logic_value $load] ne $value} {
+                        fail "[get_full_name $load] is not held at $value, as the partition's $mode mode sets $port"
+                    } else {
+                        incr held
+                    }
+                }
+            }
+        }
+    }
+    note [format "partition %s mode: core_clk %.0f ps, %d loads of %s held by the top" \
+        $mode $partition_period $held [join [lsort -unique [concat {*}[lmap {line value ports} $cases { set ports }]]] {, }]]
 
     # ANNOTATION
     # A driver whose net reaches no other pin (an unread input, a spare tie or
@@ -200,17 +235,98 @@ if {[catch {
         }
     }
 
+    # CHAIN ENDS
+    # The top's stitch log gives each chain its partition copy, or the top for
+    # its own chains. Each scan_in must reach exactly one flop and each
+    # scan_out be reached from exactly one, on the owner's side.
+    if {$mode eq "shift"} {
+        set owners {}
+        set log [open [input $::env(STITCH_LOG)]]
+        foreach line [split [read $log] \n] {
+            if {[regexp {^chain (\d+): \d+ flops on scan_in\[(\d+)\] to scan_out\[(\d+)\], \d+ inversions$} \
+                    $line -> chain first last]} {
+                if {$first != $chain || $last != $chain} { error "stitch log: chain $chain runs from scan_in\[$first\] to scan_out\[$last\]" }
+                set chains [list $chain]
+                set owner top
+            } elseif {[regexp {^chains (\d+) to (\d+) run through (\S+)$} $line -> first last owner]} {
+                if {$owner ni $copies} { error "stitch log: chains run through unknown $owner" }
+                set chains {}
+                for {set chain $first} {$chain <= $last} {incr chain} { lappend chains $chain }
+            } elseif {[regexp {^chain} $line]} {
+                error "unparsed stitch log line: $line"
+            } else {
+                continue
+            }
+            foreach chain $chains {
+                if {[dict exists $owners $chain]} { error "stitch log: chain $chain given twice" }
+                dict set owners $chain $owner
+            }
+        }
+        close $log
+        set expected {}
+        foreach port [get_ports {scan_in[*]}] { lappend expected [llength $expected] }
+        set numbers [lsort -integer [dict keys $owners]]
+        if {![llength $expected] || $numbers ne $expected} {
+            error "stitch log gives chains [join $numbers { }], the top has [llength $expected] scan_in ports"
+        }
+
+        note [format "%-5s %-9s %8s %8s  %s" chain owner "in ps" "out ps" "first flop, last flop"]
+        set worst_in {}
+        set worst_out {}
+        foreach chain $numbers {
+            set owner [dict get $owners $chain]
+            set port_in [get_ports "scan_in\[$chain\]"]
+            set port_out [get_ports "scan_out\[$chain\]"]
+            set firsts [get_fanout -from $port_in -endpoints_only -flat]
+            set lasts [get_fanin -to $port_out -startpoints_only -flat]
+            if {[llength $firsts] != 1 || [llength $lasts] != 1} {
+                fail "chain $chain: scan_in reaches [llength $firsts] endpoints and scan_out [llength $lasts] startpoints"
+                continue
+            }
+            set first [get_full_name $firsts]
+            set last [get_full_name $lasts]
+            foreach name [list $first $last] {
+                set side [expr {[regexp {^(u_part_[a-z]+)/} $name -> copy] ? $copy : "top"}]
+                if {$side ne $owner} { fail "chain $chain of $owner ends at $name" }
+            }
+            set path_in [lindex [find_timing_paths -from $port_in -to $firsts -path_delay min] 0]
+            set path_out [lindex [find_timing_paths -from $lasts -to $port_out -path_delay min] 0]
+            if {$path_in eq "" || $path_out eq ""} {
+                fail "chain $chain: no hold path at one of its ends"
+                continue
+            }
+            set slack_in [get_property $path_in slack]
+            set slack_out [get_property $path_out slack]
+            if {![string is double -strict $slack_in] || ![string is double -strict $slack_out]} {
+                error "unreadable hold slack at the ends of chain $chain"
+            }
+            note [format "%-5d %-9s %8.1f %8.1f  %s, %s" $chain $owner $slack_in $slack_out \
+                [regsub {/SI$} $first {}] [regsub {/CLK$} $last {}]]
+            if {$slack_in < 0 || $slack_out < 0} { fail "hold missed at an end of chain $chain" }
+            if {$worst_in eq "" || $slack_in < [lindex $worst_in 0]} { set worst_in [list $slack_in $chain] }
+            if {$worst_out eq "" || $slack_out < [lindex $worst_out 0]} { set worst_out [list $slack_out $chain] }
+        }
+        if {$worst_in ne ""} {
+            note [format "worst chain-end hold: %.1f ps into chain %d, %.1f ps out of chain %d" {*}$worst_in {*}$worst_out]
+        }
+    }
+
     # BOUNDARY SHARES
     # For the worst setup path through each side of each copy, the share spent
     # inside the partition against its 30% of the period, and the rest against
     # the top's 70%. The flat path has no point at the block pin, so the split
     # lies at the first cell pin inside the copy on the way in, and at the last
-    # on the way out.
+    # on the way out. In shift mode the split holds for the chain ends alone,
+    # because the functional ports keep their budgets of the functional period.
     set period [get_property [get_clocks core_clk] period]
     foreach copy $copies {
         foreach direction {input output} {
             set pins [lmap pin [get_pins -quiet $copy/* -filter "direction == $direction"] { get_full_name $pin }]
-            set pins [lsearch -all -inline -not -regexp $pins {/(core_clk|scan_en|test_mode|core_rst_n)$}]
+            if {$mode eq "shift"} {
+                set pins [lsearch -all -inline -regexp $pins {/scan_(in|out)\[\d+\]$}]
+            } else {
+                set pins [lsearch -all -inline -not -regexp $pins {/(core_clk|scan_en|test_mode|core_rst_n)$}]
+            }
             set path_end [lindex [find_timing_paths -through [get_pins $pins] -path_delay max -group_path_count 1] 0]
             if {$path_end eq ""} {
                 fail "no setup path through the ${direction}s of $copy"
@@ -234,7 +350,7 @@ if {[catch {
                 set inside [expr {$boundary - $launch}]
                 set outside [expr {$arrival - $boundary}]
             }
-            note [format "%-9s %-6s setup %6.1f ps at %-36s top %5.1f ps (%4.1f%%) partition %5.1f ps (%4.1f%%)" \
+            note [format "%-9s %-6s setup %7.1f ps at %-36s top %5.1f ps (%4.1f%%) partition %5.1f ps (%4.1f%%)" \
                 $copy $direction [get_property $path_end slack] $pin \
                 $outside [expr {100.0 * $outside / $period}] $inside [expr {100.0 * $inside / $period}]]
         }
@@ -254,5 +370,5 @@ if {[llength $failures]} {
     close $out
     exit 1
 }
-note "PASS flat timing $corner corner"
+note "PASS flat timing $mode mode $corner corner"
 close $out
