@@ -170,13 +170,39 @@ if {[catch {
     if {$bare > 0 || ![dict size $references]} { fail "$bare port delays without a reference pin" }
 
     # CLOCKS AND ENDPOINTS
-    # The top's own ports and registers are judged by its sign-off. Inside a
-    # partition every register must be clocked and every endpoint constrained.
+    # Inside a partition every register must be clocked and every endpoint
+    # constrained. A loose pin of the top passes only when it is listed here
+    # for the mode, and a listed pin that is no longer loose fails, so the list
+    # cannot go stale.
+    set listed {
+        bundle_data[0] {
+            func
+            "bit 0 of the bundle is reserved and ignored (Dillweed-VLA interface, Bundle format), so the port has no load and its input delay ends on the port itself"
+        }
+    }
     with_output_to_variable loose { check_setup -verbose -no_clock -unconstrained_endpoints }
-    set loose_inside [regexp -all -line {^\s+u_part_\S+} $loose]
-    set loose_all [regexp -all -line {^\s+\S+} $loose]
-    note "unclocked or unconstrained: $loose_inside pins inside the partitions, [expr {$loose_all - $loose_inside}] in the top"
+    set loose_inside 0
+    set loose_top {}
+    foreach line [split $loose \n] {
+        if {[regexp {^\s+(\S+)$} $line -> pin]} {
+            if {[regexp {^u_part_} $pin]} { incr loose_inside } else { lappend loose_top $pin }
+        } elseif {![regexp {^Warning: There (is|are) \d+ (unconstrained endpoints?|unclocked register/latch pins?)\.$} $line]
+                  && [string trim $line] ne ""} {
+            error "unparsed check_setup line: $line"
+        }
+    }
+    note "unclocked or unconstrained: $loose_inside pins inside the partitions, [llength $loose_top] in the top[expr {[llength $loose_top] ? " ([join $loose_top {, }])" : ""}]"
     if {$loose_inside > 0} { fail "$loose_inside unclocked or unconstrained pins inside the partitions" }
+    foreach pin $loose_top {
+        if {[dict exists $listed $pin] && $mode in [lindex [dict get $listed $pin] 0]} {
+            note "loose top pin $pin, listed for $mode mode: [lindex [dict get $listed $pin] 1]"
+        } else {
+            fail "unclocked or unconstrained top pin $pin is not listed for $mode mode"
+        }
+    }
+    dict for {pin entry} $listed {
+        if {$mode in [lindex $entry 0] && $pin ni $loose_top} { fail "listed top pin $pin is no longer unclocked or unconstrained in $mode mode" }
+    }
 
     # PATH CLASSES
     set top_registers {}
