@@ -342,8 +342,8 @@ if {[catch {
     # inside the partition against its 30% of the period, and the rest against
     # the top's 70%. The flat path has no point at the block pin, so the split
     # lies at the first cell pin inside the copy on the way in, and at the last
-    # on the way out. In shift mode the split holds for the chain ends alone,
-    # because the functional ports keep their budgets of the functional period.
+    # on the way out. The split holds in func for the functional ports and in
+    # shift for the chain ends alone, which carry nothing in func.
     set period [get_property [get_clocks core_clk] period]
     foreach copy $copies {
         foreach direction {input output} {
@@ -351,7 +351,7 @@ if {[catch {
             if {$mode eq "shift"} {
                 set pins [lsearch -all -inline -regexp $pins {/scan_(in|out)\[\d+\]$}]
             } else {
-                set pins [lsearch -all -inline -not -regexp $pins {/(core_clk|scan_en|test_mode|core_rst_n)$}]
+                set pins [lsearch -all -inline -not -regexp $pins {/(core_clk|scan_en|test_mode|core_rst_n|scan_(in|out)\[\d+\])$}]
             }
             set path_end [lindex [find_timing_paths -through [get_pins $pins] -path_delay max -group_path_count 1] 0]
             if {$path_end eq ""} {
