@@ -58,7 +58,7 @@ $(eco1_partition)/9_eco.odb: $(eco1_partition)/eco.stamp
 	@echo "ECO 1 on vla_partition"
 	@LEVEL=vla_partition BUILD_DIR=$(@D) START_DB=$(partition_build)/9_eco.odb SDC=constraints/vla_partition.func.sdc \
 		$(PNR) eco/eco1/partition.tcl > $(@D)/logs/eco1.log 2>&1 || (tail -n 30 $(@D)/logs/eco1.log; exit 1)
-	@grep -h '^eco1: [0-9]* cells\|^eco1: .* corner\|^eco1: repair' $(@D)/logs/eco1.log
+	@grep -h '^eco1: [0-9]* cells\|^eco1: .* corner\|^eco1: violations' $(@D)/logs/eco1.log
 
 $(eco1_partition)/final.def: $(eco1_partition)/9_eco.odb
 	@cmp -s $(@D)/9_eco.def $@ || cp $(@D)/9_eco.def $@

@@ -43,15 +43,12 @@ dict set counts fanout [sta::max_fanout_violation_count]
 puts "eco1: violations [join [lmap {check count} $counts {list $check $count}] {, }]"
 
 # NOTHING TO REPAIR
-# The start database is kept as it is, netlist, placement, tree and wires.
-# A violation stops the stage: a repair of the top would be a stage of its
-# own, with its cause in the record.
+# The stage writes its own database and DEF from the start database, with
+# its netlist, placement, tree and wires unchanged. A violation stops the
+# stage: a repair of the top would be a stage of its own, with its cause in
+# the record.
 if {[tcl::mathop::+ {*}[dict values $counts]] > 0} {
     error "eco1: the ECO'd partition's views leave violations at the top"
 }
-set start [file rootname $::env(START_DB)]
-foreach kind {odb def} {
-    file copy -force $start.$kind $build/9_eco.$kind
-    file mtime $build/9_eco.$kind [clock seconds]
-}
-puts "eco1: no violation at either corner, the top is release 1.0's database unchanged"
+save_stage 9_eco
+puts "eco1: no violation at either corner, the top is written unchanged from release 1.0's database"
