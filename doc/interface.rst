@@ -149,7 +149,8 @@ ALU
 ~~~
 
 The ALU triggers on ``alu_op`` and computes from operand registers A and B after the bundle's
-moves. Arithmetic is 16-bit two's complement and wraps. Shift amounts are B[3:0].
+moves. Arithmetic is 16-bit two's complement and wraps, except abs from release 1.1. Shift amounts
+are B[3:0].
 
 ======  =========  ==============================================  =====
 Code    Name       Result                                          Flag
@@ -165,7 +166,7 @@ Code    Name       Result                                          Flag
 8       sra        A >> B[3:0], sign fill
 9       min        signed minimum
 10      max        signed maximum
-11      abs        \|A\| (abs of -32768 is 0x8000)
+11      abs        \|A\|, saturating (abs of -32768 is 0x7FFF)
 12      lt         1 if A < B signed, else 0                       yes
 13      eq         1 if A = B, else 0                              yes
 14      ltu        1 if A < B unsigned, else 0                     yes
@@ -174,6 +175,16 @@ Code    Name       Result                                          Flag
 
 A compare (codes 12 to 14) writes 0 or 1 to the ALU result register and sets the lane's flag to
 the same bit.
+
+The table gives release 1.1. In release 1.0, abs wraps, and abs of -32768 is 0x8000. Every other
+operand of abs, and every other code, gives the same result in both releases, at the same bundle.
+
+=======  =============  =============  ========================================
+Release  abs of -32768  abs of -32767  abs of any other A
+=======  =============  =============  ========================================
+1.0      0x8000         0x7FFF         \|A\|
+1.1      0x7FFF         0x7FFF         \|A\|
+=======  =============  =============  ========================================
 
 MAC
 ~~~

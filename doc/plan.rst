@@ -200,6 +200,19 @@ select multiplexer after the read pins sits within the macro read cycle. A 16-bi
 half and a 32-bit store both, because the macro has no write mask. Store data come from a data
 register beside the macros, loaded at T2 from the bundle's read ports.
 
+Lane ALU
+~~~~~~~~
+
+The ALU computes every code of the ALU table (Dillweed-VLA interface, ALU) in one stage, into its
+result register at the next advance edge, so bundle k+2 sees bundle k's result. From release 1.1,
+abs (code 11) saturates and gives 0x7FFF for -32768, where release 1.0 gave 0x8000. Every other
+operand of abs, every other code, the flag and the latency are as in release 1.0. We saturate
+because kernels use the abs result as a signed 16-bit number, and 0x8000 reads as -32768 there, so
+an L1 gradient sum changes sign.
+
+Release 1.1 makes this change as ECO 1 on release 1.0's partition. Release 1.0's RTL stays as it
+is, and the change is a patch to a copy of it (``eco/eco1``).
+
 Memory release
 --------------
 
