@@ -7,10 +7,9 @@
 +    index += 4
 +
 +    # saturating abs, every edge value in every lane
-+    first_abs_beat = index
-+    index = abs_edges(case, index, out_rows)
++    abs_edges(case, index, out_rows)
      lanes, words = run_case(case)
-+    check_abs_edges(lanes, words, first_abs_beat)
++    check_abs_edges(lanes, words, index)
      return emit(case, lanes, words, simple_ring(case))
  
  
@@ -23,7 +22,8 @@
 +def abs_edge_rows():
 +    """Five rows in which lane L takes every edge value in turn."""
 +    count = len(ABS_OPERANDS)
-+    return [[ABS_OPERANDS[(lane + row) % count] for lane in range(model.LANES)] for row in range(count)]
++    lanes = range(model.LANES)
++    return [[ABS_OPERANDS[(lane + row) % count] for lane in lanes] for row in range(count)]
 +
 +
 +def abs_edges(case, index, out_rows):
