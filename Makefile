@@ -239,7 +239,7 @@ eco1_runs := vla_partition=$(BUILD)/signoff/vla_partition_eco1 vla_top=$(BUILD)/
 signoff:
 	@$(MAKE) --no-print-directory eco1-partition eco1-equivalence eco1-check-floorplan-vla_partition eco1-scan-shift-partition
 	@$(MAKE) --no-print-directory signoff-partition-eco1
-	@$(MAKE) --no-print-directory eco1-top eco1-check-floorplan-vla_top eco1-scan-shift-top eco1-reset-4state
+	@$(MAKE) --no-print-directory eco1-top eco1-top-unchanged eco1-check-floorplan-vla_top eco1-scan-shift-top eco1-reset-4state
 	@$(MAKE) --no-print-directory signoff-top-eco1
 	@$(MAKE) --no-print-directory flat-timing FLAT_TOP=$(BUILD)/signoff/vla_top_eco1 FLAT_PARTITION=$(BUILD)/signoff/vla_partition_eco1
 	@$(MAKE) --no-print-directory check-levels memory-table level_runs='$(eco1_runs)' MEMORY_TABLE_DIR=$(BUILD)/memory_table_eco1

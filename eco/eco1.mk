@@ -50,7 +50,7 @@ $(eco1_partition)/synth.v: $(ECO1)/%/synth.v: $(ECO1)/src.done
 # The patch on release 1.0's final partition database (the post-route ECO
 # stage), with the partition's own settings.
 $(eco1_partition)/eco.stamp: FORCE | $(partition_build)/9_eco.odb
-	$(call write_stamp,eco1 partition $(THREADS),$(partition_build)/9_eco.def eco/eco1/partition.tcl \
+	$(call write_stamp,eco1 partition $(THREADS),$(partition_build)/9_eco.def eco/eco1/partition.tcl eco/eco1/rerouted_nets.py \
 		flow/settings/vla_partition.tcl flow/partition/report.tcl $(LAYOUT_COMMON) constraints/vla_partition.func.sdc)
 
 $(eco1_partition)/9_eco.odb: $(eco1_partition)/eco.stamp
@@ -59,6 +59,8 @@ $(eco1_partition)/9_eco.odb: $(eco1_partition)/eco.stamp
 	@LEVEL=vla_partition BUILD_DIR=$(@D) START_DB=$(partition_build)/9_eco.odb SDC=constraints/vla_partition.func.sdc \
 		$(PNR) eco/eco1/partition.tcl > $(@D)/logs/eco1.log 2>&1 || (tail -n 30 $(@D)/logs/eco1.log; exit 1)
 	@grep -h '^eco1: [0-9]* cells\|^eco1: .* corner\|^eco1: violations' $(@D)/logs/eco1.log
+	@$(PYTHON) eco/eco1/rerouted_nets.py $(partition_build)/9_eco.def $(@D)/9_eco.def --out $(@D)/reports/eco1.rerouted.txt \
+		| tee -a $(@D)/logs/eco1.log
 
 $(eco1_partition)/final.def: $(eco1_partition)/9_eco.odb
 	@cmp -s $(@D)/9_eco.def $@ || cp $(@D)/9_eco.def $@
@@ -263,3 +265,14 @@ eco1-bench-patched-rtl: $(ECO1)/src.done
 	done; exit $$status
 
 .PHONY: eco1-bench-release-rtl eco1-bench-patched-rtl
+
+# UNCHANGED TOP
+# The ECO leaves the top's layout as release 1.0 built it, byte for byte, so
+# every frozen kind holds and no cell or wire moved.
+eco1-top-unchanged: $(eco1_top)/final.def
+	@test -s $(top_build)/9_eco.def || { echo "FAIL  no release 1.0 top DEF $(top_build)/9_eco.def"; exit 1; }
+	@cmp -s $(eco1_top)/final.def $(top_build)/9_eco.def \
+		|| { echo "FAIL  the top's layout differs from release 1.0's"; exit 1; }
+	@echo "pass  the top's layout equals release 1.0's: no cell added, removed or moved, no net rerouted"
+
+.PHONY: eco1-top-unchanged

@@ -183,3 +183,12 @@ build = "python3 tests/faults/raise_slvt_share.py build/eco1/vla_partition/synth
 command = "python3 scripts/check_levels.py --netlist vla_partition=build/eco1/vla_partition/synth.v"
 says = "FAIL  SLVT share of vla_partition"
 needs = ["build/eco1/vla_partition/synth.v"]
+
+# The top's layout against release 1.0's, which the frozen check cannot read
+# while the two are equal byte for byte.
+[[fault]]
+name = "top_macro_moved"
+build = "python3 tests/faults/move_macros.py build/eco1/vla_top/final.def 'u_shared_mem.*u_macro$' 2160"
+command = "make -o build/eco1/vla_top/final.def eco1-top-unchanged"
+says = "FAIL  the top's layout differs from release 1.0's"
+needs = ["build/eco1/vla_top/final.def", "build/vla_top/9_eco.def"]
