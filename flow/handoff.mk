@@ -2,14 +2,28 @@
 # Every view of a level is written from the routed database of this stage.
 HANDOFF_STAGE := 9_eco
 
-handoff_build := $(BUILD)/handoff
+# RELEASE
+# Release 1.1 hands off the databases and partition views of ECO 1, and
+# release 1.0 those that its own flow rebuilds. Each has its own folder and
+# is compared with its own sign-off runs.
+HANDOFF_RELEASE ?= 1.1
+handoff_source_1.0 := $(BUILD)
+handoff_source_1.1 := $(BUILD)/eco1
+handoff_signoff_suffix_1.0 :=
+handoff_signoff_suffix_1.1 := _eco1
+handoff_source := $(handoff_source_$(HANDOFF_RELEASE))
+ifeq ($(handoff_source),)
+$(error HANDOFF_RELEASE is 1.0 or 1.1, not $(HANDOFF_RELEASE))
+endif
+
+handoff_build := $(BUILD)/handoff-$(HANDOFF_RELEASE)
 handoff_levels := vla_partition vla_top
 handoff_corners := slow typical fast
 handoff_modes := func shift
 handoff_tolerance := 5
 HANDOFF_STA = sta -no_init -no_splash -threads $(THREADS) -exit
 
-handoff_database = $(BUILD)/$(1)/$(HANDOFF_STAGE).odb
+handoff_database = $(handoff_source)/$(1)/$(HANDOFF_STAGE).odb
 handoff_files = $(1).gds $(1).lef $(1).v $(1).pg.v \
 	$(foreach corner,$(handoff_corners),$(1)_$(corner).lib $(1)_$(corner).spef) \
 	$(foreach mode,$(handoff_modes),$(1).$(mode).sdc)
@@ -18,6 +32,7 @@ handoff_files = $(1).gds $(1).lef $(1).v $(1).pg.v \
 vla_partition_blocks :=
 vla_top_blocks := vla_partition
 handoff_block_views = $(foreach block,$($(1)_blocks),$(handoff_build)/$(block)/$(block))
+handoff_block_lefs = $(foreach block,$($(1)_blocks),$(handoff_source)/$(block)/$(block).lef)
 
 # $(1) names the step, $(2) is its log and $(3) the command. The run time of
 # the step goes to times.tsv.
@@ -31,14 +46,14 @@ endef
 # Netlists with and without supply pins, the DEF for the GDS and the abstract.
 $(foreach level,$(handoff_levels),$(handoff_build)/$(level).layout.stamp): $(handoff_build)/%.layout.stamp: FORCE \
 	| $(call handoff_database,%)
-	$(call write_stamp,handoff layout $(HANDOFF_STAGE),$(call handoff_database,$*) flow/handoff_layout.tcl \
-		flow/settings/$*.tcl $(LAYOUT_COMMON))
+	$(call write_stamp,handoff layout $(HANDOFF_STAGE),$(call handoff_database,$*) $(call handoff_block_lefs,$*) \
+		flow/handoff_layout.tcl flow/settings/$*.tcl)
 
 $(handoff_build)/%.layout: $(handoff_build)/%.layout.stamp
 	@echo "hand-off layout views of $*"
 	@mkdir -p $(handoff_build)/$*
-	$(call handoff_run,$* layout,$(handoff_build)/logs/$*.layout.log,LEVEL=$* BUILD_DIR=$(BUILD)/$* \
-		DATABASE=$(call handoff_database,$*) HANDOFF_DIR=$(handoff_build)/$* $(PNR) flow/handoff_layout.tcl)
+	$(call handoff_run,$* layout,$(handoff_build)/logs/$*.layout.log,LEVEL=$* DATABASE=$(call handoff_database,$*) \
+		BLOCK_LEFS='$(call handoff_block_lefs,$*)' HANDOFF_DIR=$(handoff_build)/$* $(PNR) flow/handoff_layout.tcl)
 	@grep -h -E '^(blocked|VDD|VSS)' $(handoff_build)/logs/$*.layout.log
 	@touch $@
 
@@ -55,16 +70,38 @@ $(handoff_build)/%.gds.done: $(handoff_build)/%.layout scripts/gds_merge.py
 	@tail -n 1 $(handoff_build)/logs/$*.gds.log
 	@touch $@
 
+# PARASITICS
+# One extraction a level from the hand-off DEF, in the open timer's session
+# and with sign-off's rules, model and via resistances. The router's own
+# extraction reads about 7% more wire capacitance than sign-off's, whatever
+# its options, and a model written on it is optimistic in hold.
+handoff_spef = $(handoff_build)/extraction/$(1).spef
+handoff_parasitics_stamps := $(foreach level,$(handoff_levels),$(handoff_build)/$(level).parasitics.stamp)
+
+$(handoff_parasitics_stamps): $(handoff_build)/%.parasitics.stamp: FORCE | $(handoff_build)/%.layout
+	$(call write_stamp,handoff parasitics,$(handoff_build)/$*/$*.def $(call handoff_block_lefs,$*) \
+		flow/handoff_extract.tcl flow/settings/$*.tcl)
+
+$(handoff_build)/%.parasitics: $(handoff_build)/%.parasitics.stamp
+	@echo "hand-off parasitics of $*"
+	@mkdir -p $(handoff_build)/extraction
+	$(call handoff_run,$* parasitics,$(handoff_build)/logs/$*.parasitics.log,LEVEL=$* DEF=$(handoff_build)/$*/$*.def \
+		BLOCK_LEFS='$(call handoff_block_lefs,$*)' SPEF=$(call handoff_spef,$*) \
+		$(OPENROAD) -no_splash -no_init -threads $(THREADS) -exit flow/handoff_extract.tcl)
+	@grep -h 'RCX-0045' $(handoff_build)/logs/$*.parasitics.log
+	@touch $@
+
 # CORNER SESSIONS
-# One corner a session: parasitics, SPEF and the Liberty model. The slow
-# session also writes the SDC of each mode. The stem is LEVEL.CORNER.
+# One corner a session: the level's SPEF, read back, and the Liberty model.
+# The slow session also writes the SDC of each mode. The stem is LEVEL.CORNER.
 handoff_corner_stamps := $(foreach level,$(handoff_levels),$(foreach corner,$(handoff_corners),$(handoff_build)/$(level).$(corner).timing.stamp))
 
 $(foreach level,$(handoff_levels),$(eval $(filter $(handoff_build)/$(level).%,$(handoff_corner_stamps)): \
-	| $(handoff_build)/$(level).layout))
+	| $(handoff_build)/$(level).layout $(handoff_build)/$(level).parasitics))
 
 $(handoff_corner_stamps): FORCE
 	$(call write_stamp,handoff timing $(HANDOFF_STAGE),$(call handoff_database,$(firstword $(subst ., ,$(@F)))) \
+		$(call handoff_spef,$(firstword $(subst ., ,$(@F)))) \
 		flow/handoff_corner.tcl flow/settings/$(firstword $(subst ., ,$(@F))).tcl \
 		$(wildcard constraints/$(firstword $(subst ., ,$(@F))).*.sdc) $(SDC_HELPER_DIR)/sdc.tcl)
 
@@ -73,8 +110,9 @@ $(foreach corner,$(handoff_corners),$(handoff_build)/vla_top.$(corner).timing): 
 
 $(handoff_build)/%.timing: $(handoff_build)/%.timing.stamp
 	@echo "hand-off timing views of $(basename $*), $(subst .,,$(suffix $*)) corner"
+	@cp $(call handoff_spef,$(basename $*)) $(handoff_build)/$(basename $*)/$(basename $*)_$(subst .,,$(suffix $*)).spef
 	$(call handoff_run,$* timing,$(handoff_build)/logs/$*.timing.log,LEVEL=$(basename $*) CORNER=$(subst .,,$(suffix $*)) \
-		BUILD_DIR=$(BUILD)/$(basename $*) DATABASE=$(call handoff_database,$(basename $*)) \
+		DATABASE=$(call handoff_database,$(basename $*)) \
 		HANDOFF_DIR=$(handoff_build)/$(basename $*) BLOCK_VIEWS='$(call handoff_block_views,$(basename $*))' \
 		$(if $(filter .slow,$(suffix $*)),SDC_MODES='$(handoff_modes)') $(PNR) flow/handoff_corner.tcl)
 	@grep -h -E '^(worst slack|[a-z]+: budgets)' $(handoff_build)/logs/$*.timing.log
@@ -150,13 +188,29 @@ $(handoff_build)/%.comparison: $(handoff_build)/%.readback scripts/handoff_ports
 	@touch $@
 
 # MODEL AGAINST SIGN-OFF
-# The same figures from the netlist and parasitics of the top's last whole
-# sign-off run, whose extraction is not the router's. This target stands
-# outside make handoff. $(1) is the corner.
-HANDOFF_SIGNOFF ?= $(BUILD)/signoff/vla_top
+# Each level's hand-off SPEF must carry the parasitics of the level's last
+# whole sign-off run of the release, and the top's model must give the same
+# figures as that run's netlist and parasitics. This target stands outside
+# make handoff.
+handoff_signoff_run = $(BUILD)/signoff/$(1)$(handoff_signoff_suffix_$(HANDOFF_RELEASE))
+HANDOFF_SIGNOFF ?= $(call handoff_signoff_run,vla_top)
+handoff_signoff_runs := vla_partition=$(call handoff_signoff_run,vla_partition) vla_top=$(HANDOFF_SIGNOFF)
 signoff_spef_slow := SS
 signoff_spef_typical := TT
 signoff_spef_fast := FF
+
+# Only the date lines may differ. $(1) is the level, $(2) its sign-off run and
+# $(3) the corner.
+define handoff_signoff_parasitics
+@test -s $(2)/parasitics/$(signoff_spef_$(3)).spef || { echo "$(2)/parasitics/$(signoff_spef_$(3)).spef is missing or empty"; exit 1; }
+@if [ "$$(grep -v '^\*DATE' $(handoff_build)/$(1)/$(1)_$(3).spef | sha256sum)" = \
+	"$$(grep -v '^\*DATE' $(2)/parasitics/$(signoff_spef_$(3)).spef | sha256sum)" ]; then \
+	echo "$(1) $(3): hand-off SPEF equals $(2)/parasitics/$(signoff_spef_$(3)).spef"; \
+else echo "$(1) $(3): hand-off SPEF differs from $(2)/parasitics/$(signoff_spef_$(3)).spef"; exit 1; fi
+
+endef
+
+# $(1) is the corner.
 
 define handoff_signoff_figures
 $(call handoff_run,vla_top figures sign-off $(1),$(handoff_build)/logs/vla_top.figures.signoff.$(1).log,LEVEL=vla_top \
@@ -167,6 +221,8 @@ $(call handoff_run,vla_top figures sign-off $(1),$(handoff_build)/logs/vla_top.f
 endef
 
 handoff-signoff-comparison: $(handoff_build)/vla_top.comparison
+	$(foreach run,$(handoff_signoff_runs),$(foreach corner,$(handoff_corners),\
+		$(call handoff_signoff_parasitics,$(firstword $(subst =, ,$(run))),$(lastword $(subst =, ,$(run))),$(corner))))
 	@echo "Liberty model of vla_top against $(HANDOFF_SIGNOFF)"
 	$(foreach corner,$(handoff_corners),$(call handoff_signoff_figures,$(corner)))
 	@$(PYTHON) scripts/handoff_compare.py --tolerance $(handoff_tolerance) \
@@ -179,5 +235,5 @@ handoff: $(foreach level,$(handoff_levels),$(handoff_build)/$(level).readback) $
 	@echo "hand-off views in $(handoff_build): $(handoff_levels)"
 
 .PHONY: handoff handoff-signoff-comparison
-.PRECIOUS: $(handoff_build)/%.stamp $(handoff_build)/%.layout $(handoff_build)/%.gds.done $(handoff_build)/%.timing \
+.PRECIOUS: $(handoff_build)/%.stamp $(handoff_build)/%.layout $(handoff_build)/%.parasitics $(handoff_build)/%.gds.done $(handoff_build)/%.timing \
 	$(handoff_build)/%.views $(handoff_build)/%.readback

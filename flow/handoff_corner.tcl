@@ -42,8 +42,10 @@ read_sdc constraints/$level.func.sdc
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-extract_parasitics -ext_model_file $platform/$extraction_rules -for_timing
-write_spef $out/${design_top}_$corner.spef
+# The SPEF of this corner comes from the hand-off's own extraction, which
+# reads the layout as sign-off does. The router's extraction reads about 7%
+# more wire capacitance, and a model written on it is optimistic in hold.
+read_spef $out/${design_top}_$corner.spef
 
 # TIMING MODEL
 report_worst_slack -max -digits 1

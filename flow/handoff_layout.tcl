@@ -1,6 +1,23 @@
-source flow/load.tcl
+set level    $::env(LEVEL)
+set platform $::env(PLATFORM_DIR)
+set out      $::env(HANDOFF_DIR)
+source flow/settings/$level.tcl
+set_thread_count $::env(THREADS)
+
+# TECHNOLOGY AND LAYOUT
+# The partitions come in through the abstracts of the release that is handed
+# off, not through those that the settings name.
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt $vt_list {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach master $macro_masters {
+    read_lef $platform/lef/$master.lef
+}
+foreach lef $::env(BLOCK_LEFS) {
+    read_lef $lef
+}
 read_db $::env(DATABASE)
-set out $::env(HANDOFF_DIR)
 
 # NETLISTS
 write_verilog $out/$design_top.v

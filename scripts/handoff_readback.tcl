@@ -11,14 +11,16 @@ foreach line [split $annotation "\n"] {
     if {$name eq "" || [string match Found* $name]} {
         continue
     }
+    # An input port that nothing reads has no net in the netlist, and its
+    # net otherwise carries its name.
     set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-        set pin [get_ports -quiet $name]
-    }
-    if {$pin eq ""} {
+    if {$pin ne ""} {
+        set net [get_nets -quiet -of_objects $pin]
+    } elseif {[get_ports -quiet $name] ne ""} {
+        set net [get_nets -quiet $name]
+    } else {
         error "unannotated driver $name not found"
     }
-    set net [get_nets -quiet -of_objects $pin]
     if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
         lappend loaded $name
     }
