@@ -134,7 +134,8 @@ Views
 -----
 
 ``make handoff`` builds the views of each level from its final routed database into
-``build/handoff/<level>``. The partition's views are those that the top reads.
+``build/handoff-<release>/<level>``, for release 1.1 by default and for release 1.0 with
+``HANDOFF_RELEASE=1.0``. The partition's views are those that the top reads.
 
 ============  ================================  ===================================================
 View          Files                             Notes
@@ -151,7 +152,9 @@ Liberty       ``<level>_<corner>.lib``          Slow, typical and fast, function
                                                 hold the block's 5% derates, clock-to-output arcs
                                                 do not.
 Netlist       ``<level>.v``, ``<level>.pg.v``   Without and with supply pins.
-SPEF          ``<level>_<corner>.spef``         One a corner, from the router's extraction.
+SPEF          ``<level>_<corner>.spef``         One a corner, extracted as sign-off extracts.
+                                                The kit has one RC model, so the three files
+                                                are the same.
 SDC           ``<level>.func.sdc``,             The block's own constraints. The budgets count
               ``<level>.shift.sdc``             from the named register clock pin, which stands
                                                 for the mean clock arrival at the block's
@@ -160,11 +163,12 @@ SDC           ``<level>.func.sdc``,             The block's own constraints. The
 
 * The SDC is for timing the block alone with its netlist and SPEF. With the Liberty model the
   chip times its own registers against the model's arcs and sets no delays on the block's pins.
-* The model agrees with the routed timing under the same SPEF within 0.7 ps at every corner
-  (release run V1 at commit a536ab9). Against the parasitics of sign-off's own extraction it reads
-  up to 27.1 ps more setup on the ring inputs at the slow corner, and is optimistic on hold by up
-  to 4.6 ps at the slow corner (``bundle_ready`` minimum clock-to-output) and 2.3 ps at the fast
-  one (``ring_in`` input hold).
+* The SPEF of each level equals that of the level's sign-off run apart from its date line, and
+  the top's model agrees with sign-off's parasitics within 0.8 ps at every corner. It is
+  optimistic on hold by at most 0.4 ps (``bundle_ready`` and ``s_axis_tready`` minimum
+  clock-to-output). These figures are from run H2 on release 1.0's databases. The views of
+  release 1.0 itself (run V1) rest on the router's extraction and are optimistic on hold by up to
+  4.6 ps.
 * The models leave out the bounds on paths between ``core_clk`` and ``ring_clk``, so such paths
   through the ports may be timed too tightly.
 
@@ -176,5 +180,3 @@ The views leave out the following:
   reads, derated by 10%. Paths through the macros are estimates in every view.
 * The macros have no layout, so their GDS cells are empty and their power comes from a fixed
   2.0 mW each.
-* The SPEF comes from the router's extraction, which reads about 3% more wire capacitance than
-  sign-off's own, so the models are slightly pessimistic in setup against sign-off.

@@ -102,7 +102,7 @@ Every deliverable rebuilds from a checkout:
 | Both levels to GDS, through the post-route ECO stage | `make gds-partition gds-top` | `build/<level>/final.def`, `<level>.gds` |
 | Sign-off of both levels and every own check | `make signoff` | `build/signoff/<level>/`, `build/flat_timing/`, `build/memory_table/` |
 | Release bars | after `make signoff`: `signoff run signoff/<level>.toml --release -j 4 --out build/signoff/<level>.release`, one level after the other (as run for release 1.0) | `build/signoff/<level>.release/` |
-| Hand-off views | `make handoff` | `build/handoff/<level>/` |
+| Hand-off views | `make handoff` (release 1.1), `make handoff HANDOFF_RELEASE=1.0` | `build/handoff-<release>/<level>/` |
 | Memory table | `make memory-table-doc` | the tables of `doc/memory_table.rst` |
 | Pictures | `make pictures` | `doc/images/<level>_routed.png` |
 | Reference model self-test | `python3 model/test_model.py` | |
