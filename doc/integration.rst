@@ -5,6 +5,26 @@ Dillweed-VLA is delivered as one hardened block (``vla_top``) with four copies o
 partition (``vla_partition``) inside it. The SoC carries two. This note lists what the chip must
 provide and what it may assume.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with one functional change, made as an ECO on the routed partition.
+For the SoC it changes the following:
+
+* ALU code 11 (abs) saturates, so abs of -32768 gives 0x7FFF where release 1.0 gave 0x8000. Every
+  other result, the flags and every latency are release 1.0's (interface document, ALU).
+* The outline, pins, layout views, clock tree and scan chains are release 1.0's, and the LEF
+  abstracts are equal byte for byte. The partition holds 104 more cells, and the top's GDS holds
+  the ECO'd partition. The top's own netlist, placement and wires are unchanged.
+* Inside the partition only the paths into the ALU result registers got slower. The partition's
+  timing views differ from release 1.0's in the arcs of its ports by the partition's new
+  parasitics alone, and the top timed with them has release 1.0's worst slacks.
+* The SPEF and the Liberty models of both levels are now written on the parasitics that sign-off
+  extracts (see Views), so hold figures from the models are no longer optimistic against
+  sign-off.
+
+Release 1.0's views stay buildable with ``make handoff HANDOFF_RELEASE=1.0``.
+
 Clocks and resets
 -----------------
 
