@@ -91,7 +91,8 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the model's self-test, the sign-off command's lock, design, bench, coverage and mutant
-checks on the top's bench, the partition's flow through placement with its floorplan check, the
+checks on the top's bench, the same checks but coverage and mutants on release 1.1's patched
+copy, the partition's flow through placement with its floorplan check, the
 proof that the placed partition's netlist equals the RTL, and the early sign-off of both levels.
 
 Every deliverable rebuilds from a checkout:
@@ -99,19 +100,24 @@ Every deliverable rebuilds from a checkout:
 | Deliverable | Command | Result |
 | --- | --- | --- |
 | Netlists of both levels | `make synth` | `build/<level>/synth.v` |
-| Both levels to GDS, through the post-route ECO stage | `make gds-partition gds-top` | `build/<level>/final.def`, `<level>.gds` |
-| Sign-off of both levels and every own check | `make signoff` | `build/signoff/<level>/`, `build/flat_timing/`, `build/memory_table/` |
-| Release bars | after `make signoff`: `signoff run signoff/<level>.toml --release -j 4 --out build/signoff/<level>.release`, one level after the other (as run for release 1.0) | `build/signoff/<level>.release/` |
+| Release 1.0's databases of both levels to GDS, through the post-route ECO stage | `make gds-partition gds-top` | `build/<level>/final.def`, `<level>.gds` |
+| Release 1.1: ECO 1 on those databases, with its patched sources, views and GDS | `make eco1-partition eco1-top` | `build/eco1/src/`, `build/eco1/<level>/` |
+| Sign-off of release 1.1 and every own check on the ECO'd design | `make signoff` | `build/signoff/<level>_eco1/`, `build/flat_timing/`, `build/memory_table_eco1/` |
+| Sign-off of release 1.0 with its own configurations, on its rebuilt databases | `make signoff-release-1.0` | `build/signoff/<level>/`, `build/memory_table/` |
+| Release bars | after `make signoff`: `signoff run signoff/<level>_eco1.toml --release -j 4 --out build/signoff/<level>_eco1.release`, one level after the other | `build/signoff/<level>_eco1.release/` |
+| ECO 1's bench on both RTLs and its equivalence | `make eco1-bench-release-rtl eco1-bench-patched-rtl eco1-equivalence eco1-equivalence-release-rtl` | |
 | Hand-off views | `make handoff` (release 1.1), `make handoff HANDOFF_RELEASE=1.0` | `build/handoff-<release>/<level>/` |
 | Memory table | `make memory-table-doc` | the tables of `doc/memory_table.rst` |
 | Pictures | `make pictures` | `doc/images/<level>_routed.png` |
 | Reference model self-test | `python3 model/test_model.py` | |
 | Equivalence, synthesized and placed | `make equivalence`, `make equivalence-placed-partition` | |
 
-`make signoff` runs both levels' flows, the placement checks of each level ahead of its whole
-sign-off run, both runs one after the other, flat timing, the SLVT and IR-sum check and the memory
-table. It took 49 minutes in F1 and 98 minutes in V1 on 15 cores (the sign-off checks ran slower
-in V1), in most of 48 GB.
+`make signoff` rebuilds release 1.0's databases of both levels, applies ECO 1, proves the ECO'd
+partition equal to the patched RTL, runs the placement checks of each level ahead of its whole
+sign-off run, both ECO configurations' runs one after the other, flat timing in both modes, the
+SLVT and IR-sum check and the memory table. `make signoff-release-1.0` runs release 1.0's
+sequence on the same databases. Release 1.0's `make signoff` took 49 minutes in F1 and 98 minutes
+in V1 on 15 cores, in most of 48 GB.
 
 Required tools: the machine's `signoff` command (the project's sign-off), the synthesis, layout,
 simulation and equivalence tools described in `tools/README.rst`, OpenROAD with its OpenSTA,
@@ -127,6 +133,7 @@ from `$FLOW_HOME/platforms/asap7`. `build/` may be a link to a cache folder.
 | `model/` | the reference model and the case generator |
 | `constraints/` | SDC of each level and mode |
 | `flow/` | the layout scripts, one per stage, and their settings |
+| `eco/` | ECO 1: the patches to a copy of the sources, the partition's and the top's ECO stages, and their make rules |
 | `scripts/` | the project's own checks (floorplan, scan shift, four-state reset, flat timing, levels, memory table), the hand-off checks and the pictures |
 | `tools/` | everything that names the tools, with their versions |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
