@@ -72,7 +72,7 @@ vla_top-eco1,exceptions,12
 vla_top-eco1,hold_slack_ns,0.006418
 vla_top-eco1,max_delays_ns,11.111
 vla_top-eco1,period_ns,1.111
-vla_top-eco1,power_mw,40.0826
+vla_top-eco1,power_mw,137.024
 vla_top-eco1,setup_slack_ns,0.076712
 vla_top-eco1,synth_cells,13108
 vla_top-eco1,timed_endpoints,16862
