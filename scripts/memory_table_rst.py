@@ -114,7 +114,8 @@ def level_section(level, run, commit, tables):
     if not report_path.is_file():
         fail(f"missing: {report_path}")
     report = json.loads(report_path.read_text())
-    if report.get("name") != level or "verdict" not in report:
+    # A configuration's variant, such as an ECO's, carries the level's name before a hyphen.
+    if report.get("name", "").split("-")[0] != level or "verdict" not in report:
         fail(f"{report_path} is not a sign-off report of {level}")
     resolved = subprocess.run(["git", "rev-parse", "--short", f"{commit}^{{commit}}"], capture_output=True, text=True)
     if resolved.returncode != 0:
