@@ -32,7 +32,9 @@ Every own check passed on the ECO'd design (flat timing in both modes at both co
 through all chains, the four-state reset, the floorplan checks, the SLVT and IR-sum check), and
 the memory table after a fix of its builder that followed fb4d5a2. The hand-off of release 1.1
 builds and reads back every view, and its SPEF and models now agree with sign-off's parasitics
-within 0.8 ps. The records are in `runs/runs.rst` (ECO 1: saturating abs, Release 1.1).
+within 0.8 ps. On the same build the partition's release bars,
+`signoff run signoff/vla_partition_eco1.toml --release`, give `SIGNOFF PASS vla_partition-eco1`
+(31 passed). The records are in `runs/runs.rst` (ECO 1: saturating abs, Release 1.1).
 
 **Release 1.0 is commit a536ab9** (tag v1.0), signed off at both levels in run V1. Its databases
 rebuild byte for byte from the current checkout (`make gds-partition gds-top`), and
