@@ -38,7 +38,9 @@ within 0.8 ps. On the same build the partition's release bars,
 
 **Release 1.0 is commit a536ab9** (tag v1.0), signed off at both levels in run V1. Its databases
 rebuild byte for byte from the current checkout (`make gds-partition gds-top`), and
-`make signoff-release-1.0` runs its own configurations on them.
+`make signoff-release-1.0` runs its own configurations on them. On V2's build, release 1.0's
+partition configuration gave `SIGNOFF PASS vla_partition` again with all 21 recorded figures
+matched; its top configuration was not rerun.
 
 Release 1.1 contains release 1.0's RTL (`rtl/`), reference model (`model/`), the testbenches and their
 cases (`tb/`, `tests/`), the constraints of both levels and modes (`constraints/`), the flow
