@@ -18,7 +18,7 @@ monitor keep-out. The routed partition is in `doc/images/vla_partition_routed.pn
 
 ## Status
 
-**Release 1.1 is release 1.0 with ECO 1**: ALU code 11 (abs) saturates, so abs of -32768 gives
+**Release 1.1 (tag v1.1) is release 1.0 with ECO 1**: ALU code 11 (abs) saturates, so abs of -32768 gives
 0x7FFF. It is made as a patch on release 1.0's routed partition (104 cells, no flop, no start cell
 moved), with the RTL, model, bench and case changes as patches in `eco/` applied to a copy, so
 release 1.0 still rebuilds exactly. In run V2 at commit fb4d5a2, from a clean checkout, one
@@ -34,7 +34,9 @@ the memory table after a fix of its builder that followed fb4d5a2. The hand-off 
 builds and reads back every view, and its SPEF and models now agree with sign-off's parasitics
 within 0.8 ps. On the same build the partition's release bars,
 `signoff run signoff/vla_partition_eco1.toml --release`, give `SIGNOFF PASS vla_partition-eco1`
-(31 passed). The records are in `runs/runs.rst` (ECO 1: saturating abs, Release 1.1).
+(31 passed). The records are in `runs/runs.rst` (ECO 1: saturating abs, Release 1.1). The tagged commit has
+the layout inputs of V2's commit fb4d5a2; the commits after it changed the memory table's
+builder, the records and the documents.
 
 **Release 1.0 is commit a536ab9** (tag v1.0), signed off at both levels in run V1. Its databases
 rebuild byte for byte from the current checkout (`make gds-partition gds-top`), and
