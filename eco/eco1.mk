@@ -50,17 +50,33 @@ $(eco1_partition)/synth.v: $(ECO1)/%/synth.v: $(ECO1)/src.done
 # The patch on release 1.0's final partition database (the post-route ECO
 # stage), with the partition's own settings.
 $(eco1_partition)/eco.stamp: FORCE | $(partition_build)/9_eco.odb
-	$(call write_stamp,eco1 partition $(THREADS),$(partition_build)/9_eco.def eco/eco1/partition.tcl eco/eco1/rerouted_nets.py \
+	$(call write_stamp,eco1 partition $(THREADS),$(partition_build)/9_eco.def eco/eco1/partition.tcl eco/eco1/route_held.tcl \
+		eco/eco1/splice_nets.py eco/eco1/partition_finish.tcl eco/eco1/rerouted_nets.py \
 		flow/settings/vla_partition.tcl flow/partition/report.tcl $(LAYOUT_COMMON) constraints/vla_partition.func.sdc)
 
+# Three sessions: the patch and its placement, which leave the changed nets
+# without wires; their routing in a scratch session that holds every other
+# net; and, on the patched DEF with their wiring spliced in, the check and
+# timing of the ECO'd database.
 $(eco1_partition)/9_eco.odb: $(eco1_partition)/eco.stamp
-	@mkdir -p $(@D)/logs
+	@mkdir -p $(@D)/logs $(@D)/reports
 	@echo "ECO 1 on vla_partition"
 	@LEVEL=vla_partition BUILD_DIR=$(@D) START_DB=$(partition_build)/9_eco.odb SDC=constraints/vla_partition.func.sdc \
 		$(PNR) eco/eco1/partition.tcl > $(@D)/logs/eco1.log 2>&1 || (tail -n 30 $(@D)/logs/eco1.log; exit 1)
-	@grep -h '^eco1: [0-9]* cells\|^eco1: .* corner\|^eco1: violations' $(@D)/logs/eco1.log
+	@grep -h '^eco1: [0-9]* cells\|^eco1: placement round' $(@D)/logs/eco1.log
+	@LEVEL=vla_partition BUILD_DIR=$(@D) OPEN_DEF=$(@D)/9_eco_open.def CHANGED_NETS=$(@D)/reports/eco1.changed.txt \
+		ROUTED_DEF=$(@D)/9_eco_routed.def $(PNR) eco/eco1/route_held.tcl > $(@D)/logs/eco1_route.log 2>&1 \
+		|| (tail -n 30 $(@D)/logs/eco1_route.log; exit 1)
+	@grep -h '^eco1 route: ' $(@D)/logs/eco1_route.log
+	@$(PYTHON) eco/eco1/splice_nets.py $(@D)/9_eco_open.def $(@D)/9_eco_routed.def $(@D)/reports/eco1.changed.txt \
+		--out $(@D)/9_eco_spliced.def > $(@D)/logs/eco1_splice.log 2>&1 || (cat $(@D)/logs/eco1_splice.log; exit 1)
+	@cat $(@D)/logs/eco1_splice.log
+	@LEVEL=vla_partition BUILD_DIR=$(@D) SPLICED_DEF=$(@D)/9_eco_spliced.def SDC=constraints/vla_partition.func.sdc \
+		$(PNR) eco/eco1/partition_finish.tcl > $(@D)/logs/eco1_finish.log 2>&1 || (tail -n 30 $(@D)/logs/eco1_finish.log; exit 1)
+	@grep -h '^eco1: .* corner\|^eco1: violations' $(@D)/logs/eco1_finish.log | tee -a $(@D)/logs/eco1.log
 	@$(PYTHON) eco/eco1/rerouted_nets.py $(partition_build)/9_eco.def $(@D)/9_eco.def --out $(@D)/reports/eco1.rerouted.txt \
-		| tee -a $(@D)/logs/eco1.log
+		--fail-on-rewired > $(@D)/logs/eco1_rerouted.log 2>&1 || (cat $(@D)/logs/eco1_rerouted.log; exit 1)
+	@cat $(@D)/logs/eco1_rerouted.log
 
 $(eco1_partition)/final.def: $(eco1_partition)/9_eco.odb
 	@cmp -s $(@D)/9_eco.def $@ || cp $(@D)/9_eco.def $@
@@ -81,12 +97,11 @@ $(eco1_partition)/views.stamp: FORCE | $(eco1_partition)/9_eco.odb
 	$(call write_stamp,eco1 views $(view_corners),$(eco1_partition)/9_eco.def flow/9_abstract.tcl \
 		flow/9_timing_view.tcl flow/settings/vla_partition.tcl $(LAYOUT_COMMON) constraints/vla_partition.func.sdc)
 
-$(eco1_partition)/vla_partition.lef: $(eco1_partition)/views.stamp
+$(eco1_partition)/vla_partition.lef: $(eco1_partition)/views.stamp eco/eco1/compare_lef.py
 	@echo "layout view of vla_partition, ECO 1"
 	@LEVEL=vla_partition BUILD_DIR=$(@D) $(PNR) flow/9_abstract.tcl > $(@D)/logs/9_abstract.log 2>&1 \
 		|| (tail -n 30 $(@D)/logs/9_abstract.log; exit 1)
-	@cmp -s $@ $(partition_build)/vla_partition.lef && echo "equal to release 1.0's layout view" \
-		|| echo "differs from release 1.0's layout view"
+	@$(PYTHON) eco/eco1/compare_lef.py $(partition_build)/vla_partition.lef $@ || { rm -f $@; exit 1; }
 
 eco1_timing_views := $(foreach corner,$(view_corners),$(eco1_partition)/vla_partition_$(corner).lib)
 

@@ -76,24 +76,34 @@ proc centre {insts} {
 }
 
 # A net that carries the same value as the register's QN, found through the
-# buffers behind it and nearest to the given point, so that a lane's decode
-# takes the reset and the stall from its own branch of their trees.
+# buffers and inverters behind it (an even number of inverters) and nearest
+# to the given point, so that a lane's decode takes the reset and the stall
+# from its own branch of their trees.
 proc nearest_copy {net point} {
     set best $net
     set best_distance inf
-    set queue [list $net]
+    set queue [list [list $net 0]]
     while {[llength $queue] > 0} {
         set queue [lassign $queue current]
+        lassign $current current inverted
         foreach iterm [$current getITerms] {
             if {![$iterm isInputSignal]} {
                 continue
             }
             set inst [$iterm getInst]
-            if {![string match BUF* [[$inst getMaster] getName]]} {
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master]} {
+                set copy_inverted $inverted
+            } elseif {[string match INV* $master]} {
+                set copy_inverted [expr {!$inverted}]
+            } else {
                 continue
             }
             set copy [pin_net $inst Y]
-            lappend queue $copy
+            lappend queue [list $copy $copy_inverted]
+            if {$copy_inverted} {
+                continue
+            }
             set location [$inst getLocation]
             set distance [expr {abs([lindex $location 0] - [lindex $point 0]) + abs([lindex $location 1] - [lindex $point 1])}]
             if {$distance < $best_distance} {
@@ -120,13 +130,13 @@ proc nearest_copy {net point} {
 #   p..s = AND4 of QN alu_a[14:0] and QN opcode[2]          a[14:0] == 0, op2 == 0
 #   u    = NAND3(x, y, p), v = NAND3(q, r, s)
 #   sat  = NOR2(u, v), keep = OR2(u, v)
-global_route -start_incremental
 set lanes {0 1 2 3}
 set gate_vt R
 set reset_flop [flop {reset_n$_DFF_P_}]
 set advance_flop [flop {t1_valid$_SDFF_PP0_}]
 
 set added {}
+set target [dict create]
 proc add_cell {name master connections point} {
     global block added gate_vt
     set cell [[ord::get_db] findMaster ${master}_ASAP7_75t_$gate_vt]
@@ -137,6 +147,7 @@ proc add_cell {name master connections point} {
     $inst setLocation {*}$point
     $inst setPlacementStatus PLACED
     lappend added $inst
+    dict set ::target $inst $point
     return $inst
 }
 
@@ -203,6 +214,12 @@ foreach lane $lanes {
 # The fill goes, every start cell is locked, and only the new cells are
 # legalized, near the points given above. The fill then goes back; where
 # nothing moved it takes its old names and places.
+#
+# The wires of every net that the patch does not touch stay, so a new cell
+# must sit where they leave its pins reachable: no held M1 wire or V1 via on
+# the cell, and for each signal pin an M2 track across the pin whose landing
+# is clear of held M2. A cell placed where they shut it in gets a placement
+# blockage on that spot and is legalized again from its first point.
 remove_fillers
 set locked {}
 foreach inst [$block getInsts] {
@@ -211,8 +228,209 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-detailed_placement
+
+set tech [[ord::get_db] getTech]
+set m2_tracks [lsort -integer -unique [[$block findTrackGrid [$tech findLayer M2]] getGridY]]
+set tile 1000
+set patch_nets [dict create]
+foreach inst $added {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL"} {
+            dict set patch_nets $net 1
+        }
+    }
+}
+# Held shapes on M1, V1 and M2 in tiles of 1 um, within 10 um of a new cell.
+set window 10000
+set reach {}
+foreach inst $added {
+    lassign [dict get $target $inst] x y
+    lappend reach [list [expr {$x - $window}] [expr {$y - $window}] [expr {$x + $window}] [expr {$y + $window}]]
+}
+proc in_reach {x1 y1 x2 y2} {
+    foreach box $::reach {
+        lassign $box a b c d
+        if {$x2 >= $a && $x1 <= $c && $y2 >= $b && $y1 <= $d} {
+            return 1
+        }
+    }
+    return 0
+}
+array set held {}
+set shape [odb::dbShape]
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $patch_nets $net]} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        continue
+    }
+    set itr [odb::dbWireShapeItr]
+    $itr begin $wire
+    while {[$itr next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL" || [$via getName] ne "VIA12"} {
+                continue
+            }
+            set layer V1
+        } else {
+            set layer [[$shape getTechLayer] getName]
+            if {$layer ni {M1 M2}} {
+                continue
+            }
+        }
+        set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        if {![in_reach {*}$box]} {
+            continue
+        }
+        lassign $box x1 y1 x2 y2
+        for {set i [expr {$x1 / $tile}]} {$i <= $x2 / $tile} {incr i} {
+            for {set j [expr {$y1 / $tile}]} {$j <= $y2 / $tile} {incr j} {
+                lappend held($layer,$i,$j) $box
+            }
+        }
+    }
+}
+
+proc held_in {layers x1 y1 x2 y2} {
+    global held tile
+    foreach layer $layers {
+        for {set i [expr {$x1 / $tile}]} {$i <= $x2 / $tile} {incr i} {
+            for {set j [expr {$y1 / $tile}]} {$j <= $y2 / $tile} {incr j} {
+                if {![info exists held($layer,$i,$j)]} {
+                    continue
+                }
+                foreach box $held($layer,$i,$j) {
+                    lassign $box a b c d
+                    if {$c > $x1 && $a < $x2 && $d > $y1 && $b < $y2} {
+                        return 1
+                    }
+                }
+            }
+        }
+    }
+    return 0
+}
+
+# M1 and M2 are 18 nm wide with 18 nm spacing. A landing is a V1 on the pin
+# with M2 72 nm to either side; a held M2 shape closer than the spacing to
+# it shuts it. Pins less than 200 nm apart need landings on different tracks,
+# since two M2 stubs on one track that close break the end-of-line spacing.
+proc landings {inst mterm} {
+    global m2_tracks
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set found {}
+    foreach mpin [$mterm getMPins] {
+        foreach geometry [$mpin getGeometry] {
+            if {[[$geometry getTechLayer] getName] ne "M1"} {
+                continue
+            }
+            set px1 [expr {$x0 + [$geometry xMin]}]
+            set px2 [expr {$x0 + [$geometry xMax]}]
+            set py1 [expr {$y0 + [$geometry yMin]}]
+            set py2 [expr {$y0 + [$geometry yMax]}]
+            set x [expr {($px1 + $px2) / 2}]
+            foreach y $m2_tracks {
+                if {$y < $py1 + 9 || $y > $py2 - 9} {
+                    continue
+                }
+                if {![held_in M2 [expr {$x - 72}] [expr {$y - 27}] [expr {$x + 72}] [expr {$y + 27}]]} {
+                    lappend found [list $x $y]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# Depth-first choice of one landing a pin, with no two pins closer than
+# 200 nm on one track.
+proc assign {pins chosen} {
+    if {[llength $pins] == 0} {
+        return 1
+    }
+    set rest [lassign $pins options]
+    foreach option $options {
+        lassign $option x y
+        set clash 0
+        foreach other $chosen {
+            lassign $other ox oy
+            if {$oy == $y && abs($ox - $x) < 200} {
+                set clash 1
+                break
+            }
+        }
+        if {!$clash && [assign $rest [concat $chosen [list $option]]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc reachable {inst} {
+    set box [$inst getBBox]
+    if {[held_in {M1 V1} [expr {[$box xMin] - 18}] [$box yMin] [expr {[$box xMax] + 18}] [$box yMax]]} {
+        return "held M1 or V1 on the cell"
+    }
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
+            continue
+        }
+        set options [landings $inst [$iterm getMTerm]]
+        if {[llength $options] == 0} {
+            return "no open M2 landing on pin [[$iterm getMTerm] getName]"
+        }
+        lappend pins $options
+    }
+    if {![assign [lsort -command {apply {{a b} {expr {[llength $a] - [llength $b]}}}} $pins] {}]} {
+        return "no landings on separate tracks for its pins"
+    }
+    return ""
+}
+
+set blockages {}
+for {set round 1} {1} {incr round} {
+    detailed_placement
+    set shut {}
+    foreach inst $added {
+        set why [reachable $inst]
+        if {$why ne ""} {
+            lappend shut $inst $why
+        }
+    }
+    puts "eco1: placement round $round, [expr {[llength $shut] / 2}] new cells shut in by held wires"
+    if {[llength $shut] == 0} {
+        break
+    }
+    if {$round == 20} {
+        error "eco1: new cells still shut in after 20 rounds: [lmap {inst why} $shut {list [$inst getName] $why}]"
+    }
+    foreach inst $added {
+        if {$inst ni $shut} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    foreach {inst why} $shut {
+        set box [$inst getBBox]
+        lappend blockages [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        puts "eco1: [$inst getName] at [$inst getLocation]: $why"
+        $inst setLocation {*}[dict get $target $inst]
+        $inst setPlacementStatus PLACED
+    }
+}
+foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+}
 foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+foreach inst $added {
     $inst setPlacementStatus PLACED
 }
 filler_placement $fill_masters
@@ -254,55 +472,17 @@ foreach inst $added {
     puts "eco1: added [$inst getName] [[$inst getMaster] getName] at [$inst getLocation]"
 }
 
-# ROUTING
-# Only the changed nets lose their wires; the router's incremental mode,
-# started ahead of the patch, keeps every other net's guides.
+# CHANGED NETS LOSE THEIR WIRES
+# Only the changed nets lose their wires. They are routed in a session of
+# their own (eco/eco1/route_held.tcl) in which every other net is held, and
+# their wiring is spliced into this DEF (eco/eco1/splice_nets.py).
 dict for {name net} $changed {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
 }
-global_route -end_incremental
-detailed_route -output_drc $build/reports/eco1.drc.rpt -verbose 1
-check_antennas
-set drc [open $build/reports/eco1.drc.rpt]
-set markers [regexp -all -line {^violation type} [read $drc]]
-close $drc
-if {$markers > 0} {
-    error "eco1: detailed route left $markers violations, see $build/reports/eco1.drc.rpt"
-}
-save_stage 9_eco
-
-# TIMING
-extract_parasitics -ext_model_file $platform/$extraction_rules
-write_spef $build/reports/9_eco.spef
-foreach corner $timing_corners {
-    read_spef -corner $corner $build/reports/9_eco.spef
-}
-report_corners eco1
-foreach corner $timing_corners {
-    puts [format "eco1: %-4s corner, worst setup slack %6.1f ps, worst hold slack %6.1f ps" \
-        $corner [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
-}
-foreach corner $timing_corners {
-    report_checks -corner $corner -path_delay max -through [get_pins eco1_*/Y] -group_path_count 5 -format end -digits 1
-    report_checks -corner $corner -path_delay min -through [get_pins eco1_*/Y] -group_path_count 5 -format end -digits 1
-}
-
-# VIOLATIONS
-# Release 1.0's database has none at either corner, so any that is counted
-# here is the patch's. The stage then stops: its repair is written from the
-# paths that it names, as a stage of its own.
-set counts [dict create]
-foreach {check side} {setup max hold min} {
-    dict set counts $check [llength [find_timing_paths -path_delay $side -slack_max 0 \
-        -group_path_count 100000 -endpoint_path_count 1]]
-}
-dict set counts slew [sta::max_slew_violation_count]
-dict set counts capacitance [sta::max_capacitance_violation_count]
-dict set counts fanout [sta::max_fanout_violation_count]
-puts "eco1: violations [join [lmap {check count} $counts {list $check $count}] {, }]"
-if {[tcl::mathop::+ {*}[dict values $counts]] > 0} {
-    error "eco1: the patch leaves violations, see $build/reports/eco1.rpt"
-}
+set list [open $build/reports/eco1.changed.txt w]
+puts $list [join [lsort [dict keys $changed]] \n]
+close $list
+write_def $build/9_eco_open.def

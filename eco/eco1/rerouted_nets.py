@@ -28,6 +28,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("start")
 parser.add_argument("final")
 parser.add_argument("--out", required=True)
+parser.add_argument("--fail-on-rewired", action="store_true",
+                    help="fail if a net with the same pins has new wires")
 arguments = parser.parse_args()
 
 start = read_nets(arguments.start)
@@ -43,3 +45,7 @@ with open(arguments.out, "w") as out:
             out.write(f"{kind}\t{name}\n")
 print(f"nets rerouted: {len(repinned) + len(rewired)} ({len(repinned)} new or with changed pins, "
       f"{len(rewired)} with the same pins and new wires), {len(removed)} removed; see {arguments.out}")
+if arguments.fail_on_rewired and rewired:
+    sys.exit(f"FAIL  {len(rewired)} nets that the patch does not touch have new wires, "
+             f"the first {rewired[0]}")
+
