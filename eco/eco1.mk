@@ -97,7 +97,7 @@ $(eco1_partition)/views.stamp: FORCE | $(eco1_partition)/9_eco.odb
 	$(call write_stamp,eco1 views $(view_corners),$(eco1_partition)/9_eco.def flow/9_abstract.tcl \
 		flow/9_timing_view.tcl flow/settings/vla_partition.tcl $(LAYOUT_COMMON) constraints/vla_partition.func.sdc)
 
-$(eco1_partition)/vla_partition.lef: $(eco1_partition)/views.stamp eco/eco1/compare_lef.py
+$(eco1_partition)/vla_partition.lef: $(eco1_partition)/views.stamp eco/eco1/compare_lef.py $(partition_build)/vla_partition.lef
 	@echo "layout view of vla_partition, ECO 1"
 	@LEVEL=vla_partition BUILD_DIR=$(@D) $(PNR) flow/9_abstract.tcl > $(@D)/logs/9_abstract.log 2>&1 \
 		|| (tail -n 30 $(@D)/logs/9_abstract.log; exit 1)
