@@ -291,3 +291,20 @@ eco1-top-unchanged: $(eco1_top)/final.def
 	@echo "pass  the top's layout equals release 1.0's: no cell added, removed or moved, no net rerouted"
 
 .PHONY: eco1-top-unchanged
+
+# PICTURE OF THE PATCH
+# Lane 0's 26 new cells outlined over M1 to M3 of the ECO'd partition, drawn
+# from the GDS that the ECO configuration's last whole sign-off run read.
+$(BUILD)/pictures/vla_partition_eco1_lane0.png: scripts/layout_picture.py FORCE
+	@mkdir -p $(@D)
+	@$(PYTHON) scripts/layout_picture.py --gds $(eco1_partition)/vla_partition.gds --cell vla_partition \
+		--lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+		--def $(eco1_partition)/final.def --mark '^eco1_u_lane0_' --layers M1,M2,M3 \
+		--window 73.5,51.5,85.5,67.5 --width 600 --report $(BUILD)/signoff/vla_partition_eco1/report.json --out $@
+
+doc/images/vla_partition_eco1_lane0.png: $(BUILD)/pictures/vla_partition_eco1_lane0.png
+	convert $< +dither -colors 64 -define png:exclude-chunks=date,time $@
+
+pictures-eco1: doc/images/vla_partition_eco1_lane0.png
+
+.PHONY: pictures-eco1

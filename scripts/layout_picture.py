@@ -24,6 +24,7 @@ ROUTING = [
 MACRO_OUTLINE = (1000, 0)
 KEEP_OUT = (1001, 0)
 BLOCK_OUTLINE = (1002, 0)
+MARKED = (1003, 0)
 
 
 def sha256(path):
@@ -79,6 +80,30 @@ def def_outline(path):
     return tuple(value / units for value in die), microns
 
 
+def def_components(path, pattern):
+    """Instances of a DEF whose names match the pattern: name, master and lower left in microns."""
+    found = []
+    units = None
+    inside = False
+    name_match = re.compile(pattern)
+    component = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+    with open(path) as stream:
+        for line in stream:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = int(line.split()[3])
+            elif line.startswith("COMPONENTS"):
+                inside = True
+            elif inside and line.startswith("END COMPONENTS"):
+                break
+            elif inside:
+                match = component.match(line)
+                if match and name_match.search(match.group(1)):
+                    found.append((match.group(1), match.group(2), int(match.group(3)) / units, int(match.group(4)) / units))
+    if units is None:
+        raise SystemExit(f"{path}: no UNITS DISTANCE MICRONS line")
+    return found
+
+
 def add_text_chunk(png, key, text):
     """Put a tEXt chunk after the header of a PNG file."""
     with open(png, "rb") as stream:
@@ -110,6 +135,9 @@ def main():
     parser.add_argument("--def", dest="def_file", help="DEF whose blockages are drawn as keep-outs")
     parser.add_argument("--block", action="append", default=[], help="cell whose outline is drawn")
     parser.add_argument("--report", help="sign-off report that must list the GDS among its inputs")
+    parser.add_argument("--layers", help="routing layers drawn, with commas between them (default M1 to M7)")
+    parser.add_argument("--mark", help="regular expression: the DEF's instances whose outlines are drawn")
+    parser.add_argument("--window", help="x1,y1,x2,y2 in microns: the part of the die that is drawn")
     parser.add_argument("--width", type=int, default=800, help="image width in pixels")
     parser.add_argument("--oversampling", type=int, default=3)
     parser.add_argument("--out", required=True)
@@ -154,6 +182,20 @@ def main():
     for box in keep_outs:
         top.shapes(keep_out_layer).insert(db.DBox(*box))
 
+    marked = []
+    if args.mark:
+        if not args.def_file:
+            raise SystemExit("--mark needs --def")
+        marked_layer = layout.layer(*MARKED)
+        for name, master, x, y in def_components(args.def_file, args.mark):
+            if master not in sizes:
+                raise SystemExit(f"no LEF gives the outline of {master} ({name})")
+            _, _, width, height = sizes[master]
+            top.shapes(marked_layer).insert(db.DBox(x, y, x + width, y + height))
+            marked.append(name)
+        if not marked:
+            raise SystemExit(f"no instance of {args.def_file} matches {args.mark}")
+
     # VIEW
     view = lay.LayoutView()
     view.set_config("background-color", "#000000")
@@ -162,15 +204,25 @@ def main():
     view.set_config("drawing-workers", "1")
     view.show_layout(layout, False)
     view.clear_layers()
+    drawn = args.layers.split(",") if args.layers else [name for name, _, _ in ROUTING]
+    unknown = set(drawn) - {name for name, _, _ in ROUTING}
+    if unknown:
+        raise SystemExit(f"no routing layer {', '.join(sorted(unknown))}")
     for name, number, color in ROUTING:
+        if name not in drawn:
+            continue
         view.insert_layer(view.end_layers(), layer_node(f"{number}/0", color, color, 0, name=name))
     view.insert_layer(view.end_layers(), layer_node("%d/%d" % BLOCK_OUTLINE, None, "#ffffff", 1, 2, "blocks"))
     view.insert_layer(view.end_layers(), layer_node("%d/%d" % MACRO_OUTLINE, None, "#ffffff", 1, 2, "macros"))
     view.insert_layer(view.end_layers(), layer_node("%d/%d" % KEEP_OUT, "#ff3030", "#ff3030", 1, 2, "keep-out"))
+    view.insert_layer(view.end_layers(), layer_node("%d/%d" % MARKED, None, "#ffffff", 1, 3, "marked"))
     view.select_cell(top.cell_index(), 0)
     view.max_hier()
 
-    box = db.DBox(*die) if die else top.dbbox()
+    if args.window:
+        box = db.DBox(*(float(value) for value in args.window.split(",")))
+    else:
+        box = db.DBox(*die) if die else top.dbbox()
     height = round(args.width * box.height() / box.width())
     view.save_image_with_options(args.out, args.width, height, 0, args.oversampling, 0, box, False)
     add_text_chunk(args.out, "Source", f"{args.gds} sha256 {digest} cell {args.cell}")
@@ -179,6 +231,8 @@ def main():
     if args.report:
         print(f"the GDS read by the sign-off run of {args.report} (verdict {report.get('verdict')})")
     print(f"outlined from LEF: {', '.join(sorted(outlined)) or 'none'}; keep-outs from DEF: {len(keep_outs)}")
+    if args.mark:
+        print(f"marked: {len(marked)} instances matching {args.mark}")
     print(f"wrote {args.out}, {args.width} x {height} pixels")
 
 
