@@ -13,9 +13,11 @@ For the SoC it changes the following:
 
 * ALU code 11 (abs) saturates, so abs of -32768 gives 0x7FFF where release 1.0 gave 0x8000. Every
   other result, the flags and every latency are release 1.0's (interface document, ALU).
-* The outline, pins, layout views, clock tree and scan chains are release 1.0's, and the LEF
-  abstracts are equal byte for byte. The partition holds 104 more cells, and the top's GDS holds
-  the ECO'd partition. The top's own netlist, placement and wires are unchanged.
+* The outline, pins, layout views, clock tree and scan chains are release 1.0's. The LEF
+  abstracts are equal pin by pin; the partition's lists its supply pins first, since the ECO's
+  database is read from DEF. The partition holds 104 more cells, and every partition wire that
+  the patch does not touch is release 1.0's. The top's GDS holds the ECO'd partition. The top's
+  own netlist, placement and wires are unchanged.
 * Inside the partition only the paths into the ALU result registers got slower. The partition's
   timing views differ from release 1.0's in the arcs of its ports by the partition's new
   parasitics alone, and the top timed with them has release 1.0's worst slacks.
