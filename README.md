@@ -36,8 +36,8 @@ though every check that it could run passed. On the same build the partition's r
 (31 passed, record 21 of 21); the top's, `signoff run signoff/vla_top_eco1.toml --release`, give `SIGNOFF FAIL vla_top-eco1` on those rows alone (30 passed, record 22 of 22). The hand-off of release 1.1 builds and reads back every
 view, and its SPEF equals sign-off's, with the models within 0.8 ps of sign-off's parasitics. The
 records are in `runs/runs.rst` (ECO 1: saturating abs, Release 1.1). The tagged commit has the
-layout inputs of V3's commit ebacaa5; the commits after it changed the pictures' script, the
-records and the documents.
+layout inputs of V3's commit ebacaa5; the commits after it added a picture target to the ECO's
+make rules (the GDS rebuilds equal) and changed the pictures' script, the records and the documents.
 
 **Release 1.0 is commit a536ab9** (tag v1.0), signed off at both levels in run V1. Its databases
 rebuild byte for byte from the current checkout (`make gds-partition gds-top`), and
