@@ -44,8 +44,8 @@ rebuild byte for byte from the current checkout (`make gds-partition gds-top`), 
 `make signoff-release-1.0` runs its own configurations on them. On V2's build, whose release 1.0
 databases equal V3's byte for byte, release 1.0's configurations gave `SIGNOFF PASS vla_partition`
 (30 passed) and `SIGNOFF PASS vla_top` (31 passed) again, with all 21 and 22 recorded figures
-matched. On V3's build, `make signoff-release-1.0` gave `SIGNOFF PASS vla_partition` again (record
-21 of 21); its top configuration had not finished when this was written.
+matched. On V3's build, `make signoff-release-1.0` gave `SIGNOFF PASS vla_partition` and
+`SIGNOFF PASS vla_top` again (records 21 of 21 and 22 of 22) and exited 0 in 5,061 s.
 
 Release 1.1 contains release 1.0's RTL (`rtl/`), reference model (`model/`), the testbenches and their
 cases (`tb/`, `tests/`), the constraints of both levels and modes (`constraints/`), the flow
