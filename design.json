@@ -57,18 +57,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +seed=1",
-      "+test=latency +seed=1",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=backpressure +seed=1",
-      "+test=tiles +seed=1",
-      "+test=flags +seed=1",
-      "+test=cordic +seed=1",
-      "+test=resets +seed=1",
-      "+test=resets +seed=2",
-      "+test=cfgreset +seed=1",
-      "+test=cfgreset +seed=2"
+      "+test=workload +seed=1 +cases=tests/cases",
+      "+test=latency +seed=1 +cases=tests/cases",
+      "+test=random +seed=1 +cases=tests/cases",
+      "+test=random +seed=2 +cases=tests/cases",
+      "+test=backpressure +seed=1 +cases=tests/cases",
+      "+test=tiles +seed=1 +cases=tests/cases",
+      "+test=flags +seed=1 +cases=tests/cases",
+      "+test=cordic +seed=1 +cases=tests/cases",
+      "+test=resets +seed=1 +cases=tests/cases",
+      "+test=resets +seed=2 +cases=tests/cases",
+      "+test=cfgreset +seed=1 +cases=tests/cases",
+      "+test=cfgreset +seed=2 +cases=tests/cases"
     ]
   },
   "spec": "doc/plan.rst",

@@ -877,8 +877,64 @@ def case_flags():
 
     program[index + 2].set("sm_op", SM_SEND)
     program[index + 2].set("sm_row", last_row)
+    index += 4
+
+    # saturating abs, every edge value in every lane
+    abs_edges(case, index, out_rows)
     lanes, words = run_case(case)
+    check_abs_edges(lanes, words, index)
     return emit(case, lanes, words, simple_ring(case))
+
+
+# SATURATING ABS
+# abs of -32768 is 0x7FFF from release 1.1. The results are typed in, not taken from the model.
+ABS_EDGES = {0x8000: 0x7FFF, 0x8001: 0x7FFF, 0x7FFF: 0x7FFF, 0x0000: 0x0000, 0xFFFF: 0x0001}
+ABS_OPERANDS = list(ABS_EDGES)
+
+
+def abs_edge_rows():
+    """Five rows in which lane L takes every edge value in turn."""
+    count = len(ABS_OPERANDS)
+    lanes = range(model.LANES)
+    return [[ABS_OPERANDS[(lane + row) % count] for lane in lanes] for row in range(count)]
+
+
+def abs_edges(case, index, out_rows):
+    """abs of each edge row from a tile, then of each edge value as the immediate.
+
+    The triggers come in consecutive bundles and each result is sent from bundle k+2, so a result
+    that landed one bundle early or late is sent in place of its neighbour's.
+    """
+    program = case.program
+    first_row = sum(len(beats) for beats, _, _ in case.tiles)
+    rows = abs_edge_rows()
+    case.tile(rows)
+    program[index].set("sm_op", SM_WAIT)
+    for position in range(len(rows)):
+        program[index + 1 + position].set("sm_op", SM_LOAD)
+        program[index + 1 + position].set("sm_row", first_row + position)
+        trigger = index + 4 + position
+        program.move(trigger, "alu_a", SRC_SHARED)
+        program[trigger].set("alu_op", model.ALU["abs"])
+        send_source(program, trigger + 2, SRC_ALU, out_rows())
+    program[index + 1 + len(rows)].set("sm_op", SM_RELEASE)
+    index += 4 + len(rows)
+    for position, operand in enumerate(ABS_OPERANDS):
+        program.move(index + position, "alu_a", SRC_IMM)
+        program.imm(index + position, operand)
+        program[index + position].set("alu_op", model.ALU["abs"])
+        send_source(program, index + position + 2, SRC_ALU, out_rows(),
+                    last=int(position == len(ABS_OPERANDS) - 1))
+    return index + len(ABS_OPERANDS) + 4
+
+
+def check_abs_edges(lanes, words, first_bundle):
+    """The beats sent from first_bundle on, against the typed-in table."""
+    first_beat = (words[first_bundle] >> 128) & 0xFFFF
+    results = [data for data, _ in lanes.beats[first_beat:]]
+    expected = [[ABS_EDGES[operand] for operand in row] for row in abs_edge_rows()]
+    expected += [[ABS_EDGES[operand]] * model.LANES for operand in ABS_OPERANDS]
+    assert results == expected, "abs edge results differ from the table"
 
 
 # CORDIC CORNERS

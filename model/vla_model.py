@@ -130,7 +130,8 @@ def alu(op, a, b):
     if op == 10:
         return max(sa, sb) & MASK16, None
     if op == 11:
-        return abs(sa) & MASK16, None
+        # abs saturates from release 1.1, so -32768 gives 0x7FFF and not 0x8000
+        return min(abs(sa), 0x7FFF), None
     if op == 12:
         bit = int(sa < sb)
         return bit, bit
