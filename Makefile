@@ -27,7 +27,6 @@ include flow/flow.mk
 include flow/backend.mk
 include flow/handoff.mk
 include tools/own_checks.mk scripts/scan_shift.mk scripts/reset_4state.mk scripts/pictures.mk
-include eco/eco1.mk
 
 # CONTENT STAMPS
 # A stamp holds the checksums of a stage's inputs and its settings. It is
@@ -156,10 +155,6 @@ ci:
 	$(call run_signoff,vla_top,$(BUILD)/signoff/vla_top.ci,--only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants)
 	@echo "sign-off of vla_partition: lock, design"
 	$(call run_signoff,vla_partition,$(BUILD)/signoff/vla_partition.ci,--only lock$(comma)design)
-	@echo "sign-off of ECO 1, patched copy: lock, design, bench"
-	@$(MAKE) --no-print-directory eco1-sources
-	$(call run_signoff,vla_partition_eco1,$(BUILD)/signoff/vla_partition_eco1.ci,--only lock$(comma)design$(comma)bench)
-	$(call run_signoff,vla_top_eco1,$(BUILD)/signoff/vla_top_eco1.ci,--only lock$(comma)design)
 	@$(MAKE) --no-print-directory ci-partition
 	@head -n 3 $(BUILD)/vla_partition/reports/6_place.rpt
 	@$(MAKE) --no-print-directory check-floorplan-vla_partition
@@ -230,26 +225,14 @@ check-levels:
 .PHONY: check-levels
 
 # SIGN-OFF OF EVERY LEVEL
-# Release 1.1: release 1.0's databases of both levels from the RTL, ECO 1 on
-# them, both ECO configurations' whole runs one after the other, and the
-# project's own checks on the ECO'd design. The checks on a level's layout run
+# Both levels from the RTL to GDS, their whole sign-off runs one after the
+# other, and the project's own checks. The checks on a level's layout run
 # ahead of its sign-off run, whose planted faults read their outputs.
-eco1_runs := vla_partition=$(BUILD)/signoff/vla_partition_eco1 vla_top=$(BUILD)/signoff/vla_top_eco1
-
 signoff:
-	@$(MAKE) --no-print-directory eco1-partition eco1-equivalence eco1-check-floorplan-vla_partition eco1-scan-shift-partition
-	@$(MAKE) --no-print-directory signoff-partition-eco1
-	@$(MAKE) --no-print-directory eco1-top eco1-top-unchanged eco1-check-floorplan-vla_top eco1-scan-shift-top eco1-reset-4state
-	@$(MAKE) --no-print-directory signoff-top-eco1
-	@$(MAKE) --no-print-directory flat-timing FLAT_TOP=$(BUILD)/signoff/vla_top_eco1 FLAT_PARTITION=$(BUILD)/signoff/vla_partition_eco1
-	@$(MAKE) --no-print-directory check-levels memory-table level_runs='$(eco1_runs)' MEMORY_TABLE_DIR=$(BUILD)/memory_table_eco1
-
-# Release 1.0's own configurations and checks on its rebuilt databases.
-signoff-release-1.0:
 	@$(MAKE) --no-print-directory gds-partition check-floorplan-vla_partition scan-shift-partition
 	@$(MAKE) --no-print-directory signoff-partition
 	@$(MAKE) --no-print-directory gds-top check-floorplan-vla_top scan-shift-top reset-4state
 	@$(MAKE) --no-print-directory signoff-top
 	@$(MAKE) --no-print-directory flat-timing check-levels memory-table
 
-.PHONY: signoff signoff-release-1.0
+.PHONY: signoff

@@ -2,28 +2,14 @@
 # Every view of a level is written from the routed database of this stage.
 HANDOFF_STAGE := 9_eco
 
-# RELEASE
-# Release 1.1 hands off the databases and partition views of ECO 1, and
-# release 1.0 those that its own flow rebuilds. Each has its own folder and
-# is compared with its own sign-off runs.
-HANDOFF_RELEASE ?= 1.1
-handoff_source_1.0 := $(BUILD)
-handoff_source_1.1 := $(BUILD)/eco1
-handoff_signoff_suffix_1.0 :=
-handoff_signoff_suffix_1.1 := _eco1
-handoff_source := $(handoff_source_$(HANDOFF_RELEASE))
-ifeq ($(handoff_source),)
-$(error HANDOFF_RELEASE is 1.0 or 1.1, not $(HANDOFF_RELEASE))
-endif
-
-handoff_build := $(BUILD)/handoff-$(HANDOFF_RELEASE)
+handoff_build := $(BUILD)/handoff
 handoff_levels := vla_partition vla_top
 handoff_corners := slow typical fast
 handoff_modes := func shift
 handoff_tolerance := 5
 HANDOFF_STA = sta -no_init -no_splash -threads $(THREADS) -exit
 
-handoff_database = $(handoff_source)/$(1)/$(HANDOFF_STAGE).odb
+handoff_database = $(BUILD)/$(1)/$(HANDOFF_STAGE).odb
 handoff_files = $(1).gds $(1).lef $(1).v $(1).pg.v \
 	$(foreach corner,$(handoff_corners),$(1)_$(corner).lib $(1)_$(corner).spef) \
 	$(foreach mode,$(handoff_modes),$(1).$(mode).sdc)
@@ -32,7 +18,7 @@ handoff_files = $(1).gds $(1).lef $(1).v $(1).pg.v \
 vla_partition_blocks :=
 vla_top_blocks := vla_partition
 handoff_block_views = $(foreach block,$($(1)_blocks),$(handoff_build)/$(block)/$(block))
-handoff_block_lefs = $(foreach block,$($(1)_blocks),$(handoff_source)/$(block)/$(block).lef)
+handoff_block_lefs = $(foreach block,$($(1)_blocks),$(BUILD)/$(block)/$(block).lef)
 
 # $(1) names the step, $(2) is its log and $(3) the command. The run time of
 # the step goes to times.tsv.
@@ -189,10 +175,9 @@ $(handoff_build)/%.comparison: $(handoff_build)/%.readback scripts/handoff_ports
 
 # MODEL AGAINST SIGN-OFF
 # Each level's hand-off SPEF must carry the parasitics of the level's last
-# whole sign-off run of the release, and the top's model must give the same
-# figures as that run's netlist and parasitics. This target stands outside
-# make handoff.
-handoff_signoff_run = $(BUILD)/signoff/$(1)$(handoff_signoff_suffix_$(HANDOFF_RELEASE))
+# whole sign-off run, and the top's model must give the same figures as that
+# run's netlist and parasitics. This target stands outside make handoff.
+handoff_signoff_run = $(BUILD)/signoff/$(1)
 HANDOFF_SIGNOFF ?= $(call handoff_signoff_run,vla_top)
 handoff_signoff_runs := vla_partition=$(call handoff_signoff_run,vla_partition) vla_top=$(HANDOFF_SIGNOFF)
 signoff_spef_slow := SS
