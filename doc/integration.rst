@@ -5,27 +5,25 @@ Dillweed-VLA is delivered as one hardened block (``vla_top``) with four copies o
 partition (``vla_partition``) inside it. The SoC carries two. This note lists what the chip must
 provide and what it may assume.
 
-Release 1.1
+Release 2.0
 -----------
 
-Release 1.1 is release 1.0 with one functional change, made as an ECO on the routed partition.
-For the SoC it changes the following:
+Release 2.0 is built from its RTL on every layer. For the SoC it differs from release 1.0 as
+follows:
 
 * ALU code 11 (abs) saturates, so abs of -32768 gives 0x7FFF where release 1.0 gave 0x8000. Every
-  other result, the flags and every latency are release 1.0's (interface document, ALU).
-* The outline, pins, layout views, clock tree and scan chains are release 1.0's. The LEF
-  abstracts are equal pin by pin; the partition's lists its supply pins first, since the ECO's
-  database is read from DEF. The partition holds 104 more cells, and every partition wire that
-  the patch does not touch is release 1.0's. The top's GDS holds the ECO'd partition. The top's
-  own netlist, placement and wires are unchanged.
-* Inside the partition only the paths into the ALU result registers got slower. The partition's
-  timing views differ from release 1.0's in the arcs of its ports by the partition's new
-  parasitics alone, and the top timed with them has release 1.0's worst slacks.
-* The SPEF and the Liberty models of both levels are now written on the parasitics that sign-off
-  extracts (see Views), so hold figures from the models are no longer optimistic against
-  sign-off.
+  other result, the flags and every latency are release 1.0's (interface document, ALU). Release
+  1.1 made the same change as an ECO on release 1.0's routed partition, and release 2.0 has it in
+  the RTL itself.
+* The change adds no port and no register. The outlines of both levels are frozen, and both
+  levels are placed and routed again by release 1.0's layout scripts. The cells and wires are new,
+  so the views of release 2.0 replace those of release 1.0 or 1.1 as a set.
+* The SPEF and the Liberty models of both levels are written on the parasitics that sign-off
+  extracts (see Views), as from release 1.1, so hold figures from the models are not optimistic
+  against sign-off.
 
-Release 1.0's views stay buildable with ``make handoff HANDOFF_RELEASE=1.0``.
+The views of releases 1.0 and 1.1 are built by ``make handoff`` at their own tagged commits (v1.0
+and v1.1).
 
 Clocks and resets
 -----------------
@@ -156,8 +154,7 @@ Views
 -----
 
 ``make handoff`` builds the views of each level from its final routed database into
-``build/handoff-<release>/<level>``, for release 1.1 by default and for release 1.0 with
-``HANDOFF_RELEASE=1.0``. The partition's views are those that the top reads.
+``build/handoff/<level>``. The partition's views are those that the top reads.
 
 ============  ================================  ===================================================
 View          Files                             Notes

@@ -149,7 +149,7 @@ ALU
 ~~~
 
 The ALU triggers on ``alu_op`` and computes from operand registers A and B after the bundle's
-moves. Arithmetic is 16-bit two's complement and wraps, except abs from release 1.1. Shift amounts
+moves. Arithmetic is 16-bit two's complement and wraps, except abs, which saturates. Shift amounts
 are B[3:0].
 
 ======  =========  ==============================================  =====
@@ -176,15 +176,16 @@ Code    Name       Result                                          Flag
 A compare (codes 12 to 14) writes 0 or 1 to the ALU result register and sets the lane's flag to
 the same bit.
 
-The table gives release 1.1. In release 1.0, abs wraps, and abs of -32768 is 0x8000. Every other
-operand of abs, and every other code, gives the same result in both releases, at the same bundle.
+Abs saturates from release 1.1, where it was made as ECO 1, and in the RTL itself from release
+2.0. In release 1.0, abs wraps, and abs of -32768 is 0x8000. Every other operand of abs, and every
+other code, gives the same result in every release, at the same bundle.
 
-=======  =============  =============  ========================================
-Release  abs of -32768  abs of -32767  abs of any other A
-=======  =============  =============  ========================================
-1.0      0x8000         0x7FFF         \|A\|
-1.1      0x7FFF         0x7FFF         \|A\|
-=======  =============  =============  ========================================
+=========  =============  =============  ========================================
+Release    abs of -32768  abs of -32767  abs of any other A
+=========  =============  =============  ========================================
+1.0        0x8000         0x7FFF         \|A\|
+1.1, 2.0   0x7FFF         0x7FFF         \|A\|
+=========  =============  =============  ========================================
 
 MAC
 ~~~

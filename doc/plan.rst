@@ -204,14 +204,14 @@ Lane ALU
 ~~~~~~~~
 
 The ALU computes every code of the ALU table (Dillweed-VLA interface, ALU) in one stage, into its
-result register at the next advance edge, so bundle k+2 sees bundle k's result. From release 1.1,
-abs (code 11) saturates and gives 0x7FFF for -32768, where release 1.0 gave 0x8000. Every other
-operand of abs, every other code, the flag and the latency are as in release 1.0. We saturate
-because kernels use the abs result as a signed 16-bit number, and 0x8000 reads as -32768 there, so
-an L1 gradient sum changes sign.
+result register at the next advance edge, so bundle k+2 sees bundle k's result. Abs (code 11)
+saturates and gives 0x7FFF for -32768. We saturate because kernels use the abs result as a signed
+16-bit number, and 0x8000 reads as -32768 there, so an L1 gradient sum changes sign.
 
-Release 1.1 makes this change as ECO 1 on release 1.0's partition. Release 1.0's RTL stays as it
-is, and the change is a patch to a copy of it (``eco/eco1``).
+Release 1.0 gave 0x8000 for abs of -32768. Release 1.1 made the change as ECO 1 on release 1.0's
+routed partition, and from release 2.0 it is in the RTL itself, from which both levels are built.
+Every other operand of abs, every other code, the flag and the latency are the same in every
+release.
 
 Memory release
 --------------
@@ -391,3 +391,8 @@ partition       95.742 x 130.68 um        12,511.6 um2    6,645 um2 placed / 0.5
 top             273.24 x 273.24 um        74,660.1 um2    2 x 130.68 + 11.88 um channel, square; spine
                                                           273.24 - 2 x 95.742 = 81.756 um
 ==============  ========================  ==============  ===============================================
+
+Release 2.0 changes the RTL once after the freeze, in the ALU, for saturating abs (Lane ALU). It
+adds no register, and the partition synthesizes to 24,658 cells against release 1.0's 24,157
+(``make ci`` at commit a9421c1). Both outlines stay frozen at the figures above, which the
+partition then fills to 54% (same run).
