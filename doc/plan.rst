@@ -344,6 +344,117 @@ Power and clock distribution
   partitions' insertion delay from their timing views, and the macros are clocked slightly ahead of
   their input registers to help the 50 ps macro hold at the fast corner.
 
+Spare cells
+-----------
+
+From release 2.0 both levels carry spare cells in their base layers, so that a later functional
+fix can be made in the metal layers alone. A spare is an ordinary cell of the kit, placed and
+powered with its inputs tied and its outputs open. A metal-only ECO disconnects a spare's inputs
+from the tie, wires them to the signals that the fix needs and connects its output. Spares do not
+count toward the planned cell count, and they take white space inside the frozen outline.
+
+Group
+~~~~~
+
+Spares come in identical groups of 21 cells, all RVT (``_ASAP7_75t_R``), placed in three rows a
+little under 3 um wide:
+
+==============  =====  ================================================================
+Cell            Count  Use in a fix
+==============  =====  ================================================================
+TIELOx1         1      the group's tie, which holds every spare input of the group low
+INVx2           2      a polarity, the inverse of a condition
+BUFx2           2      a hold buffer, the cell that post-route repair adds most
+BUFx4           1      a longer ECO net, the repair's second buffer
+NAND2x1         2      two-input logic
+NOR2x1          2      two-input logic, a qualifier
+AND2x2          1      clearing a bit under a condition
+OR2x2           3      setting a bit under a condition
+XOR2x2          1      inverting a bit under a condition, a compare bit
+AO22x1          1      a two-way select in front of a register
+NAND3x1         1      a decode
+NOR3x1          1      a decode
+AND4x1          2      a decode over a wide field
+DFFHQNx1        1      a state bit or a retiming stage
+==============  =====  ================================================================
+
+The kinds follow ECO 1 (release 1.1), which decoded one condition from 22 register outputs with
+NOR3x1, AND4x1, NAND3x1, NOR2x2 and OR2x2 cells and then set or cleared 16 result bits with OR2x2
+and AND2x2, and the post-route repairs of release 1.0, which added BUFx2, BUFx4 and INVx1 cells.
+A fix of ECO 1's size in one lane needs about 26 cells within reach. The lane's three groups hold
+9 OR2x2, 3 XOR2x2 and 3 AO22x1 (an AO22x1 with its pairs of inputs joined is an OR), which set
+15 bits, 3 AND2x2 for the bit that is cleared, and 3 NOR3x1, 3 NAND3x1 and 6 AND4x1 for a
+decode over 22 inputs. Every input of a kind is a gate input, so any kind can stand in for another
+through De Morgan's rules where a group runs short. The flop has no scan twin and no reset, because
+a scan flop would have to join a chain and a reset flop is not in the kit. A fix that adds state
+must reset it through logic if it needs a reset.
+
+Tie scheme
+~~~~~~~~~~
+
+Every input of a spare, the flop's clock and data included, is on its group's TIELOx1, and every
+output is left open. A tied-low clock keeps the flop off every clock net, so the tree builder never
+sees it, and its state stays fixed. The tie lies in the group, so that the tie net stays under 3 um
+and a fix rewires only short stubs.
+
+Number and places
+~~~~~~~~~~~~~~~~~
+
+About 2% of each level's synthesized cells are spares. Groups are placed where the logic that a fix
+would touch lies, found by query on the placed design, and the rest reach what those leave out:
+
+* partition, 23 groups (483 cells, 2.0% of 24,658): one at the centroid of each lane's CORDIC, of
+  its MAC and of its ALU with its register bank (12), one at the centroid of the local memory
+  control, three along the port edge 6 um inside it at a sixth, a half and five sixths of its
+  height, and seven reach groups;
+* top, 14 groups (294 cells, 2.2% of 13,108): two across the spine, at a quarter and three
+  quarters of its width, in each of six bands of equal height (12), where the transport, the
+  crossbar, the shared memory's control and the stream engines lie, one at the centroid of the
+  ring node and one in the mouth of the channel by the west pins.
+
+A reach group goes where the logic cell farthest from every group so far lies, one after the other.
+Every logic cell must lie within 25 um (Manhattan) of a group in the partition and within 45 um at
+the top, where the spine's cells are sparser. On release 1.1's placement these groups give at most
+22 um and 43 um.
+
+Each cell of a group is placed on the free sites nearest the group's point, row by row, clear of
+taps, macros, blockages, the keep-out and other spares, and fixed (``FIRM``) before the detailed
+placement, which then moves the logic around them. A group whose point lies in a macro or the
+keep-out is placed at the nearest free sites. The group adds 2.2 um2, so the partition's 23 groups
+take 51 um2 (0.4 points of utilization) and the top's 14 take 31 um2. The floorplan check reports
+utilization with and without spares and holds the figure without them to the 54% target.
+
+Names
+~~~~~
+
+A spare instance is named ``spare_<group>_<kind>_<n>`` and its tie net ``spare_<group>_tie``, so
+that ``get_cells spare_*`` finds them all, ``get_cells spare_lane2_mac_*`` one group, and
+``get_cells spare_*_or2_*`` one kind (kinds are ``tie``, ``inv``, ``buf2``, ``buf4``, ``nand2``,
+``nor2``, ``and2``, ``or2``, ``xor2``, ``ao22``, ``nand3``, ``nor3``, ``and4`` and ``dff``). Group
+names are ``lane<n>_cordic``, ``lane<n>_mac``, ``lane<n>_alu``, ``local_mem``, ``port<n>`` and
+``reach<n>`` in the partition, and ``spine<band>_west``, ``spine<band>_east``, ``ring`` and
+``mouth`` at the top.
+
+Keeping spares
+~~~~~~~~~~~~~~
+
+* Spares are created in the placement stage, after the scan chains are stitched and the test
+  signals' trees are built, and before the detailed placement. No chain can take one, and the
+  flop is not a scan flop.
+* Every spare but the flop, and every tie, is ``dont_touch``, so repair neither resizes, buffers
+  nor removes it. The flop is left free, since a ``dont_touch`` flop stops the tree builder. Nothing
+  removes an unloaded flop, and its tied clock is no clock net.
+* Spares are ``FIRM``, so neither the detailed placement nor any later legalization moves them.
+  Fill goes around them, since it is placed last.
+* Equivalence, sign-off and the own checks see the spares as logic with no path to a port or a
+  register.
+
+The CI floorplan check holds the placed design to this section: the count of each kind in each
+group, every group's cells within 5 um of one another, every logic cell within reach,
+every spare input on its group's tie, no spare output connected, no spare in a scan chain or on a
+clock net, and every spare ``FIRM``. ``make handoff`` lists each level's spares from its final DEF,
+with kind, place and tie net, for an ECO at the SoC.
+
 Sizes
 -----
 
