@@ -16,6 +16,13 @@ unset_case_analysis [get_ports $test_ports]
 estimate_parasitics -placement
 repair_design
 read_constraints
+
+# SPARE CELLS
+# Placed and fixed after the chains and the test trees, so that neither takes
+# one, and before the detailed placement, which moves the logic off them.
+source flow/spares.tcl
+source flow/$level_dir/spares.tcl
+
 detailed_placement
 improve_placement
 check_placement

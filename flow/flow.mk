@@ -4,7 +4,7 @@ THREADS ?= 6
 OPENROAD ?= openroad
 export PLATFORM_DIR THREADS
 
-LAYOUT_COMMON := flow/load.tcl flow/flow.mk
+LAYOUT_COMMON := flow/load.tcl flow/spares.tcl flow/flow.mk
 
 # One rule per stage and level. $(1) is the level, $(2) its script folder,
 # $(3) the stage, $(4) the database of the stage before it, $(5) further

@@ -79,6 +79,11 @@ set sync_pattern   {[./](first|second)_stage\$}
 set place_density  0.62
 set place_seed     1
 
+# SPARE CELLS
+set spare_port_inset   6.0          ;# um inside the port edge
+set spare_reach_groups 7
+set spare_reach_limit  25.0         ;# um, Manhattan, from every logic cell
+
 # CLOCK TREE
 # The platform estimates clock wires at 51 ohm/um. The trunk is routed on M5
 # and M6 at about 19, so the tree is built against M5.
