@@ -356,13 +356,14 @@ count toward the planned cell count, and they take white space inside the frozen
 Group
 ~~~~~
 
-Spares come in identical groups of 21 cells, all RVT (``_ASAP7_75t_R``), placed in three rows a
-little under 3 um wide:
+Spares come in identical groups of 22 cells, all RVT (``_ASAP7_75t_R``), placed on the free
+sites nearest the group's point, in about three rows:
 
 ==============  =====  ================================================================
 Cell            Count  Use in a fix
 ==============  =====  ================================================================
 TIELOx1         1      the group's tie, which holds every spare input of the group low
+TIEHIx1         1      left open, for inputs that a fix must hold high
 INVx2           2      a polarity, the inverse of a condition
 BUFx2           2      a hold buffer, the cell that post-route repair adds most
 BUFx4           1      a longer ECO net, the repair's second buffer
@@ -381,47 +382,54 @@ DFFHQNx1        1      a state bit or a retiming stage
 The kinds follow ECO 1 (release 1.1), which decoded one condition from 22 register outputs with
 NOR3x1, AND4x1, NAND3x1, NOR2x2 and OR2x2 cells and then set or cleared 16 result bits with OR2x2
 and AND2x2, and the post-route repairs of release 1.0, which added BUFx2, BUFx4 and INVx1 cells.
-A fix of ECO 1's size in one lane needs about 26 cells within reach. The lane's three groups hold
-9 OR2x2, 3 XOR2x2 and 3 AO22x1 (an AO22x1 with its pairs of inputs joined is an OR), which set
-15 bits, 3 AND2x2 for the bit that is cleared, and 3 NOR3x1, 3 NAND3x1 and 6 AND4x1 for a
-decode over 22 inputs. Every input of a kind is a gate input, so any kind can stand in for another
-through De Morgan's rules where a group runs short. The flop has no scan twin and no reset, because
-a scan flop would have to join a chain and a reset flop is not in the kit. A fix that adds state
-must reset it through logic if it needs a reset.
+In a group, five cells can set a bit (three OR2x2, the XOR2x2 where the bit is known to be 0, and
+the AO22x1 with its pairs of inputs joined) and one can clear a bit. A fix of ECO 1's size at one
+lane's ALU result register therefore takes the cells of three to four groups, which is why each
+lane's ALU has two groups of its own (see below). Another kind can stand in through De Morgan's
+rules only with inverters, of which a group has two.
+
+The flop has no scan twin and no reset. The design's registers reset synchronously through their
+data input, so a fix that adds state builds its reset in logic as well. A scan flop would have to
+join a chain, and an unused spare in a chain is a scan cell with no function.
 
 Tie scheme
 ~~~~~~~~~~
 
 Every input of a spare, the flop's clock and data included, is on its group's TIELOx1, and every
-output is left open. A tied-low clock keeps the flop off every clock net, so the tree builder never
-sees it, and its state stays fixed. The tie lies in the group, so that the tie net stays under 3 um
-and a fix rewires only short stubs.
+output is left open, the TIEHIx1's included. A tied-low clock keeps the flop off every clock net,
+so the tree builder never sees it, and its state is never loaded. The tie lies in the group, so its
+net (43 inputs, about 30 fF) stays within the group's few rows and a fix rewires only short stubs.
+Low is the controlling value of AND, NAND and AO22 inputs, so a fix that uses such a cell joins
+its unused inputs to a live net or to the TIEHIx1.
 
 Number and places
 ~~~~~~~~~~~~~~~~~
 
-About 2% of each level's synthesized cells are spares. Groups are placed where the logic that a fix
-would touch lies, found by query on the placed design, and the rest reach what those leave out:
+Groups are placed where the logic that a fix would touch lies, found by query on the placed design,
+and the rest reach what those leave out:
 
-* partition, 23 groups (483 cells, 2.0% of 24,658): one at the centroid of each lane's CORDIC, of
-  its MAC and of its ALU with its register bank (12), one at the centroid of the local memory
-  control, three along the port edge 6 um inside it at a sixth, a half and five sixths of its
-  height, and seven reach groups;
-* top, 14 groups (294 cells, 2.2% of 13,108): two across the spine, at a quarter and three
-  quarters of its width, in each of six bands of equal height (12), where the transport, the
+* partition, 26 groups (572 cells, 2.3% of 24,658): two on each lane's ALU, at the centroid of its
+  cells and at that of its result register, one at the centroid of each lane's MAC and one at its
+  CORDIC's (16), one in the middle of each local macro pair's pin channel (2), four along the port
+  edge 6 um inside it at an eighth, three eighths, five eighths and seven eighths of its height,
+  and four reach groups;
+* top, 16 groups (352 cells, 2.7% of 13,108): two across the spine, at a quarter and three
+  quarters of its width, in each of seven bands of equal height (14), where the transport, the
   crossbar, the shared memory's control and the stream engines lie, one at the centroid of the
-  ring node and one in the mouth of the channel by the west pins.
+  ring node and one in the mouth of the channel, 15 um from the west edge.
 
 A reach group goes where the logic cell farthest from every group so far lies, one after the other.
-Every logic cell must lie within 25 um (Manhattan) of a group in the partition and within 45 um at
-the top, where the spine's cells are sparser. On release 1.1's placement these groups give at most
-22 um and 43 um.
+After the detailed placement, every logic cell must lie within 25 um (Manhattan) of a group's tie
+in the partition and within 45 um at the top, where the spine's cells are sparser. Each lane's ALU
+result register must also have, within 30 um of its centroid and in groups that are nearer to it
+than to any other lane's, at least 15 cells that can set a bit, 1 that can clear one, and 3 NOR3x1,
+3 NAND3x1 and 6 AND4x1, which is ECO 1's patch of one lane.
 
 Each cell of a group is placed on the free sites nearest the group's point, row by row, clear of
 taps, macros, blockages, the keep-out and other spares, and fixed (``FIRM``) before the detailed
 placement, which then moves the logic around them. A group whose point lies in a macro or the
-keep-out is placed at the nearest free sites. The group adds 2.2 um2, so the partition's 23 groups
-take 51 um2 (0.4 points of utilization) and the top's 14 take 31 um2. The floorplan check reports
+keep-out is placed at the nearest free sites. A group takes 2.26 um2, so the partition's 26 groups
+take 59 um2 (0.5 points of utilization) and the top's 16 take 36 um2. The floorplan check reports
 utilization with and without spares and holds the figure without them to the 54% target.
 
 Names
@@ -429,11 +437,11 @@ Names
 
 A spare instance is named ``spare_<group>_<kind>_<n>`` and its tie net ``spare_<group>_tie``, so
 that ``get_cells spare_*`` finds them all, ``get_cells spare_lane2_mac_*`` one group, and
-``get_cells spare_*_or2_*`` one kind (kinds are ``tie``, ``inv``, ``buf2``, ``buf4``, ``nand2``,
-``nor2``, ``and2``, ``or2``, ``xor2``, ``ao22``, ``nand3``, ``nor3``, ``and4`` and ``dff``). Group
-names are ``lane<n>_cordic``, ``lane<n>_mac``, ``lane<n>_alu``, ``local_mem``, ``port<n>`` and
-``reach<n>`` in the partition, and ``spine<band>_west``, ``spine<band>_east``, ``ring`` and
-``mouth`` at the top.
+``get_cells spare_*_or2_*`` one kind (kinds are ``tie``, ``tiehi``, ``inv``, ``buf2``, ``buf4``,
+``nand2``, ``nor2``, ``and2``, ``or2``, ``xor2``, ``ao22``, ``nand3``, ``nor3``, ``and4`` and
+``dff``). Group names are ``lane<n>_alu``, ``lane<n>_result``, ``lane<n>_mac``,
+``lane<n>_cordic``, ``local_mem<n>``, ``port<n>`` and ``reach<n>`` in the partition, and
+``spine<band>_west``, ``spine<band>_east``, ``ring`` and ``mouth`` at the top.
 
 Keeping spares
 ~~~~~~~~~~~~~~
@@ -441,19 +449,22 @@ Keeping spares
 * Spares are created in the placement stage, after the scan chains are stitched and the test
   signals' trees are built, and before the detailed placement. No chain can take one, and the
   flop is not a scan flop.
-* Every spare but the flop, and every tie, is ``dont_touch``, so repair neither resizes, buffers
-  nor removes it. The flop is left free, since a ``dont_touch`` flop stops the tree builder. Nothing
-  removes an unloaded flop, and its tied clock is no clock net.
+* Every spare but the flop, and every tie net, is ``dont_touch``, so repair neither resizes,
+  buffers nor removes it. The flop is left free, since a ``dont_touch`` flop stops the tree
+  builder. Nothing removes an unloaded flop, and its tied clock is no clock net.
 * Spares are ``FIRM``, so neither the detailed placement nor any later legalization moves them.
   Fill goes around them, since it is placed last.
 * Equivalence, sign-off and the own checks see the spares as logic with no path to a port or a
   register.
+* A metal-only ECO that uses a spare renames it ``eco<n>_`` in place of ``spare_``, so that the
+  floorplan check and the hand-off list count only the free ones.
 
-The CI floorplan check holds the placed design to this section: the count of each kind in each
-group, every group's cells within 5 um of one another, every logic cell within reach,
-every spare input on its group's tie, no spare output connected, no spare in a scan chain or on a
-clock net, and every spare ``FIRM``. ``make handoff`` lists each level's spares from its final DEF,
-with kind, place and tie net, for an ECO at the SoC.
+The floorplan check, which CI runs on the placed partition and ``make signoff`` on the placed
+partition and top, holds the design to this section: the count of each kind in each group, every
+group's cells within 5 um of one another, every logic cell within reach, the ALU result registers'
+spares, every spare input on its group's tie, no spare output connected, no spare in a scan chain
+or on a clock net, and every spare ``FIRM``. ``make handoff`` lists each level's spares from its
+final DEF, with kind, place and tie net, for an ECO at the SoC.
 
 Sizes
 -----

@@ -26,6 +26,7 @@ source flow/$level_dir/spares.tcl
 detailed_placement
 improve_placement
 check_placement
+check_spare_reach $spare_reach_limit
 
 # CHECKS
 global_connect

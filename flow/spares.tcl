@@ -1,7 +1,9 @@
 # SPARE GROUP
-# Kind, master and count. The tie comes first and holds every spare input.
+# Kind, master and count. The low tie comes first and holds every spare
+# input. The high tie is left open, for the inputs that a fix must hold high.
 set spare_kinds {
     tie   TIELOx1_ASAP7_75t_R  1
+    tiehi TIEHIx1_ASAP7_75t_R  1
     inv   INVx2_ASAP7_75t_R    2
     buf2  BUFx2_ASAP7_75t_R    2
     buf4  BUFx4_ASAP7_75t_R    1
@@ -107,7 +109,6 @@ proc place_spare_group {rows group x_um y_um} {
     set x [expr {round($x_um * $dbu)}]
     set y [expr {round($y_um * $dbu)}]
     set tie_net [odb::dbNet_create $block spare_${group}_tie]
-    set tie_output {}
     set inputs {}
     foreach {kind master_name count} $spare_kinds {
         set master [[ord::get_db] findMaster $master_name]
@@ -135,7 +136,7 @@ proc place_spare_group {rows group x_um y_um} {
                 }
                 if {$kind eq "tie" && [$mterm getIoType] eq "OUTPUT"} {
                     [$inst findITerm [$mterm getName]] connect $tie_net
-                } elseif {$kind ne "tie" && [$mterm getIoType] eq "INPUT"} {
+                } elseif {[$mterm getIoType] eq "INPUT"} {
                     [$inst findITerm [$mterm getName]] connect $tie_net
                 }
             }
@@ -156,6 +157,7 @@ proc spare_reach_groups {points count} {
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
     set cells {}
+    set names {}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[$master isBlock] || [$inst isFixed] || [string match spare_* [$inst getName]]} {
@@ -164,6 +166,7 @@ proc spare_reach_groups {points count} {
         set box [$inst getBBox]
         lappend cells [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
             [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        lappend names [$inst getName]
     }
     set nearest [lrepeat [expr {[llength $cells] / 2}] 1e9]
     set measured 0
@@ -193,7 +196,8 @@ proc spare_reach_groups {points count} {
             lappend points reach[expr {$added + 1}] {*}[lrange $cells [expr {$far_index * 2}] [expr {$far_index * 2 + 1}]]
         }
     }
-    return [list $points $farthest]
+    set far_cell [format "%s at %.1f %.1f" [lindex $names $far_index] {*}[lrange $cells [expr {$far_index * 2}] [expr {$far_index * 2 + 1}]]]
+    return [list $points $farthest $far_cell]
 }
 
 # Centroid in microns of the movable cells whose names match a pattern.
@@ -219,16 +223,34 @@ proc cell_centroid {pattern} {
 }
 
 # All groups of a level, from a list of name, x and y, with the reach groups
-# added.
-proc place_spares {points reach_count reach_limit} {
-    lassign [spare_reach_groups $points $reach_count] points farthest
+# added. The reach printed here is from the global placement, in which some
+# cells still stand over macros and blocks.
+proc place_spares {points reach_count} {
+    lassign [spare_reach_groups $points $reach_count] points farthest far_cell
     set rows [spare_rows]
     foreach {group x y} $points {
         set rows [place_spare_group $rows $group $x $y]
         puts [format "spares: group %-14s at %7.2f %7.2f" $group $x $y]
     }
-    puts [format "spares: %d groups, farthest logic cell %.1f um from a group (limit %.0f um)" \
-        [expr {[llength $points] / 3}] $farthest $reach_limit]
+    puts [format "spares: %d groups, before legalization the farthest logic cell is %.1f um from a group, %s" \
+        [expr {[llength $points] / 3}] $farthest $far_cell]
+}
+
+# Reach after the detailed placement, measured from each group's tie.
+proc check_spare_reach {reach_limit} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set points {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^spare_(.*)_tie_1$} [$inst getName] -> group]} {
+            set box [$inst getBBox]
+            lappend points $group [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        }
+    }
+    lassign [spare_reach_groups $points 0] points farthest far_cell
+    puts [format "spares: %d groups, farthest logic cell %.1f um from a group (limit %.0f um), %s" \
+        [expr {[llength $points] / 3}] $farthest $reach_limit $far_cell]
     if {$farthest > $reach_limit} {
         error "spare groups leave a logic cell [format %.1f $farthest] um away"
     }

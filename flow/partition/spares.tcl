@@ -1,7 +1,8 @@
 # SPARE GROUPS
-# One group on each lane's CORDIC, MAC, and ALU with its register bank, one
-# on the local memory's control, three along the port edge, and the rest
-# where the logic is farthest from them.
+# Two groups on each lane's ALU (its logic and its result register), one on
+# its MAC and one on its CORDIC, one in each macro pin channel of the local
+# memory, four along the port edge, and the rest where the logic is farthest
+# from them.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set dbu [$block getDefUnits]
@@ -11,15 +12,32 @@ set die_height [expr {[$die dy] / double($dbu)}]
 set spare_points {}
 for {set lane 0} {$lane < 4} {incr lane} {
     foreach {unit pattern} [list \
-        cordic "^u_lane$lane\[./\]u_cordic\[./\]" \
+        alu    "^u_lane$lane\[./\]u_alu\[./\]" \
+        result "^u_lane$lane\[./\]u_alu\[./\]result" \
         mac    "^u_lane$lane\[./\]u_mac\[./\]" \
-        alu    "^u_lane$lane\[./\]u_(alu|regbank)\[./\]"] {
+        cordic "^u_lane$lane\[./\]u_cordic\[./\]"] {
         lappend spare_points lane${lane}_$unit {*}[cell_centroid $pattern]
     }
 }
-lappend spare_points local_mem {*}[cell_centroid {^u_local_mem[./]}]
-foreach {name share} {port1 0.1667 port2 0.5 port3 0.8333} {
+
+# Each pair of local macros faces a pin channel, between bank 0's east edge
+# and bank 1's west edge of the same half.
+set channel_edges {}
+foreach inst [$block getInsts] {
+    if {[regexp $macro_pattern [$inst getName] -> bank half]} {
+        set box [$inst getBBox]
+        dict set channel_edges $half $bank [expr {$bank == 0 ? [$box xMax] : [$box xMin]}]
+        dict set channel_edges $half y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    }
+}
+foreach half {0 1} {
+    set edges [dict get $channel_edges $half]
+    lappend spare_points local_mem$half \
+        [expr {([dict get $edges 0] + [dict get $edges 1]) / 2.0 / $dbu}] [expr {[dict get $edges y] / $dbu}]
+}
+
+foreach {name share} {port1 0.125 port2 0.375 port3 0.625 port4 0.875} {
     lappend spare_points $name [expr {$die_width - $spare_port_inset}] [expr {$die_height * $share}]
 }
 
-place_spares $spare_points $spare_reach_groups $spare_reach_limit
+place_spares $spare_points $spare_reach_groups

@@ -81,7 +81,7 @@ set place_seed     1
 
 # SPARE CELLS
 set spare_port_inset   6.0          ;# um inside the port edge
-set spare_reach_groups 7
+set spare_reach_groups 4
 set spare_reach_limit  25.0         ;# um, Manhattan, from every logic cell
 
 # CLOCK TREE

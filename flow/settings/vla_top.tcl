@@ -100,7 +100,7 @@ set place_density  0.62
 set place_seed     1
 
 # SPARE CELLS
-set spare_spine_bands  6
+set spare_spine_bands  7
 set spare_mouth_inset  15.0         ;# um from the west edge, in the channel
 set spare_reach_groups 0
 set spare_reach_limit  45.0         ;# um, Manhattan, from every logic cell

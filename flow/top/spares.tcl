@@ -1,5 +1,5 @@
 # SPARE GROUPS
-# Two groups across the spine in each of six bands, which hold the transport,
+# Two groups across the spine in each of seven bands, which hold the transport,
 # the crossbar, the shared memory's control and the stream engines, one on
 # the ring node and one in the channel's mouth by the west pins.
 set block [ord::get_db_block]
@@ -19,4 +19,4 @@ for {set band 0} {$band < $spare_spine_bands} {incr band} {
 lappend spare_points ring {*}[cell_centroid {^u_ring_node[./]}]
 lappend spare_points mouth $spare_mouth_inset [expr {$die_height / 2}]
 
-place_spares $spare_points $spare_reach_groups $spare_reach_limit
+place_spares $spare_points $spare_reach_groups
