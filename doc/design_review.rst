@@ -172,6 +172,91 @@ their plusargs.
        of twice the size.
      - ``test=workload``
 
+Spare cells
+-----------
+
+The spare-cell plan of release 2.0 (the specification's Spare cells section) was reviewed before
+the flow changed, given only the specification and the plan, by working cases through it and
+recomputing its figures (rows S). Its first version had 21-cell groups with no high tie, one group
+on each lane's ALU and register bank, one on the local memory's control, three on the port edge
+and 14 groups at the top. The table gives each failing case and what the specification now says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - ECO 1 could not be made again from the spares that one lane reaches. A group has five cells
+       that can set a bit and one that can clear one, and ECO 1 needs 15 and 1 a lane. With the
+       lanes interleaved, an ALU result bit was about 30 um from its lane's MAC and CORDIC groups.
+     - serious
+     - Two groups on each lane's ALU, one at its cells' centroid and one at its result register's.
+       The floorplan check counts, for each lane's result register, the spares within 30 um in
+       groups nearer to it than to any other lane's, and needs ECO 1's cells of one lane.
+     - floorplan check, ALU result item (placed partition: 20, 25, 20 and 15 cells that set a
+       bit in lanes 0 to 3)
+   * - S2
+     - The spare flop has a tied clock and is in no chain, so a timer can report it as an
+       unclocked register, and its state is never known.
+     - serious
+     - Kept as planned. A clocked scan flop would load the tree and join a chain as a cell with no
+       function, and sign-off is run on the spares to show how it treats the tied clock. The state
+       of an unused spare reaches nothing.
+     - partition sign-off with spares, groups ``constrained``, ``clocks`` and ``slack``
+   * - S3
+     - CI might never see the spares if they were created after the database that CI checks, and
+       the top is not placed in CI.
+     - serious
+     - The spares are created in the placement stage, whose database the CI floorplan check reads.
+       ``make signoff`` runs the same check on the placed top.
+     - CI floorplan check of the partition; ``make signoff``, floorplan check of the top
+   * - S4
+     - One TIELOx1 drives 43 inputs over about 8 um, not 3 um. Tied low controls AND, NAND and
+       AO22 inputs, so a fix that uses such a cell cannot leave an unused input on the tie.
+     - minor
+     - The text gives the net as it is. A TIEHIx1 with its output open is added to each group for
+       inputs that a fix must hold high. No fanout limit applies in the kit's Liberty or the SDC.
+     - sign-off ``electrical``
+   * - S5
+     - The first metal-only ECO would break the floorplan check (fewer spares of a kind, inputs off
+       the tie) and the hand-off list would still show used spares as free.
+     - minor
+     - A spare that an ECO uses is renamed ``eco<n>_`` in place of ``spare_``, so the check and
+       the list count only free ones.
+     - the next metal-only ECO
+   * - S6
+     - Three port groups at a sixth, a half and five sixths of the height left a register at the
+       edge's end 27.8 um from a group, in the half that holds 335 of the 365 pins.
+     - minor
+     - Four port groups at the eighths of the edge.
+     - floorplan check, reach item
+   * - S7
+     - One local memory group at the centroid of the memory's control falls between the two macro
+       pin channels and serves neither well.
+     - minor
+     - One group in the middle of each pin channel, found from the macros' edges.
+     - floorplan check, reach item
+   * - S8
+     - The top had no reach group and 1.8 um of margin at the spine's corners against the 45 um
+       reach, and a band point lay 0.44 um from the keep-out.
+     - minor
+     - Seven bands at the top (16 groups). Reach is judged after the detailed placement in the
+       placement stage, which stops if a logic cell is out of reach, and again by the floorplan
+       check.
+     - placement stage; floorplan check of the top
+   * - S9
+     - The text gave the flop's lack of a reset to the kit, which has DFFASRHQNx1, and claimed that
+       any kind can stand in for another, which needs inverters.
+     - minor
+     - The reason is the design's synchronous reset, and De Morgan's rules are stated with the
+       inverters that they need.
+     - not tested (text)
+
 Equivalent mutant
 -----------------
 
