@@ -36,3 +36,19 @@ check_constrained
 estimate_parasitics -placement
 report_stage 6_place
 save_stage 6_place
+
+# SPARE STATUS
+# The DEF writes FIRM as FIXED and holds no dont_touch, so both are listed
+# here for the floorplan check.
+set status [open $build/reports/6_place.spares w]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        puts $status "cell [$inst getName] [$inst getPlacementStatus] [$inst isDoNotTouch]"
+    }
+}
+foreach net [[ord::get_db_block] getNets] {
+    if {[string match spare_*_tie [$net getName]]} {
+        puts $status "net [$net getName] [$net isDoNotTouch]"
+    }
+}
+close $status

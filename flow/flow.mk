@@ -48,7 +48,8 @@ $(BUILD)/$(1)/6_place.png: $(BUILD)/$(1)/6_place.odb scripts/picture.tcl
 
 check-floorplan-$(1): $(BUILD)/$(1)/6_place.odb scripts/check_floorplan.tcl
 	@echo "floorplan check of $(1)"
-	@LEVEL=$(1) DEF=$(BUILD)/$(1)/6_place.def $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
+	@LEVEL=$(1) DEF=$(BUILD)/$(1)/6_place.def SPARE_STATUS=$(BUILD)/$(1)/reports/6_place.spares \
+		$(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
 		> $(BUILD)/$(1)/logs/check_floorplan.log 2>&1 \
 		|| { grep -E '^FAIL|checks failed' $(BUILD)/$(1)/logs/check_floorplan.log || tail -n 20 $(BUILD)/$(1)/logs/check_floorplan.log; exit 1; }
 	@grep -c '^pass ' $(BUILD)/$(1)/logs/check_floorplan.log | sed 's/$$$$/ floorplan items passed/'

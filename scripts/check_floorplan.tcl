@@ -32,6 +32,30 @@ set signal_top             [dict create vla_partition M6 vla_top M7]
 set supply_only_layers     {M8 M9}
 set repeater_masters       {^(BUF|INV|HB[0-9])}
 
+# Spare cells: one group's kinds, masters and counts, the groups of each
+# level by name, the reach from every logic cell and a group's spread.
+set target_spare_cells {
+    tie   TIELOx1_ASAP7_75t_R  1
+    inv   INVx2_ASAP7_75t_R    2
+    buf2  BUFx2_ASAP7_75t_R    2
+    buf4  BUFx4_ASAP7_75t_R    1
+    nand2 NAND2x1_ASAP7_75t_R  2
+    nor2  NOR2x1_ASAP7_75t_R   2
+    and2  AND2x2_ASAP7_75t_R   1
+    or2   OR2x2_ASAP7_75t_R    3
+    xor2  XOR2x2_ASAP7_75t_R   1
+    ao22  AO22x1_ASAP7_75t_R   1
+    nand3 NAND3x1_ASAP7_75t_R  1
+    nor3  NOR3x1_ASAP7_75t_R   1
+    and4  AND4x1_ASAP7_75t_R   2
+    dff   DFFHQNx1_ASAP7_75t_R 1
+}
+set target_spare_groups [dict create \
+    vla_partition {{^lane[0-3]_(cordic|mac|alu)$} 12 {^local_mem$} 1 {^port[1-3]$} 3 {^reach[1-7]$} 7} \
+    vla_top       {{^spine[0-5]_(west|east)$} 12 {^ring$} 1 {^mouth$} 1}]
+set target_spare_reach     [dict create vla_partition 25.0 vla_top 45.0]
+set target_spare_spread    5.0
+
 # HELPERS
 proc um {value} {
     expr {$value / double($::dbu)}
@@ -217,21 +241,43 @@ if {$level eq "vla_partition"} {
 
 # UTILIZATION
 # Cells, taps and macros over the core. Fill is left out, so that a routed
-# layout reads as its placement did.
-if {$level eq "vla_partition"} {
-    set core [$block getCoreArea]
-    set area 0
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[$master getType] eq "CORE_SPACER"} {
-            continue
-        }
-        set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+# layout reads as its placement did. Spares take white space and are held
+# apart from the target.
+set core [$block getCoreArea]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set area 0
+set block_area 0
+set spare_area 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+        continue
     }
-    set measured [expr {100.0 * $area / ([um [$core dx]] * [um [$core dy]])}]
+    set cell_area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[string match spare_* [$inst getName]]} {
+        set spare_area [expr {$spare_area + $cell_area}]
+    } else {
+        set area [expr {$area + $cell_area}]
+    }
+    if {[$master isBlock]} {
+        set block_area [expr {$block_area + $cell_area}]
+    }
+}
+if {$level eq "vla_partition"} {
+    set measured [expr {100.0 * $area / $core_area}]
+    set with_spares [expr {100.0 * ($area + $spare_area) / $core_area}]
     verdict [expr {abs($measured - $target_utilization) <= $utilization_tolerance}] [format \
-        "utilization %.1f %%, target %.0f %% within %.0f points" $measured $target_utilization $utilization_tolerance]
+        "utilization %.1f %% without spares, target %.0f %% within %.0f points" $measured $target_utilization \
+        $utilization_tolerance]
+    puts [format "note  utilization %.1f %% with spares (%.1f um2 of spares)" $with_spares $spare_area]
     verdict [expr {$utilization == $target_utilization}] "outline sized for $utilization %"
+} else {
+    # The top has no utilization target. Its figure counts the cells over
+    # the core less the partitions and macros.
+    set free_area [expr {$core_area - $block_area}]
+    puts [format "note  cells over the core less partitions and macros %.1f %% without spares, %.1f %% with\
+        (%.1f um2 of spares)" [expr {100.0 * ($area - $block_area) / $free_area}] \
+        [expr {100.0 * ($area - $block_area + $spare_area) / $free_area}] $spare_area]
 }
 
 # MACROS
@@ -537,6 +583,378 @@ if {[info exists scan_partitions]} {
             verdict [expr {$in_ok && $out_ok}] "chain $port runs through $name chain $chain"
         }
     }
+}
+
+# SPARE CELLS
+# Group and kind from each name, spare_<group>_<kind>_<n>
+set spare_masters [dict create]
+foreach {kind master count} $target_spare_cells {
+    dict set spare_masters $kind $master
+}
+set name_pattern "^spare_(.+)_([join [dict keys $spare_masters] |])_\[0-9\]+\$"
+set groups [dict create]
+set spare_kind [dict create]
+set spare_group [dict create]
+set misnamed {}
+set wrong_master {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name]} {
+        continue
+    }
+    if {![regexp $name_pattern $name -> group kind]} {
+        lappend misnamed $name
+        continue
+    }
+    dict lappend groups $group $inst
+    dict set spare_kind $name $kind
+    dict set spare_group $name $group
+    if {[[$inst getMaster] getName] ne [dict get $spare_masters $kind]} {
+        lappend wrong_master "$name [[$inst getMaster] getName]"
+    }
+}
+set spare_count [dict size $spare_kind]
+verdict [expr {$spare_count > 0 && [llength $misnamed] == 0}] \
+    "$spare_count spares named by group and kind [lrange $misnamed 0 4]"
+verdict [expr {$spare_count > 0 && [llength $wrong_master] == 0}] \
+    "every spare on its kind's master [lrange $wrong_master 0 4]"
+
+# Groups by name pattern
+set expected_groups 0
+set unknown [dict keys $groups]
+foreach {pattern count} [dict get $target_spare_groups $level] {
+    set found [lsearch -all -inline -regexp [dict keys $groups] $pattern]
+    set unknown [lsearch -all -inline -not -regexp $unknown $pattern]
+    incr expected_groups $count
+    verdict [expr {[llength $found] == $count}] "[llength $found] spare groups $pattern, expected $count"
+}
+verdict [expr {[dict size $groups] == $expected_groups && [llength $unknown] == 0}] \
+    "[dict size $groups] spare groups, expected $expected_groups, none of another name [lrange $unknown 0 4]"
+
+# Kinds and counts by group
+set group_size 0
+foreach {kind master count} $target_spare_cells {
+    incr group_size $count
+}
+set short {}
+dict for {group insts} $groups {
+    set counts [dict create]
+    foreach inst $insts {
+        dict incr counts [dict get $spare_kind [$inst getName]]
+    }
+    foreach {kind master count} $target_spare_cells {
+        set have [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]
+        if {$have != $count} {
+            lappend short "$group $kind $have"
+        }
+    }
+}
+verdict [expr {[dict size $groups] > 0 && [llength $short] == 0}] \
+    "every group holds its $group_size cells by kind [lrange $short 0 4]"
+
+# Group spread, Manhattan from centre to centre
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [um [expr {([$box xMin] + [$box xMax]) / 2.0}]] [um [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+set widest 0.0
+set widest_group ""
+set wide {}
+set group_points {}
+dict for {group insts} $groups {
+    set points {}
+    set sums {}
+    set differences {}
+    foreach inst $insts {
+        lassign [centre $inst] x y
+        lappend points $x $y
+        lappend sums [expr {$x + $y}]
+        lappend differences [expr {$x - $y}]
+    }
+    set spread [expr {max([tcl::mathfunc::max {*}$sums] - [tcl::mathfunc::min {*}$sums],
+        [tcl::mathfunc::max {*}$differences] - [tcl::mathfunc::min {*}$differences])}]
+    if {$spread > $widest} {
+        set widest $spread
+        set widest_group $group
+    }
+    if {$spread > $target_spare_spread} {
+        lappend wide [format "%s %.1f" $group $spread]
+    }
+    lappend group_points $group $points
+}
+verdict [expr {[dict size $groups] > 0 && [llength $wide] == 0}] [format \
+    "every group's cells within %.0f um of one another (widest %s, %.1f um) %s" $target_spare_spread \
+    $widest_group $widest [lrange $wide 0 4]]
+
+# Reach from every logic cell to the nearest spare. Each group's centroid
+# and radius bound the search to the groups that can hold the nearest one.
+set reach [dict get $target_spare_reach $level]
+set bounds {}
+foreach {group points} $group_points {
+    set count [expr {[llength $points] / 2}]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach {x y} $points {
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set cx [expr {$sum_x / $count}]
+    set cy [expr {$sum_y / $count}]
+    set radius 0.0
+    foreach {x y} $points {
+        set radius [expr {max($radius, abs($x - $cx) + abs($y - $cy))}]
+    }
+    lappend bounds [list $cx $cy $radius $points]
+}
+set logic_count 0
+set farthest 0.0
+set farthest_cell ""
+set out_of_reach 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match spare_* [$inst getName]] || [$master isBlock] || [$inst isFixed]
+        || [$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL}
+        || [string match ENDCAP* [$master getType]]} {
+        continue
+    }
+    incr logic_count
+    lassign [centre $inst] x y
+    set limit 1e9
+    set near {}
+    foreach bound $bounds {
+        lassign $bound cx cy radius
+        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+        set limit [expr {min($limit, $distance + $radius)}]
+        lappend near [expr {$distance - $radius}] $bound
+    }
+    set nearest 1e9
+    foreach {lower bound} $near {
+        if {$lower > $limit} {
+            continue
+        }
+        foreach {px py} [lindex $bound 3] {
+            set nearest [expr {min($nearest, abs($x - $px) + abs($y - $py))}]
+        }
+    }
+    if {$nearest > $reach} {
+        incr out_of_reach
+    }
+    if {$nearest > $farthest} {
+        set farthest $nearest
+        set farthest_cell [$inst getName]
+    }
+}
+if {[llength $bounds] == 0} {
+    verdict 0 "$logic_count logic cells within [format %.0f $reach] um of a spare group, and there is none"
+} else {
+    verdict [expr {$logic_count > 0 && $out_of_reach == 0}] [format \
+        "%d logic cells within %.0f um of a spare group (farthest %.1f um, %s), %d beyond" $logic_count $reach \
+        $farthest $farthest_cell $out_of_reach]
+}
+
+# Tie nets and open outputs
+set bad_ties {}
+set open_outputs {}
+dict for {group insts} $groups {
+    set net [$block findNet spare_${group}_tie]
+    if {$net eq "NULL"} {
+        lappend bad_ties "$group no net"
+        continue
+    }
+    if {[llength [$net getBTerms]] > 0} {
+        lappend bad_ties "$group port"
+    }
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        set name [[$iterm getInst] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm isOutputSignal]} {
+            lappend drivers "$name/$pin"
+        } elseif {![dict exists $spare_group $name] || [dict get $spare_group $name] ne $group
+            || [dict get $spare_kind $name] eq "tie"} {
+            lappend bad_ties "$group $name/$pin"
+        }
+    }
+    if {$drivers ne [list spare_${group}_tie_1/L]} {
+        lappend bad_ties "$group driven by {$drivers}"
+    }
+    foreach inst $insts {
+        set kind [dict get $spare_kind [$inst getName]]
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} {
+                continue
+            }
+            set on [$iterm getNet]
+            if {$kind ne "tie" && [$iterm isOutputSignal] && $on ne "NULL"} {
+                lappend open_outputs "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+            if {$kind ne "tie" && [$iterm isInputSignal] && $on ne $net} {
+                lappend bad_ties "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+}
+verdict [expr {[dict size $groups] > 0 && [llength $bad_ties] == 0}] \
+    "every spare input on its group's tie net, driven by the group's TIELOx1 alone [lrange $bad_ties 0 4]"
+verdict [expr {[dict size $groups] > 0 && [llength $open_outputs] == 0}] \
+    "every spare output open [lrange $open_outputs 0 4]"
+
+# Nets of a port's tree, through repeaters, and through clock gates where a
+# net enters at the clock pin.
+proc tree_nets {net} {
+    set found {}
+    set queue [list $net]
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue net]
+        if {$net eq "NULL" || [dict exists $found $net]} {
+            continue
+        }
+        dict set found $net 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp $::repeater_masters $master]
+                || ([string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK")} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal]} {
+                        lappend queue [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    dict keys $found
+}
+
+proc spares_on {nets} {
+    set found {}
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            set name [[$iterm getInst] getName]
+            if {[string match spare_* $name]} {
+                lappend found "$name/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    lsort -unique $found
+}
+
+# Scan nets, from the test ports and the SE and SI pins
+set scan_nets [dict create]
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[string match "$scan_in_port\\\[*" $name] || $name in [concat $scan_enable $test_ports]} {
+        foreach net [tree_nets [$bterm getNet]] {
+            dict set scan_nets $net 1
+        }
+    }
+}
+set scan_spares {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp $scan_master $master]} {
+        if {[string match spare_* [$inst getName]]} {
+            lappend scan_spares [$inst getName]
+        }
+        foreach pin {SE SI} {
+            set iterm [$inst findITerm $pin]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                dict set scan_nets [$iterm getNet] 1
+            }
+        }
+    }
+}
+lappend scan_spares {*}[spares_on [dict keys $scan_nets]]
+verdict [expr {[dict size $scan_nets] > 0 && [llength $scan_spares] == 0}] \
+    "no spare a scan flop or on any of [dict size $scan_nets] scan nets [lrange $scan_spares 0 4]"
+
+# Clock nets, from the clock ports and every clock pin but a spare's
+set clock_nets [dict create]
+foreach clock [dict keys $scan_chains] {
+    set bterm [$block findBTerm $clock]
+    if {$bterm eq "NULL"} {
+        verdict 0 "clock port $clock found"
+        continue
+    }
+    foreach net [tree_nets [$bterm getNet]] {
+        dict set clock_nets $net 1
+    }
+}
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm getNet] ne "NULL"} {
+            dict set clock_nets [$iterm getNet] 1
+        }
+    }
+}
+set clock_spares [spares_on [dict keys $clock_nets]]
+verdict [expr {[dict size $clock_nets] > 0 && [llength $clock_spares] == 0}] \
+    "no spare on any of [dict size $clock_nets] clock nets [lrange $clock_spares 0 4]"
+
+# Placement status and dont_touch. The DEF writes FIRM as FIXED and keeps no
+# dont_touch, so both are read from the list that the placement stage writes
+# from its database.
+set loose {}
+dict for {group insts} $groups {
+    foreach inst $insts {
+        if {![$inst isFixed]} {
+            lappend loose [$inst getName]
+        }
+    }
+}
+verdict [expr {$spare_count > 0 && [llength $loose] == 0}] "every spare fixed in the DEF [lrange $loose 0 4]"
+
+if {[info exists ::env(SPARE_STATUS)]} {
+    set listed [dict create]
+    set tie_nets [dict create]
+    if {[file readable $::env(SPARE_STATUS)]} {
+        set handle [open $::env(SPARE_STATUS)]
+        foreach line [split [read $handle] \n] {
+            switch -- [lindex $line 0] {
+                cell { dict set listed [lindex $line 1] [lrange $line 2 3] }
+                net { dict set tie_nets [lindex $line 1] [lindex $line 2] }
+            }
+        }
+        close $handle
+    }
+    set not_firm {}
+    set touchable {}
+    dict for {name kind} $spare_kind {
+        if {![dict exists $listed $name]} {
+            lappend not_firm "$name unlisted"
+            continue
+        }
+        lassign [dict get $listed $name] status dont_touch
+        if {$status ne "FIRM"} {
+            lappend not_firm "$name $status"
+        }
+        if {$dont_touch != ($kind ne "dff")} {
+            lappend touchable "$name $dont_touch"
+        }
+    }
+    foreach name [dict keys $listed] {
+        if {![dict exists $spare_kind $name]} {
+            lappend not_firm "$name not in the DEF"
+        }
+    }
+    foreach group [dict keys $groups] {
+        if {![dict exists $tie_nets spare_${group}_tie] || [dict get $tie_nets spare_${group}_tie] != 1} {
+            lappend touchable "spare_${group}_tie"
+        }
+    }
+    verdict [expr {$spare_count > 0 && [llength $not_firm] == 0}] \
+        "every spare FIRM in [file tail $::env(SPARE_STATUS)] [lrange $not_firm 0 4]"
+    verdict [expr {$spare_count > 0 && [llength $touchable] == 0}] \
+        "every spare and tie net dont_touch but the flops, which are free [lrange $touchable 0 4]"
+} else {
+    puts "note  FIRM and dont_touch of the spares not checked: the DEF holds neither, and no status list was given"
 }
 
 # RESULT
