@@ -65,6 +65,14 @@ command = "make -o build/vla_partition/6_place.odb check-floorplan-vla_partition
 says = "FAIL  pair 1 flush with the outer edge"
 needs = ["build/vla_partition/6_place.def"]
 
+# One spare input leaves its group's tie for a net of logic cells.
+[[fault]]
+name = "spare_input_on_logic"
+build = "python3 tests/faults/spare_input_on_logic.py build/vla_partition/6_place.def spare_lane2_mac_nand2_1 A"
+command = "make -o build/vla_partition/6_place.odb check-floorplan-vla_partition"
+says = "FAIL  every spare input on its group's tie net"
+needs = ["build/vla_partition/6_place.def", "build/vla_partition/reports/6_place.spares"]
+
 # The scan-shift netlist is removed so that it is written again from the
 # planted DEF.
 [[fault]]
