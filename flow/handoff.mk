@@ -70,6 +70,16 @@ $(handoff_build)/%.gds.done: $(handoff_build)/%.layout scripts/gds_merge.py
 	@tail -n 1 $(handoff_build)/logs/$*.gds.log
 	@touch $@
 
+# SPARE CELLS
+# Each level's spares from its hand-off DEF, for a metal-only ECO at the SoC.
+# A level without spares, or a spare off its tie, fails the hand-off.
+$(handoff_build)/%.spares: $(handoff_build)/%.layout scripts/spare_list.py
+	@echo "spare list of $*"
+	$(call handoff_run,$* spares,$(handoff_build)/logs/$*.spares.log,$(PYTHON) scripts/spare_list.py \
+		$(handoff_build)/$*/$*.def --out $(handoff_build)/$*/$*.spares.csv)
+	@cat $(handoff_build)/logs/$*.spares.log
+	@touch $@
+
 # PARASITICS
 # One extraction a level from the hand-off DEF, in the open timer's session
 # and with sign-off's rules, model and via resistances. The router's own
@@ -231,9 +241,10 @@ handoff-signoff-comparison: $(handoff_build)/vla_top.comparison
 		$(handoff_build)/check/vla_top.model.$(corner).tsv)
 
 # TARGETS
-handoff: $(foreach level,$(handoff_levels),$(handoff_build)/$(level).readback) $(handoff_build)/vla_top.comparison
+handoff: $(foreach level,$(handoff_levels),$(handoff_build)/$(level).readback $(handoff_build)/$(level).spares) \
+		$(handoff_build)/vla_top.comparison
 	@echo "hand-off views in $(handoff_build): $(handoff_levels)"
 
 .PHONY: handoff handoff-signoff-comparison
 .PRECIOUS: $(handoff_build)/%.stamp $(handoff_build)/%.layout $(handoff_build)/%.parasitics $(handoff_build)/%.gds.done $(handoff_build)/%.timing \
-	$(handoff_build)/%.views $(handoff_build)/%.readback
+	$(handoff_build)/%.views $(handoff_build)/%.readback $(handoff_build)/%.spares
