@@ -181,6 +181,7 @@ SDC           ``<level>.func.sdc``,             The block's own constraints. The
               ``<level>.shift.sdc``             from the named register clock pin, which stands
                                                 for the mean clock arrival at the block's
                                                 registers.
+Spare list    ``<level>.spares.csv``            Every spare cell of the level (see Spare cells).
 ============  ================================  ===================================================
 
 * The SDC is for timing the block alone with its netlist and SPEF. With the Liberty model the
@@ -202,3 +203,86 @@ The views leave out the following:
   reads, derated by 10%. Paths through the macros are estimates in every view.
 * The macros have no layout, so their GDS cells are empty and their power comes from a fixed
   2.0 mW each.
+
+Spare cells
+-----------
+
+From release 2.0 both levels carry spare cells in their base layers, so that a later functional fix
+can be made in the metal layers alone. Spares come in groups of 21 RVT cells. Every spare input of
+a group, the flop's clock and data included, is held low by the group's own TIELOx1, and every
+output is open. The partition has 23 groups and the top 14, placed so that every logic cell lies
+within 25 um (Manhattan) of a group in the partition and within 45 um at the top.
+
+=========  ====================  =====
+Kind       Cell                  Count
+=========  ====================  =====
+``tie``    TIELOx1_ASAP7_75t_R   1
+``inv``    INVx2_ASAP7_75t_R     2
+``buf2``   BUFx2_ASAP7_75t_R     2
+``buf4``   BUFx4_ASAP7_75t_R     1
+``nand2``  NAND2x1_ASAP7_75t_R   2
+``nor2``   NOR2x1_ASAP7_75t_R    2
+``and2``   AND2x2_ASAP7_75t_R    1
+``or2``    OR2x2_ASAP7_75t_R     3
+``xor2``   XOR2x2_ASAP7_75t_R    1
+``ao22``   AO22x1_ASAP7_75t_R    1
+``nand3``  NAND3x1_ASAP7_75t_R   1
+``nor3``   NOR3x1_ASAP7_75t_R    1
+``and4``   AND4x1_ASAP7_75t_R    2
+``dff``    DFFHQNx1_ASAP7_75t_R  1
+=========  ====================  =====
+
+``make handoff`` writes each level's list next to its views, as
+``build/handoff-<release>/<level>/<level>.spares.csv``. It has one row a spare, with the instance,
+its group and kind, the cell, the lower-left corner in um in the level's own frame, the
+orientation and the tie net. The list is made from the level's final DEF, and the step fails if
+the level has no spares or a spare has a pin off its tie.
+
+Finding a spare
+~~~~~~~~~~~~~~~
+
+A spare is named ``spare_<group>_<kind>_<n>`` and its group's tie net ``spare_<group>_tie``, so
+the usual queries find them:
+
+* ``get_cells spare_*`` gives every spare of a level.
+* ``get_cells spare_lane2_mac_*`` gives one group.
+* ``get_cells spare_*_or2_*`` gives one kind.
+
+The partition's groups are ``lane<n>_cordic``, ``lane<n>_mac`` and ``lane<n>_alu`` in each lane,
+``local_mem``, ``port1`` to ``port3`` along the port edge and ``reach1`` to ``reach7``. The top's
+are ``spine<band>_west`` and ``spine<band>_east`` in six bands from south (0) to north (5),
+``ring`` by the ring node and ``mouth`` in the channel by the west pins. At the SoC the top's
+spares lie directly under the block's instance, and a partition's under ``u_part_nw``,
+``u_part_ne``, ``u_part_sw`` or ``u_part_se``. We take a spare from the group nearest the logic
+that the fix touches, since the groups sit on the units that they serve.
+
+Using a spare
+~~~~~~~~~~~~~
+
+A fix with a spare is made as follows:
+
+* The inputs that the fix needs are disconnected from the group's tie net and connected to the
+  fix's signals.
+* The spare's output is connected to its loads.
+* The changed nets are routed in metal only, on the level's own layers (M1 to M6 in the
+  partition, M1 to M7 at the top). The spares are fixed, and no cell moves.
+* The TIELOx1 and its net stay in place, and hold the group's unused inputs.
+
+An unused input stays on the tie only where low is its non-controlling value, as on an OR, NOR,
+XOR or one pair of the AO22x1. On an AND or NAND an unused input is joined to a used one instead,
+because a low input fixes the output. A kind that a group lacks can be built from the others
+through De Morgan's rules. Once used, a spare should be renamed, so that ``get_cells spare_*`` and
+the spare list keep to the free ones.
+
+Every copy of the partition is the same layout, which the top's GDS places four times. A fix made
+with a partition's spares therefore lands in all four copies, unless the chip gives that copy a
+layout of its own.
+
+The spare flop
+~~~~~~~~~~~~~~
+
+The flop is a DFFHQNx1 with its clock and data on the tie, so it sits on no clock net and holds a
+fixed state. It has no reset and no scan twin, and it is in no scan chain. A fix that uses it must
+connect its clock to a leaf of the clock tree near the group and time the tree again, build any
+reset into the logic in front of its data, and take its inverted output (QN) into account. The
+state that it adds is not covered by scan.
