@@ -357,7 +357,7 @@ Group
 ~~~~~
 
 Spares come in identical groups of 22 cells, all RVT (``_ASAP7_75t_R``), placed on the free
-sites nearest the group's point, in about three rows:
+sites nearest the group's point, which gives a cluster of eight or nine rows under 3 um wide:
 
 ==============  =====  ================================================================
 Cell            Count  Use in a fix
@@ -398,7 +398,7 @@ Tie scheme
 Every input of a spare, the flop's clock and data included, is on its group's TIELOx1, and every
 output is left open, the TIEHIx1's included. A tied-low clock keeps the flop off every clock net,
 so the tree builder never sees it, and its state is never loaded. The tie lies in the group, so its
-net (43 inputs, about 30 fF) stays within the group's few rows and a fix rewires only short stubs.
+net (43 inputs, about 30 fF) stays within the group's cluster and a fix rewires only short stubs.
 Low is the controlling value of AND, NAND and AO22 inputs, so a fix that uses such a cell joins
 its unused inputs to a live net or to the TIEHIx1.
 

@@ -36,6 +36,7 @@ set repeater_masters       {^(BUF|INV|HB[0-9])}
 # level by name, the reach from every logic cell and a group's spread.
 set target_spare_cells {
     tie   TIELOx1_ASAP7_75t_R  1
+    tiehi TIEHIx1_ASAP7_75t_R  1
     inv   INVx2_ASAP7_75t_R    2
     buf2  BUFx2_ASAP7_75t_R    2
     buf4  BUFx4_ASAP7_75t_R    1
@@ -51,10 +52,16 @@ set target_spare_cells {
     dff   DFFHQNx1_ASAP7_75t_R 1
 }
 set target_spare_groups [dict create \
-    vla_partition {{^lane[0-3]_(cordic|mac|alu)$} 12 {^local_mem$} 1 {^port[1-3]$} 3 {^reach[1-7]$} 7} \
-    vla_top       {{^spine[0-5]_(west|east)$} 12 {^ring$} 1 {^mouth$} 1}]
+    vla_partition {{^lane[0-3]_(alu|result|mac|cordic)$} 16 {^local_mem[01]$} 2 {^port[1-4]$} 4 {^reach[1-4]$} 4} \
+    vla_top       {{^spine[0-6]_(west|east)$} 14 {^ring$} 1 {^mouth$} 1}]
 set target_spare_reach     [dict create vla_partition 25.0 vla_top 45.0]
 set target_spare_spread    5.0
+
+# ECO 1's patch of one lane, from the spares near that lane's ALU result
+# register: cells that set a bit, that clear one, and the decode.
+set target_result_reach    30.0
+set target_result_lanes    {vla_partition 4 vla_top 0}
+set target_result_spares   {set {or2 xor2 ao22} 15 clear {and2} 1 nor3 {nor3} 3 nand3 {nand3} 3 and4 {and4} 6}
 
 # HELPERS
 proc um {value} {
@@ -751,6 +758,75 @@ if {[llength $bounds] == 0} {
     verdict [expr {$logic_count > 0 && $out_of_reach == 0}] [format \
         "%d logic cells within %.0f um of a spare group (farthest %.1f um, %s), %d beyond" $logic_count $reach \
         $farthest $farthest_cell $out_of_reach]
+}
+
+# Spares for ECO 1 at each lane's ALU result register. Each group counts
+# for the lane whose register centroid is nearest, within the reach.
+set lanes [dict get $target_result_lanes $level]
+if {$lanes > 0} {
+    set results {}
+    for {set lane 0} {$lane < $lanes} {incr lane} {
+        set sum_x 0.0
+        set sum_y 0.0
+        set count 0
+        foreach inst [$block getInsts] {
+            if {[regexp "^u_lane$lane\[./\]u_alu\[./\]result" [$inst getName]]} {
+                lassign [centre $inst] x y
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+                incr count
+            }
+        }
+        if {$count == 0} {
+            verdict 0 "lane $lane has an ALU result register"
+            continue
+        }
+        dict set results $lane [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    }
+    set owned [dict create]
+    foreach {group points} $group_points {
+        set count [expr {[llength $points] / 2}]
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach {x y} $points {
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set owner {}
+        set best 1e9
+        dict for {lane point} $results {
+            lassign $point rx ry
+            set distance [expr {abs($sum_x / $count - $rx) + abs($sum_y / $count - $ry)}]
+            if {$distance < $best} {
+                set best $distance
+                set owner $lane
+            }
+        }
+        if {$owner ne "" && $best <= $target_result_reach} {
+            dict lappend owned $owner $group
+        }
+    }
+    dict for {lane point} $results {
+        set found {}
+        set short {}
+        foreach {role kinds need} $target_result_spares {
+            set have 0
+            foreach group [expr {[dict exists $owned $lane] ? [dict get $owned $lane] : {}}] {
+                foreach inst [dict get $groups $group] {
+                    if {[dict get $spare_kind [$inst getName]] in $kinds} {
+                        incr have
+                    }
+                }
+            }
+            lappend found "$role $have"
+            if {$have < $need} {
+                lappend short $role
+            }
+        }
+        verdict [expr {[llength $short] == 0}] [format "lane %d ALU result register at %.1f %.1f has ECO 1's spares\
+            within %.0f um (%s in %s) %s" $lane {*}$point $target_result_reach [join $found ", "] \
+            [expr {[dict exists $owned $lane] ? [dict get $owned $lane] : "no group"}] $short]
+    }
 }
 
 # Tie nets and open outputs
