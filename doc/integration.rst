@@ -205,15 +205,17 @@ Spare cells
 -----------
 
 From release 2.0 both levels carry spare cells in their base layers, so that a later functional fix
-can be made in the metal layers alone. Spares come in groups of 21 RVT cells. Every spare input of
+can be made in the metal layers alone. Spares come in groups of 22 RVT cells. Every spare input of
 a group, the flop's clock and data included, is held low by the group's own TIELOx1, and every
-output is open. The partition has 23 groups and the top 14, placed so that every logic cell lies
-within 25 um (Manhattan) of a group in the partition and within 45 um at the top.
+output is open, the group's TIEHIx1 included. The partition has 26 groups and the top 16, placed
+so that every logic cell lies within 25 um (Manhattan) of a group in the partition and within
+45 um at the top.
 
 =========  ====================  =====
 Kind       Cell                  Count
 =========  ====================  =====
 ``tie``    TIELOx1_ASAP7_75t_R   1
+``tiehi``  TIEHIx1_ASAP7_75t_R   1
 ``inv``    INVx2_ASAP7_75t_R     2
 ``buf2``   BUFx2_ASAP7_75t_R     2
 ``buf4``   BUFx4_ASAP7_75t_R     1
@@ -230,7 +232,7 @@ Kind       Cell                  Count
 =========  ====================  =====
 
 ``make handoff`` writes each level's list next to its views, as
-``build/handoff-<release>/<level>/<level>.spares.csv``. It has one row a spare, with the instance,
+``build/handoff/<level>/<level>.spares.csv``. It has one row a spare, with the instance,
 its group and kind, the cell, the lower-left corner in um in the level's own frame, the
 orientation and the tie net. The list is made from the level's final DEF, and the step fails if
 the level has no spares or a spare has a pin off its tie.
@@ -245,9 +247,10 @@ the usual queries find them:
 * ``get_cells spare_lane2_mac_*`` gives one group.
 * ``get_cells spare_*_or2_*`` gives one kind.
 
-The partition's groups are ``lane<n>_cordic``, ``lane<n>_mac`` and ``lane<n>_alu`` in each lane,
-``local_mem``, ``port1`` to ``port3`` along the port edge and ``reach1`` to ``reach7``. The top's
-are ``spine<band>_west`` and ``spine<band>_east`` in six bands from south (0) to north (5),
+The partition's groups are ``lane<n>_alu``, ``lane<n>_result``, ``lane<n>_mac`` and
+``lane<n>_cordic`` in each lane, ``local_mem0`` and ``local_mem1`` in the local macros' pin
+channels, ``port1`` to ``port4`` along the port edge and ``reach1`` to ``reach4``. The top's are
+``spine<band>_west`` and ``spine<band>_east`` in seven bands from south (0) to north (6),
 ``ring`` by the ring node and ``mouth`` in the channel by the west pins. At the SoC the top's
 spares lie directly under the block's instance, and a partition's under ``u_part_nw``,
 ``u_part_ne``, ``u_part_sw`` or ``u_part_se``. We take a spare from the group nearest the logic
@@ -266,10 +269,10 @@ A fix with a spare is made as follows:
 * The TIELOx1 and its net stay in place, and hold the group's unused inputs.
 
 An unused input stays on the tie only where low is its non-controlling value, as on an OR, NOR,
-XOR or one pair of the AO22x1. On an AND or NAND an unused input is joined to a used one instead,
-because a low input fixes the output. A kind that a group lacks can be built from the others
-through De Morgan's rules. Once used, a spare should be renamed, so that ``get_cells spare_*`` and
-the spare list keep to the free ones.
+XOR or one pair of the AO22x1. On an AND or NAND an unused input goes to the group's TIEHIx1 or is
+joined to a used one, because a low input fixes the output. A kind that a group lacks can be built
+from the others through De Morgan's rules with the group's inverters. Once used, a spare is renamed ``eco<n>_`` in place of ``spare_``, so that ``get_cells spare_*``,
+the floorplan check and the spare list keep to the free ones.
 
 Every copy of the partition is the same layout, which the top's GDS places four times. A fix made
 with a partition's spares therefore lands in all four copies, unless the chip gives that copy a
