@@ -18,25 +18,6 @@ vla_partition,setup_slack_ns,0.016068
 vla_partition,synth_cells,24157
 vla_partition,timed_endpoints,17028
 vla_partition,wire_length_um,191085
-vla_partition-eco1,bench_bundles_per_cycle,1
-vla_partition-eco1,bench_cycles,5056
-vla_partition-eco1,bench_local_load_latency,5
-vla_partition-eco1,bench_results_per_cycle,4
-vla_partition-eco1,bench_shared_load_latency,5
-vla_partition-eco1,bench_shuffle_latency,5
-vla_partition-eco1,bench_shuffles_per_cycle,1
-vla_partition-eco1,cell_area_um2,4001.17
-vla_partition-eco1,core_area_um2,12511.6
-vla_partition-eco1,die_area_um2,12511.6
-vla_partition-eco1,excepted_endpoints,0
-vla_partition-eco1,exceptions,2
-vla_partition-eco1,hold_slack_ns,0.011282
-vla_partition-eco1,period_ns,1.111
-vla_partition-eco1,power_mw,24.2372
-vla_partition-eco1,setup_slack_ns,0.015913
-vla_partition-eco1,synth_cells,24658
-vla_partition-eco1,timed_endpoints,17028
-vla_partition-eco1,wire_length_um,191839
 vla_top,bench_bundles_per_cycle,1
 vla_top,bench_cycles,5056
 vla_top,bench_local_load_latency,5
@@ -57,23 +38,3 @@ vla_top,setup_slack_ns,0.076712
 vla_top,synth_cells,13108
 vla_top,timed_endpoints,16862
 vla_top,wire_length_um,282997
-vla_top-eco1,bench_bundles_per_cycle,1
-vla_top-eco1,bench_cycles,5056
-vla_top-eco1,bench_local_load_latency,5
-vla_top-eco1,bench_results_per_cycle,4
-vla_top-eco1,bench_shared_load_latency,5
-vla_top-eco1,bench_shuffle_latency,5
-vla_top-eco1,bench_shuffles_per_cycle,1
-vla_top-eco1,cell_area_um2,2704.97
-vla_top-eco1,core_area_um2,74660.1
-vla_top-eco1,die_area_um2,74660.1
-vla_top-eco1,excepted_endpoints,1574
-vla_top-eco1,exceptions,12
-vla_top-eco1,hold_slack_ns,0.006418
-vla_top-eco1,max_delays_ns,11.111
-vla_top-eco1,period_ns,1.111
-vla_top-eco1,power_mw,137.031
-vla_top-eco1,setup_slack_ns,0.076712
-vla_top-eco1,synth_cells,13108
-vla_top-eco1,timed_endpoints,16862
-vla_top-eco1,wire_length_um,282997
