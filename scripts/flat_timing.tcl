@@ -113,6 +113,7 @@ if {[catch {
     # ANNOTATION
     # A driver whose net reaches no other pin (an unread input, a spare tie or
     # carry output) has nothing routed and is passed over, as in sign-off.
+    # So is a spare cell's open output, which has no net at all.
     with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
     if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers\.\n(.*)$} \
             $annotation -> count listed partial rest]} {
@@ -129,7 +130,9 @@ if {[catch {
         set object [get_ports -quiet $driver]
         if {$object eq ""} { set object [get_pins -quiet $driver] }
         set net [get_nets -quiet -of_objects $object]
-        if {$object ne "" && $net ne ""
+        if {$object ne "" && $net eq "" && [regexp {(^|/)spare_[^/]+/[^/]+$} $driver]} {
+            incr dangling
+        } elseif {$object ne "" && $net ne ""
             && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] == 1} {
             incr dangling
         } else {
@@ -171,7 +174,7 @@ if {[catch {
 
     # CLOCKS AND ENDPOINTS
     # Inside a partition every register must be clocked and every endpoint
-    # constrained. A loose pin of the top passes only when it is listed here
+    # constrained, spare flops aside, whose clock pin is tied low. A loose pin of the top passes only when it is listed here
     # for the mode, and a listed pin that is no longer loose fails, so the list
     # cannot go stale.
     set listed {
@@ -183,14 +186,18 @@ if {[catch {
     with_output_to_variable loose { check_setup -verbose -no_clock -unconstrained_endpoints }
     set loose_inside 0
     set loose_top {}
+    set spare_clocks 0
     foreach line [split $loose \n] {
         if {[regexp {^\s+(\S+)$} $line -> pin]} {
-            if {[regexp {^u_part_} $pin]} { incr loose_inside } else { lappend loose_top $pin }
+            if {[regexp {(^|/)spare_[^/]+_dff_[0-9]+/CLK$} $pin]} {
+                incr spare_clocks
+            } elseif {[regexp {^u_part_} $pin]} { incr loose_inside } else { lappend loose_top $pin }
         } elseif {![regexp {^Warning: There (is|are) \d+ (unconstrained endpoints?|unclocked register/latch pins?)\.$} $line]
                   && [string trim $line] ne ""} {
             error "unparsed check_setup line: $line"
         }
     }
+    note "spare flops with their clock on a tie, untimed as they serve nothing: $spare_clocks"
     note "unclocked or unconstrained: $loose_inside pins inside the partitions, [llength $loose_top] in the top[expr {[llength $loose_top] ? " ([join $loose_top {, }])" : ""}]"
     if {$loose_inside > 0} { fail "$loose_inside unclocked or unconstrained pins inside the partitions" }
     foreach pin $loose_top {
