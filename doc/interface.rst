@@ -180,12 +180,12 @@ Abs saturates from release 1.1, where it was made as ECO 1, and in the RTL itsel
 2.0. In release 1.0, abs wraps, and abs of -32768 is 0x8000. Every other operand of abs, and every
 other code, gives the same result in every release, at the same bundle.
 
-=========  =============  =============  ========================================
-Release    abs of -32768  abs of -32767  abs of any other A
-=========  =============  =============  ========================================
-1.0        0x8000         0x7FFF         \|A\|
-1.1, 2.0   0x7FFF         0x7FFF         \|A\|
-=========  =============  =============  ========================================
+================  =============  =============  ========================================
+Release           abs of -32768  abs of -32767  abs of any other A
+================  =============  =============  ========================================
+1.0               0x8000         0x7FFF         \|A\|
+1.1, 1.1.1, 2.0   0x7FFF         0x7FFF         \|A\|
+================  =============  =============  ========================================
 
 MAC
 ~~~
