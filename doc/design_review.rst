@@ -205,9 +205,11 @@ and 14 groups at the top. The table gives each failing case and what the specifi
        unclocked register, and its state is never known.
      - serious
      - Kept as planned. A clocked scan flop would load the tree and join a chain as a cell with no
-       function, and sign-off is run on the spares to show how it treats the tied clock. The state
-       of an unused spare reaches nothing.
-     - partition sign-off with spares, groups ``constrained``, ``clocks`` and ``slack``
+       function. The state of an unused spare reaches nothing. Sign-off's ``constrained``,
+       ``clocks`` and ``slack`` groups pass with the tied clocks, and flat timing counts the spare
+       flops apart and notes them.
+     - partition sign-off with spares (``constrained``, ``clocks``, ``slack``); flat timing note;
+       whole runs of release 2.0
    * - S3
      - CI might never see the spares if they were created after the database that CI checks, and
        the top is not placed in CI.
