@@ -514,7 +514,7 @@ top             273.24 x 273.24 um        74,660.1 um2    2 x 130.68 + 11.88 um 
                                                           273.24 - 2 x 95.742 = 81.756 um
 ==============  ========================  ==============  ===============================================
 
-Release 2.0 changes the RTL once after the freeze, in the ALU, for saturating abs (Lane ALU). It
-adds no register, and the partition synthesizes to 24,658 cells against release 1.0's 24,157
+Release 2.0 changes the RTL once after the freeze, in the ALU, for saturating abs (Lane ALU), and
+the RTL is frozen again at that commit, eb65053. The change adds no register, and the partition synthesizes to 24,658 cells against release 1.0's 24,157
 (``make ci`` at commit a9421c1). Both outlines stay frozen at the figures above, which the
 partition then fills to 54% (same run).
