@@ -92,7 +92,11 @@ foreach line [lrange [split $annotation \n] 1 end] {
     if {$pin eq ""} {
         continue
     }
+    # A spare cell's open output has no net, which the timer gives as NULL.
     set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "NULL"} {
+        set net ""
+    }
     if {$net ne "" && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
         puts stderr "unannotated: [string trim $line]"
         incr bare
