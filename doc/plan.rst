@@ -327,6 +327,12 @@ BUFx4_ASAP7_75t_R and every output carries 5 fF. Setup uncertainty is 33 ps and 
 5% derates early and late on cells and nets, and 10% on the macros, which have a typical view
 alone.
 
+Each of the top's ports has its buffer at its pin, placed there before the detailed placement, so
+that the wire between the pin and the block's logic is driven by the buffer and not folded into
+the port's arc: the top's hand-off timing model then agrees with the routed timing at the boundary
+(from release 2.0). The partition's port buffers are placed by timing, since the partition's
+views serve only the top's layout and flat timing checks them.
+
 SLVT cells stay at or below 32% of cells at each level.
 
 Power and clock distribution

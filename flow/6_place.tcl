@@ -17,6 +17,42 @@ estimate_parasitics -placement
 repair_design
 read_constraints
 
+# PORT BUFFERS AT THEIR PINS
+# A level whose setting asks for it puts every buffer on a port's net at that
+# port's pin, clamped into the core, and the detailed placement legalises
+# them there. The hand-off timing model is written on the routed level, and a
+# buffer that timing-driven placement leaves tens of microns inside the edge
+# gives the model's boundary arcs a long wire whose delay the chip's timer
+# reads differently from the routed timing: at the top, bundle_in hold came
+# out several picoseconds optimistic. Done before the spares are placed, so
+# that no spare group takes the sites at the pins.
+if {$port_buffers_at_pins} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set moved 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set box [$bterm getBBox]
+        set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$inst isFixed] || [$master getType] ne "CORE" || ![string match BUF* [$master getName]]} {
+                continue
+            }
+            set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+            set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+            $inst setLocation $x $y
+            incr moved
+        }
+    }
+    puts "port buffers: $moved moved to their pins"
+}
+
 # SPARE CELLS
 # Placed and fixed after the chains and the test trees, so that neither takes
 # one, and before the detailed placement, which moves the logic off them.

@@ -68,7 +68,21 @@ if {[info exists extracted_hold_margin] && [worst_slack -min] < $extracted_hold_
             odb::dbWire_destroy [$net getWire]
         }
     }
+    # The earlier routes' congestion markers and report go with their wires,
+    # so that the report holds only what this route, from which detailed
+    # routing runs, leaves over. The router writes no report when it leaves
+    # no marker, and the stage then says so in the report's place.
+    set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+    if {$markers ne "NULL"} {
+        odb::dbMarkerCategory_destroy $markers
+    }
+    file delete $build/reports/8_route.congestion.rpt
     global_route -congestion_report_file $build/reports/8_route.congestion.rpt -verbose
+    if {![file exists $build/reports/8_route.congestion.rpt]} {
+        set report [open $build/reports/8_route.congestion.rpt w]
+        puts $report "no congestion marker: the last global route left no gcell edge over the adjusted capacity"
+        close $report
+    }
     detailed_route -output_drc $build/reports/8_route.drc.rpt -verbose 1
     check_antennas
     filler_placement $fill_masters

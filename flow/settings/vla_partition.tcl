@@ -78,6 +78,10 @@ set sync_pattern   {[./](first|second)_stage\$}
 # PLACEMENT
 set place_density  0.62
 set place_seed     1
+# The partition's port buffers stay where timing-driven placement puts them:
+# its timing views serve only the top's layout, and flat timing of the whole
+# block, which reads the routed partitions in their place, checks them.
+set port_buffers_at_pins 0
 
 # SPARE CELLS
 set spare_port_inset   6.0          ;# um inside the port edge

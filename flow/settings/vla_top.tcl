@@ -98,6 +98,9 @@ set sync_pattern   {[./](first|second)_stage\$}
 # PLACEMENT
 set place_density  0.62
 set place_seed     1
+# The top's port buffers go to their pins, so that its hand-off timing model
+# agrees with its routed timing at the boundary (flow/6_place.tcl).
+set port_buffers_at_pins 1
 
 # SPARE CELLS
 set spare_spine_bands  7
