@@ -21,6 +21,11 @@ follows:
 * The SPEF and the Liberty models of both levels are written on the parasitics that sign-off
   extracts (see Views), as from release 1.1, so hold figures from the models are not optimistic
   against sign-off.
+* Each of the top's port buffers stands at its pin. The boundary timing moved with it: the
+  clock reaches the top's registers later (Port timing reference), and the worst input hold inside
+  the block is +12.3 ps (``ring_in_data[19]``, fast corner, in flat timing of run W3 at commit
+  388e90c), against +1.8 ps (``bundle_data[7]``) in release 2.0's earlier runs W1 and W2 with the
+  port buffers placed by timing.
 
 The views of releases 1.0 and 1.1 are built by ``make handoff`` at their own tagged commits (v1.0
 and v1.1).
@@ -71,17 +76,19 @@ capture from it as if its clock reached the block's registers this long after th
 ==============  =========  ============  ============  ============
 Clock           Registers  Slow (SS)     Typical (TT)  Fast (FF)
 ==============  =========  ============  ============  ============
-``core_clk``    2,880      345.4 ps      256.8 ps      206.8 ps
-``ring_clk``    420        109.8 ps      79.0 ps       62.2 ps
+``core_clk``    2,880      386.5 ps      291.0 ps      237.0 ps
+``ring_clk``    420        103.0 ps      74.3 ps       58.7 ps
 ==============  =========  ============  ============  ============
 
 These are also the clock insertion delays of the block, from each clock pin to the mean of its
 registers. The arrivals are midway between the early and the late arrival, from the sign-off
-parasitics of the closure run F1 at commit 23f576d, timed flat with the top's own reference (the
-top's sign-off gives the same 345.4 ps at SS). At SS the top's registers on ``core_clk`` span
-318.6 to 372.1 ps around the mean. Counting the partitions' registers as well would move the
-``core_clk`` reference 24.0 ps earlier at the slow corner and 8.8 ps earlier at the fast one,
+parasitics of release 2.0's run W3 at commit 388e90c, timed flat with the top's own reference (the
+top's sign-off gives the same at every corner). At SS the top's registers on ``core_clk`` span
+360.9 to 412.1 ps around the mean. Counting the partitions' registers as well would move the
+``core_clk`` reference 31.4 ps earlier at the slow corner and 8.0 ps earlier at the fast one,
 which takes that much from the hold margin of the inputs and the setup margin of the outputs.
+Release 1.0 gave 345.4, 256.8 and 206.8 ps on ``core_clk`` and 109.8, 79.0 and 62.2 ps on
+``ring_clk`` (closure run F1 at commit 23f576d).
 The Liberty models give the same insertion as clock tree path arcs.
 
 Test
@@ -184,11 +191,12 @@ Spare list    ``<level>.spares.csv``            Every spare cell of the level (s
 * The SDC is for timing the block alone with its netlist and SPEF. With the Liberty model the
   chip times its own registers against the model's arcs and sets no delays on the block's pins.
 * The SPEF of each level equals that of the level's sign-off run apart from its date line, and
-  the top's model agrees with sign-off's parasitics within 0.8 ps at every corner. It is
-  optimistic on hold by at most 0.4 ps (``bundle_ready`` and ``s_axis_tready`` minimum
-  clock-to-output). These figures are from run H2 on release 1.0's databases. The views of
-  release 1.0 itself (run V1) rest on the router's extraction and are optimistic on hold by up to
-  4.6 ps.
+  the top's model agrees with its routed timing on sign-off's parasitics within 2.0 ps at every
+  corner (``bundle_ready`` setup at the slow corner, where the model is pessimistic). It is
+  optimistic on hold by at most 1.3 ps (``bundle_in``, slow corner). These figures are from
+  release 2.0's run W3 at commit 388e90c. Release 1.1's views agreed within 0.8 ps (run H2 on
+  release 1.0's databases); the views of release 1.0 itself (run V1) rest on the router's
+  extraction and are optimistic on hold by up to 4.6 ps.
 * The models leave out the bounds on paths between ``core_clk`` and ``ring_clk``, so such paths
   through the ports may be timed too tightly.
 

@@ -25,16 +25,16 @@ vla_top,bench_results_per_cycle,4
 vla_top,bench_shared_load_latency,5
 vla_top,bench_shuffle_latency,5
 vla_top,bench_shuffles_per_cycle,1
-vla_top,cell_area_um2,2726.88
+vla_top,cell_area_um2,2788.25
 vla_top,core_area_um2,74660.1
 vla_top,die_area_um2,74660.1
 vla_top,excepted_endpoints,1574
 vla_top,exceptions,12
-vla_top,hold_slack_ns,0.003663
+vla_top,hold_slack_ns,0.011974
 vla_top,max_delays_ns,11.111
 vla_top,period_ns,1.111
-vla_top,power_mw,137.34
-vla_top,setup_slack_ns,0.101125
+vla_top,power_mw,137.437
+vla_top,setup_slack_ns,0.115107
 vla_top,synth_cells,13108
 vla_top,timed_endpoints,16862
-vla_top,wire_length_um,277328
+vla_top,wire_length_um,277959

@@ -9,7 +9,7 @@ shared memory of 512 rows of 256 bits, filled and drained by two 256-bit AXI4-St
 Configuration arrives on the chip's register ring. The design has 24 fakeram_256x64 macros, and
 from release 2.0 both levels carry spare cells for metal-only fixes.
 
-![Routed top level of release 2.0, drawn from its signed-off GDS (run W1, commit 00281b0)](doc/images/vla_top_routed.png)
+![Routed top level of release 2.0, drawn from its signed-off GDS (run W3, commit 388e90c)](doc/images/vla_top_routed.png)
 
 The routed top level, drawn by `make pictures` from its GDS with the four routed partitions merged
 in. M1 to M7 are drawn, and the M8 and M9 supply mesh is left out. White outlines mark the
@@ -19,20 +19,21 @@ monitor keep-out. The routed partition is in `doc/images/vla_partition_routed.pn
 
 ## Status
 
-**Release 2.0, at the head and not yet tagged, is the block's second full-layer release.** ECO 1's saturating abs (ALU
+**Release 2.0, tagged v2.0, is the block's second full-layer release.** ECO 1's saturating abs (ALU
 code 11 gives 0x7FFF for -32768) is now in the RTL, the model, the testbench and the cases, and
 both levels carry spare cells in their base layers, so that a later functional fix can be made in
 the metal layers alone: 26 groups of 22 cells in the partition and 16 at the top, placed by query
 on the units that a fix would touch, inputs tied low, outputs open, kept from repair, scan, the
 clock tree and fill (the specification's Spare cells section, reviewed in the design review's rows
-S1 to S9). In run W2 at commit c38f542, from a clean checkout, one `make signoff SIGNOFF_OPTIONS=--release`
-gives `SIGNOFF PASS vla_partition` (30 passed, record 21 of 21) and `SIGNOFF PASS vla_top` (31
-passed, record 22 of 22) on the release bars of both levels, and every own check passed (flat
-timing in both modes at both corners, scan shift through all chains, the four-state reset, the
-floorplan and spare checks, the SLVT and IR-sum check, the memory table). Run W1 at 00281b0, whose
-layout inputs are the same, recorded the figures. **Release 2.0 is signed off at both levels, but
-its hand-off is not complete** (below), so it is not tagged yet. The records are in
-`runs/runs.rst` (Release 2.0).
+S1 to S9). The top's port buffers stand at their pins, so that its hand-off timing model agrees
+with its routed timing. In run W3 at commit 388e90c, from a clean checkout with an empty build
+folder, one `make signoff SIGNOFF_OPTIONS=--record` gives `SIGNOFF PASS vla_partition` (29 passed)
+and `SIGNOFF PASS vla_top` (30 passed) with every own check passed (flat timing in both modes at
+both corners, scan shift through all chains, the four-state reset, the floorplan and spare checks,
+the SLVT and IR-sum check, the memory table); the release bars then pass at both levels, one after
+the other (30 passed with record 21 of 21, and 31 passed with record 22 of 22), and `make handoff
+handoff-signoff-comparison` passes (SPEF equal to sign-off's, model within 2.0 ps). The records are
+in `runs/runs.rst` (Release 2.0, Release run W3).
 
 **Releases.** The earlier ones rebuild from their own commits, since the head builds release 2.0 alone:
 
@@ -41,25 +42,21 @@ its hand-off is not complete** (below), so it is not tagged yet. The records are
 | 1.0 | v1.0 | a536ab9 | the first release | `git checkout a536ab9 && make signoff` | V1: both levels PASS |
 | 1.1 | v1.1 | e7dd198 (layout inputs of ebacaa5) | release 1.0 with ECO 1 (saturating abs) made as a patch on its routed partition | `git checkout e7dd198 && make signoff`; `make signoff-release-1.0` there runs release 1.0's configurations | V3: partition PASS, top OPEN on a frozen table that the top's configuration should not have had |
 | 1.1.1 | v1.1.1 | 27ae8b8 (layout inputs of c517e76) | release 1.1 with the top's ECO configuration signed off without a frozen table | `git checkout 27ae8b8 && make signoff`, then `signoff run signoff/<level>_eco1.toml --release` a level at a time | V4: both levels PASS, both release bars PASS |
-| 2.0 | not yet | the head (layout inputs of c38f542, equal to 00281b0's) | ECO 1 in the RTL, spare cells at both levels | `make signoff` at the head | W2: both levels PASS with the release bars; hand-off comparison open |
+| 2.0 | v2.0 | the commit that brings run W3's record (layout inputs of 388e90c) | ECO 1 in the RTL, spare cells at both levels, the top's port buffers at their pins | `git checkout v2.0 && make signoff`, then `signoff run signoff/<level>.toml --release -j 8 --out build/signoff/<level>.release` a level at a time, and `make handoff handoff-signoff-comparison` | W3: both levels PASS, both release bars PASS, hand-off comparison passed |
 
-Tags are never moved, so v2.0 waits for a hand-off that passes. Each release's own README and
-`runs/runs.rst` give its figures.
+Tags are never moved. Each release's own README and `runs/runs.rst` give its figures. Runs W1 and
+W2 signed off an earlier layout of release 2.0 (commit c38f542), whose hand-off comparison failed
+on the top's `bundle_in` hold (7.7 ps against a tolerance of 5) because a port buffer stood 59 um
+from its pin.
 
 Open points, each with its record in `runs/runs.rst`:
 
-* Global route leaves tracks over the router's adjusted capacity at both levels: 7 tracks on 7
-  edges in the partition (1 in release 1.x, where three attempts left it) and 1 track on one M6
-  edge at the top (none in release 1.x). Neither lies at a spare group. Detailed route is clean at
-  both levels. Both stand in `signoff/pending` (`partition_global_route_overflow`,
-  `top_global_route_overflow`), and no attempt was made on them in release 2.0.
-* **The hand-off of release 2.0 is not complete.** `make handoff` writes and reads back every view
-  and both spare lists, but its comparison of the top's Liberty model with the routed timing fails
-  on `bundle_in` hold: the model is 7.7 ps optimistic at the slow corner and 5.8 ps at the typical
-  one (tolerance 5 ps). The port buffer of `bundle_data[83]` stands 59 um from its pin. A scratch
-  attempt that put the top's port buffers at their pins passed the comparison within 2.0 ps, but it
-  changes the top's layout and was not signed off. The item stands in `signoff/pending` as
-  `handoff_model_bundle_in_hold`.
+* The partition's global route leaves 3 tracks over the router's adjusted capacity on 3 edges at
+  its last route, from which detailed routing runs (7 tracks on 7 edges at its first; 1 track in
+  release 1.x, where three attempts left it), all among lane 0's logic and none at a spare group.
+  Detailed route is clean. It stands in `signoff/pending` (`partition_global_route_overflow`), and
+  no attempt was made on it in release 2.0. The top's last global route leaves none (1 track on
+  one M6 edge at its first).
 * The surviving CORDIC mutant is proved equivalent at the CORDIC's ports. At the partition's ports
   the equivalence checker gave no answer.
 * DRC runs on the windows that the sign-off command samples on ASAP7.
@@ -72,34 +69,34 @@ um square (74,660.1 um2), derived in the specification's Floorplan section.
 
 ## Targets and results
 
-Every figure below comes from run W1 (`make signoff` of release 2.0 at commit 00281b0, from a clean
-checkout) unless the row names another run; run W2 at c38f542 repeated them. The last column gives
-release 1.1.1's figure, from run V4 at commit c517e76.
+Every figure below comes from run W3 (`make signoff SIGNOFF_OPTIONS=--record` of release 2.0 at
+commit 388e90c, from a clean checkout, then both release bars and the hand-off) unless the row
+names another run. The last column gives release 1.1.1's figure, from run V4 at commit c517e76.
 
 | Target | Specification | Release 2.0 | Run | Release 1.1.1 |
 | --- | --- | --- | --- | --- |
-| Core clock, slow corner with OCV | 900 MHz (1.111 ns) | partition: setup +10.4 ps (SS), hold +10.8 ps (FF); top: setup +101.1 ps (SS), hold +3.7 ps (FF) | W1, sign-off of each level | +15.9, +11.3; +76.7, +6.4 ps |
-| Flat timing across the hierarchy | no negative slack on any path | func: setup +48.2 ps (SS), hold +1.8 ps (FF); shift: setup +1395.2 ps (SS), hold +1.8 ps (FF); every path class judged | W1, `make flat-timing` | +35.3, +6.4; +1507.1, +6.4 ps |
-| Bundles per cycle | at least 1 | 1.000 | W1, bench `test=workload` | 1.000 |
-| Shuffles per cycle | at least 1 | 1.000 | W1, bench `test=workload` | 1.000 |
-| CORDIC results per cycle | at least 4 | 4.000 | W1, bench `test=workload` | 4.000 |
-| Local load, shared load, shuffle latency | at most 5 cycles | 5, 5, 5 (T0 to the register bank write, with both streams at full rate) | W1, top bench `test=latency` seed 1, figures `bench_local_load_latency`, `bench_shared_load_latency`, `bench_shuffle_latency` | 5, 5, 5 |
-| abs of -32768 | 0x7FFF from release 1.1 | 0x7FFF in all 16 lanes, from the RTL | W1, bench `test=flags` | 0x7FFF (ECO 1) |
-| Spare cells | about 2% of each level's cells, every logic cell within reach, ECO 1's cells near each lane's ALU result register | partition 26 groups, 572 cells (2.3%), farthest logic cell 21.8 um (limit 25), 15 to 25 cells that set a bit near each ALU result register (ECO 1 needs 15); top 16 groups, 352 cells (2.7%), farthest 39.5 um (limit 45) | W1, floorplan checks | none |
-| Partition utilization | 54% | 54.4% placed without spares, 54.8% with | W1, floorplan check | 53.8% placed |
-| Partition outline | at most 12,512 um2 | 12,511.6 um2 | W1, sign-off goal | 12,511.6 um2 |
-| Top outline | square, at most 74,661 um2 | 273.24 x 273.24 um, 74,660.1 um2 | W1, sign-off goal | the same |
-| Channel between partitions | at most 12 um | 11.88 um | W1, floorplan check | 11.88 um |
-| SLVT share | at most 32% per level | 5.6% partition, 0.2% top | W1, `make check-levels` | 5.0%, 0.1% |
-| Partition cells | planned 27,000 (limit 54,000) | 24,658 | W1, synthesis | 24,658 (the layout held release 1.0's 24,157 and the patch's 104) |
-| Top cells | planned 13,000 (limit 26,000) | 13,108 | W1, synthesis | 13,108 |
-| Partition static IR drop | at most 1.0% per rail (the partition's share of 3%) | 0.52% | W1, partition sign-off | 0.53% |
-| Top static IR drop | at most 2.0% per rail (the top's share) | 1.14% | W1, top sign-off | 1.14% |
-| Both levels' IR drop together | at most 3% per rail | 1.66% | W1, `make check-levels` | 1.67% |
-| DRC, LVS | no violation beyond a stock block's | clean at both levels (DRC on the sampled windows) | W1, sign-off of each level | clean |
-| Global route overflow | none at either level | partition 7 tracks, top 1 track on M6 (not met, both in `signoff/pending`) | W1, route stage logs | partition 1 track, top none |
-| Workload power | | partition 24.34 mW, top with partitions 137.34 mW | W1, sign-off of each level | 24.24, 137.03 mW |
-| Hand-off views | every view built and read back, model as sign-off within 5 ps | every view built and read back, spare lists of both levels; the top's model 7.7 ps optimistic on `bundle_in` hold at the slow corner (not met, in `signoff/pending`) | W2's build at 4d8312e, `make handoff handoff-signoff-comparison` | SPEF equal, 0.8 ps (V4) |
+| Core clock, slow corner with OCV | 900 MHz (1.111 ns) | partition: setup +10.4 ps (SS), hold +10.8 ps (FF); top: setup +115.1 ps (SS), hold +12.0 ps (FF) | W3, sign-off of each level | +15.9, +11.3; +76.7, +6.4 ps |
+| Flat timing across the hierarchy | no negative slack on any path | func: setup +48.2 ps (SS), hold +10.8 ps (FF); shift: setup +1375.7 ps (SS), hold +10.8 ps (FF); every path class judged | W3, `make flat-timing` | +35.3, +6.4; +1507.1, +6.4 ps |
+| Bundles per cycle | at least 1 | 1.000 | W3, bench `test=workload` | 1.000 |
+| Shuffles per cycle | at least 1 | 1.000 | W3, bench `test=workload` | 1.000 |
+| CORDIC results per cycle | at least 4 | 4.000 | W3, bench `test=workload` | 4.000 |
+| Local load, shared load, shuffle latency | at most 5 cycles | 5, 5, 5 (T0 to the register bank write, with both streams at full rate) | W3, top bench `test=latency` seed 1, figures `bench_local_load_latency`, `bench_shared_load_latency`, `bench_shuffle_latency` | 5, 5, 5 |
+| abs of -32768 | 0x7FFF from release 1.1 | 0x7FFF in all 16 lanes, from the RTL | W3, bench `test=flags` | 0x7FFF (ECO 1) |
+| Spare cells | about 2% of each level's cells, every logic cell within reach, ECO 1's cells near each lane's ALU result register | partition 26 groups, 572 cells (2.3%), farthest logic cell 21.8 um (limit 25), 15 to 25 cells that set a bit near each ALU result register (ECO 1 needs 15); top 16 groups, 352 cells (2.7%), farthest 39.6 um (limit 45) | W3, floorplan checks | none |
+| Partition utilization | 54% | 54.4% placed without spares, 54.8% with | W3, floorplan check | 53.8% placed |
+| Partition outline | at most 12,512 um2 | 12,511.6 um2 | W3, sign-off goal | 12,511.6 um2 |
+| Top outline | square, at most 74,661 um2 | 273.24 x 273.24 um, 74,660.1 um2 | W3, sign-off goal | the same |
+| Channel between partitions | at most 12 um | 11.88 um | W3, floorplan check | 11.88 um |
+| SLVT share | at most 32% per level | 5.6% partition, 0.8% top | W3, `make check-levels` | 5.0%, 0.1% |
+| Partition cells | planned 27,000 (limit 54,000) | 24,658 | W3, synthesis | 24,658 (the layout held release 1.0's 24,157 and the patch's 104) |
+| Top cells | planned 13,000 (limit 26,000) | 13,108 | W3, synthesis | 13,108 |
+| Partition static IR drop | at most 1.0% per rail (the partition's share of 3%) | 0.52% | W3, partition sign-off | 0.53% |
+| Top static IR drop | at most 2.0% per rail (the top's share) | 1.14% | W3, top sign-off | 1.14% |
+| Both levels' IR drop together | at most 3% per rail | 1.66% | W3, `make check-levels` | 1.67% |
+| DRC, LVS | no violation beyond a stock block's | clean at both levels (DRC on the sampled windows) | W3, sign-off of each level | clean |
+| Global route overflow | none at either level | at the last route, from which detailed routing runs: partition 3 tracks on 3 edges (not met, in `signoff/pending`), top none; at the first route 7 and 1 | W3, route stage logs | partition 1 track, top none |
+| Workload power | | partition 24.34 mW, top with partitions 137.44 mW | W3, sign-off of each level | 24.24, 137.03 mW |
+| Hand-off views | every view built and read back, model as sign-off within 5 ps | every view built and read back, spare lists of both levels, SPEF equal to sign-off's at every corner, the top's model within 2.0 ps of its routed timing (at most 1.3 ps optimistic on hold) | W3, `make handoff handoff-signoff-comparison` | SPEF equal, 0.8 ps (V4) |
 
 ## Using it
 
@@ -128,7 +125,8 @@ Every deliverable rebuilds from a checkout:
 
 `make signoff` builds both levels from the RTL to GDS, runs the placement checks of each level
 ahead of its whole sign-off run, both runs one after the other, flat timing in both modes, the
-SLVT and IR-sum check and the memory table. It took 4,099 s in run W1 after a 272 s build, and 4,257 s with the release bars in run W2, on 15 cores with `SIGNOFF_CORES=8`.
+SLVT and IR-sum check and the memory table. It took 3,952 s in run W3 from an empty build folder, on 15 cores with `SIGNOFF_CORES=8`; the
+release bars then took 1,484 s (partition) and 1,800 s (top), and the hand-off 932 s beside them.
 
 Required tools: the machine's `signoff` command (the project's sign-off), the synthesis, layout,
 simulation and equivalence tools described in `tools/README.rst`, OpenROAD with its OpenSTA,
