@@ -19,7 +19,7 @@ monitor keep-out. The routed partition is in `doc/images/vla_partition_routed.pn
 
 ## Status
 
-**Release 2.0, tagged v2.0, is the block's second full-layer release.** ECO 1's saturating abs (ALU
+**Release 2.0, tagged v2.0 on commit c29b0fb, is the block's second full-layer release.** ECO 1's saturating abs (ALU
 code 11 gives 0x7FFF for -32768) is now in the RTL, the model, the testbench and the cases, and
 both levels carry spare cells in their base layers, so that a later functional fix can be made in
 the metal layers alone: 26 groups of 22 cells in the partition and 16 at the top, placed by query
@@ -42,7 +42,7 @@ in `runs/runs.rst` (Release 2.0, Release run W3).
 | 1.0 | v1.0 | a536ab9 | the first release | `git checkout a536ab9 && make signoff` | V1: both levels PASS |
 | 1.1 | v1.1 | e7dd198 (layout inputs of ebacaa5) | release 1.0 with ECO 1 (saturating abs) made as a patch on its routed partition | `git checkout e7dd198 && make signoff`; `make signoff-release-1.0` there runs release 1.0's configurations | V3: partition PASS, top OPEN on a frozen table that the top's configuration should not have had |
 | 1.1.1 | v1.1.1 | 27ae8b8 (layout inputs of c517e76) | release 1.1 with the top's ECO configuration signed off without a frozen table | `git checkout 27ae8b8 && make signoff`, then `signoff run signoff/<level>_eco1.toml --release` a level at a time | V4: both levels PASS, both release bars PASS |
-| 2.0 | v2.0 | the commit that brings run W3's record (layout inputs of 388e90c) | ECO 1 in the RTL, spare cells at both levels, the top's port buffers at their pins | `git checkout v2.0 && make signoff`, then `signoff run signoff/<level>.toml --release -j 8 --out build/signoff/<level>.release` a level at a time, and `make handoff handoff-signoff-comparison` | W3: both levels PASS, both release bars PASS, hand-off comparison passed |
+| 2.0 | v2.0 | c29b0fb, run W3's record (layout inputs of 388e90c) | ECO 1 in the RTL, spare cells at both levels, the top's port buffers at their pins | `git checkout v2.0 && make signoff`, then `signoff run signoff/<level>.toml --release -j 8 --out build/signoff/<level>.release` a level at a time, and `make handoff handoff-signoff-comparison` | W3: both levels PASS, both release bars PASS, hand-off comparison passed |
 
 Tags are never moved. Each release's own README and `runs/runs.rst` give its figures. Runs W1 and
 W2 signed off an earlier layout of release 2.0 (commit c38f542), whose hand-off comparison failed
