@@ -128,7 +128,8 @@ proc sinks {net} {
             continue
         }
         set inst [$iterm getInst]
-        if {[regexp $::repeater_masters [[$inst getMaster] getName]]} {
+        set role [expr {[dict exists $::used_spares [$inst getName]] ? [dict get $::used_spares [$inst getName]] : ""}]
+        if {[regexp $::repeater_masters [[$inst getMaster] getName]] || [regexp {^si[0-9]+$} $role]} {
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                     lappend found {*}[sinks [$output getNet]]
@@ -510,6 +511,22 @@ verdict [expr {[llength $misplaced] == 0}] \
 # SCAN CHAINS
 # Each chain is traced from its scan input through the SI pins, and must
 # keep to one clock, stay within the length and not end on a synchronizer.
+# A chain may pass through the gate that an ECO put in front of a scan
+# input: a used spare whose role in the ECO's list (lane, role, instance,
+# group, kind) is si<bit>.
+set used_spares [dict create]
+if {[info exists ::env(USED_SPARES)]} {
+    set handle [open $::env(USED_SPARES)]
+    foreach line [split [string trim [read $handle]] \n] {
+        set fields [split $line \t]
+        if {[llength $fields] != 5} {
+            puts "FAIL  unreadable line in $::env(USED_SPARES): $line"
+            exit 1
+        }
+        dict set used_spares [lindex $fields 2] [lindex $fields 1]
+    }
+    close $handle
+}
 set scan_flops {}
 foreach inst [$block getInsts] {
     if {[regexp $scan_master [[$inst getMaster] getName]]} {
@@ -760,6 +777,19 @@ if {[llength $bounds] == 0} {
         $farthest $farthest_cell $out_of_reach]
 }
 
+# Spares that an ECO used, from its list (read with the scan chains). They
+# keep their names, so every count above includes them.
+if {[info exists ::env(USED_SPARES)]} {
+    set unknown {}
+    foreach name [dict keys $used_spares] {
+        if {![dict exists $spare_kind $name]} {
+            lappend unknown $name
+        }
+    }
+    verdict [expr {[dict size $used_spares] > 0 && [llength $unknown] == 0}] \
+        "[dict size $used_spares] used spares in [file tail $::env(USED_SPARES)], each a spare of this level [lrange $unknown 0 4]"
+}
+
 # Spares for ECO 1 at each lane's ALU result register. Each group counts
 # for the lane whose register centroid is nearest, within the reach.
 set lanes [dict get $target_result_lanes $level]
@@ -826,12 +856,31 @@ if {$lanes > 0} {
         verdict [expr {[llength $short] == 0}] [format "lane %d ALU result register at %.1f %.1f has ECO 1's spares\
             within %.0f um (%s in %s) %s" $lane {*}$point $target_result_reach [join $found ", "] \
             [expr {[dict exists $owned $lane] ? [dict get $owned $lane] : "no group"}] $short]
+        if {[info exists ::env(USED_SPARES)]} {
+            set free {}
+            foreach {role kinds need} $target_result_spares {
+                set have 0
+                foreach group [expr {[dict exists $owned $lane] ? [dict get $owned $lane] : {}}] {
+                    foreach inst [dict get $groups $group] {
+                        if {[dict get $spare_kind [$inst getName]] in $kinds
+                            && ![dict exists $::used_spares [$inst getName]]} {
+                            incr have
+                        }
+                    }
+                }
+                lappend free "$role $have"
+            }
+            puts "note  lane $lane ALU result register, spares left free by the ECO: [join $free {, }]"
+        }
     }
 }
 
 # Tie nets and open outputs
+# A free spare has every input on its group's tie and its output open. A used
+# one has no pin left on the tie and its output connected.
 set bad_ties {}
 set open_outputs {}
+set half_used {}
 dict for {group insts} $groups {
     set net [$block findNet spare_${group}_tie]
     if {$net eq "NULL"} {
@@ -857,24 +906,36 @@ dict for {group insts} $groups {
     }
     foreach inst $insts {
         set kind [dict get $spare_kind [$inst getName]]
+        set used [dict exists $used_spares [$inst getName]]
         foreach iterm [$inst getITerms] {
             if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} {
                 continue
             }
             set on [$iterm getNet]
+            set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+            if {$used} {
+                if {$on eq "NULL" || $on eq $net || ([$iterm isOutputSignal] && [llength [$on getITerms]] < 2)} {
+                    lappend half_used $pin
+                }
+                continue
+            }
             if {$kind ne "tie" && [$iterm isOutputSignal] && $on ne "NULL"} {
-                lappend open_outputs "[$inst getName]/[[$iterm getMTerm] getName]"
+                lappend open_outputs $pin
             }
             if {$kind ne "tie" && [$iterm isInputSignal] && $on ne $net} {
-                lappend bad_ties "[$inst getName]/[[$iterm getMTerm] getName]"
+                lappend bad_ties $pin
             }
         }
     }
 }
 verdict [expr {[dict size $groups] > 0 && [llength $bad_ties] == 0}] \
-    "every spare input on its group's tie net, driven by the group's TIELOx1 alone [lrange $bad_ties 0 4]"
+    "every free spare input on its group's tie net, driven by the group's TIELOx1 alone [lrange $bad_ties 0 4]"
 verdict [expr {[dict size $groups] > 0 && [llength $open_outputs] == 0}] \
-    "every spare output open [lrange $open_outputs 0 4]"
+    "every free spare output open [lrange $open_outputs 0 4]"
+if {[dict size $used_spares] > 0} {
+    verdict [expr {[llength $half_used] == 0}] \
+        "every used spare off its tie on every pin, with its output loaded [lrange $half_used 0 4]"
+}
 
 # Nets of a port's tree, through repeaters, and through clock gates where a
 # net enters at the clock pin.
@@ -911,7 +972,7 @@ proc spares_on {nets} {
     foreach net $nets {
         foreach iterm [$net getITerms] {
             set name [[$iterm getInst] getName]
-            if {[string match spare_* $name]} {
+            if {[string match spare_* $name] && ![dict exists $::used_spares $name]} {
                 lappend found "$name/[[$iterm getMTerm] getName]"
             }
         }
@@ -971,6 +1032,13 @@ foreach inst [$block getInsts] {
     }
 }
 set clock_spares [spares_on [dict keys $clock_nets]]
+foreach net [dict keys $clock_nets] {
+    foreach iterm [$net getITerms] {
+        if {[dict exists $used_spares [[$iterm getInst] getName]]} {
+            lappend clock_spares "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
 verdict [expr {[dict size $clock_nets] > 0 && [llength $clock_spares] == 0}] \
     "no spare on any of [dict size $clock_nets] clock nets [lrange $clock_spares 0 4]"
 

@@ -137,6 +137,8 @@ def main():
     parser.add_argument("--report", help="sign-off report that must list the GDS among its inputs")
     parser.add_argument("--layers", help="routing layers drawn, with commas between them (default M1 to M7)")
     parser.add_argument("--mark", help="regular expression: the DEF's instances whose outlines are drawn")
+    parser.add_argument("--mark-list", help="an ECO's list of used spares (lane, role, instance, group, kind)")
+    parser.add_argument("--mark-lane", help="with --mark-list, the lane whose spares are drawn")
     parser.add_argument("--window", help="x1,y1,x2,y2 in microns: the part of the die that is drawn")
     parser.add_argument("--width", type=int, default=800, help="image width in pixels")
     parser.add_argument("--oversampling", type=int, default=3)
@@ -183,6 +185,18 @@ def main():
         top.shapes(keep_out_layer).insert(db.DBox(*box))
 
     marked = []
+    if args.mark_list:
+        names = []
+        with open(args.mark_list) as handle:
+            for line in handle:
+                fields = line.rstrip("\n").split("\t")
+                if len(fields) != 5:
+                    raise SystemExit(f"unreadable line in {args.mark_list}: {line!r}")
+                if args.mark_lane is None or fields[0] == args.mark_lane:
+                    names.append(re.escape(fields[2]))
+        if not names:
+            raise SystemExit(f"no spare of lane {args.mark_lane} in {args.mark_list}")
+        args.mark = "^(%s)$" % "|".join(names)
     if args.mark:
         if not args.def_file:
             raise SystemExit("--mark needs --def")

@@ -33,7 +33,26 @@ def statements(body):
 parser = argparse.ArgumentParser()
 parser.add_argument("def_file")
 parser.add_argument("--out", required=True)
+parser.add_argument("--used", metavar="ECO=LIST", action="append", default=[],
+                    help="an ECO's list of used spares (lane, role, instance, group, kind)")
 args = parser.parse_args()
+
+# USED SPARES
+# A spare that an ECO used keeps its name, and the list gives its use.
+used = {}
+for entry in args.used:
+    eco, _, path = entry.partition("=")
+    if not path:
+        sys.exit(f"--used {entry}: give ECO=LIST")
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 5:
+                sys.exit(f"{path} line {number}: not lane, role, instance, group and kind")
+            lane, role, instance = fields[:3]
+            used[instance] = f"{eco} lane {lane} {role}"
+    if not used:
+        sys.exit(f"no used spare in {path}")
 
 with open(args.def_file) as handle:
     text = handle.read()
@@ -80,16 +99,24 @@ for statement in statements(section(text, "NETS")):
             spare["tie_net"] = net
             spare["tied"] += 1
 
-untied = sorted(name for name, spare in spares.items() if spare["tied"] < KINDS[spare["kind"]])
+unknown = sorted(name for name in used if name not in spares)
+if unknown:
+    sys.exit(f"{len(unknown)} used spares are not in {args.def_file}: {' '.join(unknown[:5])}")
+untied = sorted(name for name, spare in spares.items() if name not in used and spare["tied"] < KINDS[spare["kind"]])
 if untied:
-    sys.exit(f"{len(untied)} spares lack their group's tie on a pin: {' '.join(untied[:5])}")
+    sys.exit(f"{len(untied)} free spares lack their group's tie on a pin: {' '.join(untied[:5])}")
+still_tied = sorted(name for name in used if spares[name]["tied"] > 0)
+if still_tied:
+    sys.exit(f"{len(still_tied)} used spares still have a pin on their tie: {' '.join(still_tied[:5])}")
+for name, spare in spares.items():
+    spare["use"] = used.get(name, "free")
 
 # TABLE
-columns = ["instance", "group", "kind", "master", "x_um", "y_um", "orientation", "tie_net"]
+columns = ["instance", "group", "kind", "master", "x_um", "y_um", "orientation", "tie_net", "use"]
 order = sorted(spares.values(), key=lambda spare: (spare["group"], ORDER.index(spare["kind"]), spare["instance"]))
 with open(args.out, "w", newline="") as handle:
     writer = csv.DictWriter(handle, fieldnames=columns, extrasaction="ignore")
     writer.writeheader()
     writer.writerows(order)
 groups = len({spare["group"] for spare in spares.values()})
-print(f"{len(spares)} spares in {groups} groups listed in {args.out}")
+print(f"{len(spares)} spares in {groups} groups listed in {args.out}, {len(used)} of them used")

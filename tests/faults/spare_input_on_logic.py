@@ -3,6 +3,7 @@ import re
 import sys
 
 path, instance, pin = sys.argv[1], sys.argv[2], sys.argv[3]
+onto_tie = "--onto-tie" in sys.argv[4:]
 with open(path) as handle:
     text = handle.read()
 
@@ -13,11 +14,27 @@ if start < 0 or end < 0:
 nets = re.split(r"(?=\n    - )", text[start:end])
 
 # The spare's pin leaves its tie for the first net that joins logic cells
-# alone: no port, spare, scan or clock pin.
+# alone: no port, spare, scan or clock pin. With --onto-tie, a used spare's
+# pin goes the other way, from its net back onto its group's tie.
 token = f"( {instance} {pin} )"
 tie = next((index for index, net in enumerate(nets) if token in net), None)
 if tie is None:
     sys.exit(f"{instance} {pin} is on no net in {path}")
+
+if onto_tie:
+    group = re.match(r"spare_(.+)_[a-z0-9]+_\d+$", instance)
+    if not group:
+        sys.exit(f"{instance} is not named as a spare")
+    tie_net = f"\n    - spare_{group.group(1)}_tie "
+    target = next((index for index, net in enumerate(nets) if net.startswith(tie_net)), None)
+    if target is None or target == tie:
+        sys.exit(f"{instance} {pin} is on its tie already, or the tie is missing in {path}")
+    nets[tie] = nets[tie].replace(f" {token}", "", 1)
+    nets[target] = tie_net.rstrip() + f" {token}" + nets[target][len(tie_net) - 1:]
+    with open(path, "w") as handle:
+        handle.write(text[:start] + "".join(nets) + text[end:])
+    print(f"{instance} {pin} moved back onto spare_{group.group(1)}_tie in {path}")
+    sys.exit(0)
 
 
 def plain_logic(net):
