@@ -27,6 +27,7 @@ include flow/flow.mk
 include flow/backend.mk
 include flow/handoff.mk
 include tools/own_checks.mk scripts/scan_shift.mk scripts/reset_4state.mk scripts/pictures.mk
+include eco/eco2.mk
 
 # CONTENT STAMPS
 # A stamp holds the checksums of a stage's inputs and its settings. It is
@@ -155,6 +156,10 @@ ci:
 	$(call run_signoff,vla_top,$(BUILD)/signoff/vla_top.ci,--only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants)
 	@echo "sign-off of vla_partition: lock, design"
 	$(call run_signoff,vla_partition,$(BUILD)/signoff/vla_partition.ci,--only lock$(comma)design)
+	@echo "sign-off of ECO 2, patched copy: lock, design, bench, coverage, mutants"
+	@$(MAKE) --no-print-directory eco2-sources
+	$(call run_signoff,vla_top_eco2,$(BUILD)/signoff/vla_top_eco2.ci,--only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants)
+	$(call run_signoff,vla_partition_eco2,$(BUILD)/signoff/vla_partition_eco2.ci,--only lock$(comma)design$(comma)bench)
 	@$(MAKE) --no-print-directory ci-partition
 	@head -n 3 $(BUILD)/vla_partition/reports/6_place.rpt
 	@$(MAKE) --no-print-directory check-floorplan-vla_partition
@@ -224,15 +229,33 @@ check-levels:
 
 .PHONY: check-levels
 
-# SIGN-OFF OF EVERY LEVEL
-# Both levels from the RTL to GDS, their whole sign-off runs one after the
-# other, and the project's own checks. The checks on a level's layout run
-# ahead of its sign-off run, whose planted faults read their outputs.
+# SIGN-OFF OF RELEASE 2.1
+# Release 2.0 is built to GDS, ECO 2 is made on its routed partition, and
+# both ECO configurations' whole runs go one after the other with the
+# project's own checks. The checks on a level's layout run ahead of its
+# sign-off run, whose planted faults read their outputs.
+eco2_runs := vla_partition=$(BUILD)/signoff/vla_partition_eco2 vla_top=$(BUILD)/signoff/vla_top_eco2
+
 signoff:
+	@$(MAKE) --no-print-directory gds-partition gds-top
+	@$(MAKE) --no-print-directory eco2-partition eco2-equivalence eco2-equivalence-release-rtl \
+		eco2-check-floorplan-vla_partition eco2-scan-shift-partition
+	@$(MAKE) --no-print-directory signoff-partition-eco2
+	@$(MAKE) --no-print-directory eco2-top eco2-top-unchanged eco2-check-floorplan-vla_top eco2-scan-shift-top \
+		eco2-reset-4state
+	@$(MAKE) --no-print-directory signoff-top-eco2
+	@$(MAKE) --no-print-directory flat-timing FLAT_TOP=$(BUILD)/signoff/vla_top_eco2 \
+		FLAT_PARTITION=$(BUILD)/signoff/vla_partition_eco2
+	@$(MAKE) --no-print-directory check-levels memory-table level_runs='$(eco2_runs)' \
+		MEMORY_TABLE_DIR=$(BUILD)/memory_table_eco2
+
+# SIGN-OFF OF RELEASE 2.0
+# Release 2.0's own configurations and checks on the same build.
+signoff-release-2.0:
 	@$(MAKE) --no-print-directory gds-partition check-floorplan-vla_partition scan-shift-partition
 	@$(MAKE) --no-print-directory signoff-partition
 	@$(MAKE) --no-print-directory gds-top check-floorplan-vla_top scan-shift-top reset-4state
 	@$(MAKE) --no-print-directory signoff-top
 	@$(MAKE) --no-print-directory flat-timing check-levels memory-table
 
-.PHONY: signoff
+.PHONY: signoff signoff-release-2.0

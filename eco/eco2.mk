@@ -329,7 +329,7 @@ $(BUILD)/pictures/vla_partition_eco2_lane0.png: scripts/layout_picture.py FORCE
 	@$(PYTHON) scripts/layout_picture.py --gds $(eco2_partition)/vla_partition.gds --cell vla_partition \
 		--lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
 		--def $(eco2_partition)/final.def --mark-list $(eco2_partition)/reports/eco2.spares.txt --mark-lane 0 \
-		--layers M1,M2,M3 --window PICTURE_WINDOW --width 600 --report $(BUILD)/signoff/vla_partition_eco2/report.json --out $@
+		--layers M1,M2,M3 --window 48,34,94,86 --width 600 --report $(BUILD)/signoff/vla_partition_eco2/report.json --out $@
 
 doc/images/vla_partition_eco2_lane0.png: $(BUILD)/pictures/vla_partition_eco2_lane0.png
 	convert $< +dither -colors 64 -define png:exclude-chunks=date,time $@

@@ -2,14 +2,32 @@
 # Every view of a level is written from the routed database of this stage.
 HANDOFF_STAGE := 9_eco
 
-handoff_build := $(BUILD)/handoff
+# RELEASE
+# Release 2.1 hands off the databases and partition views of ECO 2, and
+# release 2.0 those that its own flow builds. Each has its own folder and is
+# compared with its own sign-off runs. Release 2.1 marks the spares that ECO
+# 2 used in the partition's spare list.
+HANDOFF_RELEASE ?= 2.1
+handoff_source_2.0 := $(BUILD)
+handoff_source_2.1 := $(BUILD)/eco2
+handoff_signoff_suffix_2.0 :=
+handoff_signoff_suffix_2.1 := _eco2
+handoff_used_spares_2.0 :=
+handoff_used_spares_2.1 := vla_partition=eco2=$(BUILD)/eco2/vla_partition/reports/eco2.spares.txt
+handoff_source := $(handoff_source_$(HANDOFF_RELEASE))
+ifeq ($(handoff_source),)
+$(error HANDOFF_RELEASE is 2.0 or 2.1, not $(HANDOFF_RELEASE))
+endif
+handoff_used_spares = $(patsubst $(1)=%,--used %,$(filter $(1)=%,$(handoff_used_spares_$(HANDOFF_RELEASE))))
+
+handoff_build := $(BUILD)/handoff-$(HANDOFF_RELEASE)
 handoff_levels := vla_partition vla_top
 handoff_corners := slow typical fast
 handoff_modes := func shift
 handoff_tolerance := 5
 HANDOFF_STA = sta -no_init -no_splash -threads $(THREADS) -exit
 
-handoff_database = $(BUILD)/$(1)/$(HANDOFF_STAGE).odb
+handoff_database = $(handoff_source)/$(1)/$(HANDOFF_STAGE).odb
 handoff_files = $(1).gds $(1).lef $(1).v $(1).pg.v \
 	$(foreach corner,$(handoff_corners),$(1)_$(corner).lib $(1)_$(corner).spef) \
 	$(foreach mode,$(handoff_modes),$(1).$(mode).sdc)
@@ -18,7 +36,7 @@ handoff_files = $(1).gds $(1).lef $(1).v $(1).pg.v \
 vla_partition_blocks :=
 vla_top_blocks := vla_partition
 handoff_block_views = $(foreach block,$($(1)_blocks),$(handoff_build)/$(block)/$(block))
-handoff_block_lefs = $(foreach block,$($(1)_blocks),$(BUILD)/$(block)/$(block).lef)
+handoff_block_lefs = $(foreach block,$($(1)_blocks),$(handoff_source)/$(block)/$(block).lef)
 
 # $(1) names the step, $(2) is its log and $(3) the command. The run time of
 # the step goes to times.tsv.
@@ -58,11 +76,12 @@ $(handoff_build)/%.gds.done: $(handoff_build)/%.layout scripts/gds_merge.py
 
 # SPARE CELLS
 # Each level's spares from its hand-off DEF, for a metal-only ECO at the SoC.
-# A level without spares, or a spare off its tie, fails the hand-off.
+# A level without spares, a free spare off its tie or a used one still on it
+# fails the hand-off.
 $(handoff_build)/%.spares: $(handoff_build)/%.layout scripts/spare_list.py
 	@echo "spare list of $*"
 	$(call handoff_run,$* spares,$(handoff_build)/logs/$*.spares.log,$(PYTHON) scripts/spare_list.py \
-		$(handoff_build)/$*/$*.def --out $(handoff_build)/$*/$*.spares.csv)
+		$(handoff_build)/$*/$*.def --out $(handoff_build)/$*/$*.spares.csv $(call handoff_used_spares,$*))
 	@cat $(handoff_build)/logs/$*.spares.log
 	@touch $@
 
@@ -187,7 +206,7 @@ $(handoff_build)/%.comparison: $(handoff_build)/%.readback scripts/handoff_ports
 # Each level's hand-off SPEF must carry the parasitics of the level's last
 # whole sign-off run, and the top's model must give the same figures as that
 # run's netlist and parasitics. This target stands outside make handoff.
-handoff_signoff_run = $(BUILD)/signoff/$(1)
+handoff_signoff_run = $(BUILD)/signoff/$(1)$(handoff_signoff_suffix_$(HANDOFF_RELEASE))
 HANDOFF_SIGNOFF ?= $(call handoff_signoff_run,vla_top)
 handoff_signoff_runs := vla_partition=$(call handoff_signoff_run,vla_partition) vla_top=$(HANDOFF_SIGNOFF)
 signoff_spef_slow := SS
