@@ -161,7 +161,9 @@ Views
 -----
 
 ``make handoff`` builds the views of each level from its final routed database into
-``build/handoff/<level>``. The partition's views are those that the top reads.
+``build/handoff-<release>/<level>``, release 2.1 unless ``HANDOFF_RELEASE=2.0`` is given. Release
+2.1's views are those of ECO 2's partition and of release 2.0's top. The partition's views are
+those that the top reads.
 
 ============  ================================  ===================================================
 View          Files                             Notes
@@ -240,10 +242,11 @@ Kind       Cell                  Count
 =========  ====================  =====
 
 ``make handoff`` writes each level's list next to its views, as
-``build/handoff/<level>/<level>.spares.csv``. It has one row a spare, with the instance,
+``build/handoff-<release>/<level>/<level>.spares.csv``. It has one row a spare, with the instance,
 its group and kind, the cell, the lower-left corner in um in the level's own frame, the
-orientation and the tie net. The list is made from the level's final DEF, and the step fails if
-the level has no spares or a spare has a pin off its tie.
+orientation, the tie net and its use: ``free``, or the ECO, lane and role of a spare that an ECO
+used. The list is made from the level's final DEF, and the step fails if the level has no spares,
+a free spare has a pin off its tie or a used spare still has one on it.
 
 Finding a spare
 ~~~~~~~~~~~~~~~
@@ -279,12 +282,34 @@ A fix with a spare is made as follows:
 An unused input stays on the tie only where low is its non-controlling value, as on an OR, NOR,
 XOR or one pair of the AO22x1. On an AND or NAND an unused input goes to the group's TIEHIx1 or is
 joined to a used one, because a low input fixes the output. A kind that a group lacks can be built
-from the others through De Morgan's rules with the group's inverters. Once used, a spare is renamed ``eco<n>_`` in place of ``spare_``, so that ``get_cells spare_*``,
-the floorplan check and the spare list keep to the free ones.
+from the others through De Morgan's rules with the group's inverters. A used spare keeps its name,
+because a frozen check that matches cells by name reads a renamed one as removed and added, so
+``get_cells spare_*`` still finds it. The spare list's ``use`` column and the ECO's own list tell
+the used ones from the free ones.
 
 Every copy of the partition is the same layout, which the top's GDS places four times. A fix made
 with a partition's spares therefore lands in all four copies, unless the chip gives that copy a
 layout of its own.
+
+Release 2.1 and ECO 2
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 is release 2.0 with ECO 2, made in the partition's metal layers alone: ALU code 15
+(absdiff) saturates to 0x7FFF where the distance exceeds 32767 (Dillweed-VLA interface, ALU). For
+the SoC nothing else changes:
+
+* The partition's and the top's outlines, pins, pin order, cells, placement and clock tree are
+  release 2.0's. The top's layout is release 2.0's byte for byte, and only the partition's GDS
+  and wiring change. The partition's abstract equals release 2.0's pin by pin.
+* Every port keeps its function and timing budget, and the latencies and throughput are
+  unchanged. The Liberty models are written again from the ECO'd partition.
+* The fix loads the saturated value through the scan multiplexer of each lane's ALU result
+  register. In shift mode the chains, their order and their length are release 2.0's, so scan
+  patterns for release 2.0 shift as before. A pattern set that captures with ``scan_en`` low sees
+  the new function, and ATPG must be rerun on release 2.1's netlist.
+* ECO 2 uses 232 of the partition's 572 spares, and 340 stay free (the specification, ECO 2). The
+  top's 352 spares are all free. The hand-off spare list marks each used spare with its lane and
+  role.
 
 The spare flop
 ~~~~~~~~~~~~~~

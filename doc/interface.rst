@@ -149,8 +149,8 @@ ALU
 ~~~
 
 The ALU triggers on ``alu_op`` and computes from operand registers A and B after the bundle's
-moves. Arithmetic is 16-bit two's complement and wraps, except abs, which saturates. Shift amounts
-are B[3:0].
+moves. Arithmetic is 16-bit two's complement and wraps, except abs and absdiff, which saturate.
+Shift amounts are B[3:0].
 
 ======  =========  ==============================================  =====
 Code    Name       Result                                          Flag
@@ -170,7 +170,7 @@ Code    Name       Result                                          Flag
 12      lt         1 if A < B signed, else 0                       yes
 13      eq         1 if A = B, else 0                              yes
 14      ltu        1 if A < B unsigned, else 0                     yes
-15      absdiff    \|A - B\| on 17-bit signed difference, low 16   no
+15      absdiff    \|A - B\|, saturating (0x7FFF above 32767)      no
 ======  =========  ==============================================  =====
 
 A compare (codes 12 to 14) writes 0 or 1 to the ALU result register and sets the lane's flag to
@@ -180,12 +180,29 @@ Abs saturates from release 1.1, where it was made as ECO 1, and in the RTL itsel
 2.0. In release 1.0, abs wraps, and abs of -32768 is 0x8000. Every other operand of abs, and every
 other code, gives the same result in every release, at the same bundle.
 
-================  =============  =============  ========================================
-Release           abs of -32768  abs of -32767  abs of any other A
-================  =============  =============  ========================================
-1.0               0x8000         0x7FFF         \|A\|
-1.1, 1.1.1, 2.0   0x7FFF         0x7FFF         \|A\|
-================  =============  =============  ========================================
+=====================  =============  =============  ========================================
+Release                abs of -32768  abs of -32767  abs of any other A
+=====================  =============  =============  ========================================
+1.0                    0x8000         0x7FFF         \|A\|
+1.1, 1.1.1, 2.0, 2.1   0x7FFF         0x7FFF         \|A\|
+=====================  =============  =============  ========================================
+
+Absdiff saturates from release 2.1, where it is made as ECO 2. Up to release 2.0 it gives the low
+16 bits of \|A - B\| taken on the 17-bit difference, so a distance above 32767 reads as a negative
+number. Every other absdiff result, and every other code, is the same in releases 2.0 and 2.1, at
+the same bundle (result at k+2) and with no flag.
+
+=======  =======  ===========  ===========  ===========
+A        B        \|A - B\|    Release 2.0  Release 2.1
+=======  =======  ===========  ===========  ===========
+32767    -32768   65535        0xFFFF       0x7FFF
+-32768   32767    65535        0xFFFF       0x7FFF
+0        -32768   32768        0x8000       0x7FFF
+-1       32767    32768        0x8000       0x7FFF
+100      -32667   32767        0x7FFF       0x7FFF
+100      -32666   32766        0x7FFE       0x7FFE
+32767    0        32767        0x7FFF       0x7FFF
+=======  =======  ===========  ===========  ===========
 
 MAC
 ~~~

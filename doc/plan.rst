@@ -213,6 +213,11 @@ routed partition, and from release 2.0 it is in the RTL itself, from which both 
 Every other operand of abs, every other code, the flag and the latency are the same in every
 release.
 
+Absdiff (code 15) saturates from release 2.1 in the same way and for the same reason: a distance
+above 32767 gives 0x7FFF, where release 2.0 gives the low 16 bits, which read as a negative
+number. Release 2.1 makes the change as ECO 2 in the metal layers of release 2.0's routed
+partition (ECO 2), with the RTL change as a patch beside release 2.0's RTL.
+
 Memory release
 --------------
 
@@ -462,8 +467,10 @@ Keeping spares
   Fill goes around them, since it is placed last.
 * Equivalence, sign-off and the own checks see the spares as logic with no path to a port or a
   register.
-* A metal-only ECO that uses a spare renames it ``eco<n>_`` in place of ``spare_``, so that the
-  floorplan check and the hand-off list count only the free ones.
+* A spare that a metal-only ECO uses keeps its name, because sign-off's frozen check matches cells
+  by name and reads a renamed spare as one removed and one added. The ECO writes the list of the
+  spares that it used, and the floorplan check and the hand-off spare list take that list, so
+  that they count the used spares apart from the free ones (see ECO 2).
 
 The floorplan check, which CI runs on the placed partition and ``make signoff`` on the placed
 partition and top, holds the design to this section: the count of each kind in each group, every
@@ -471,6 +478,170 @@ group's cells within 5 um of one another, every logic cell within reach, the ALU
 spares, every spare input on its group's tie, no spare output connected, no spare in a scan chain
 or on a clock net, and every spare ``FIRM``. ``make handoff`` lists each level's spares from its
 final DEF, with kind, place and tie net, for an ECO at the SoC.
+
+ECO 2: saturating absdiff
+-------------------------
+
+Release 2.1 makes absdiff (ALU code 15) saturate like abs: a distance above 32767 gives 0x7FFF
+(Dillweed-VLA interface, ALU). It is made in the metal layers alone, on release 2.0's routed
+partition, from the spares that release 2.0 placed. No cell is added, removed, moved or resized,
+and every net that the fix does not touch keeps its wires. The four partition copies share one
+layout, so the fix is made once for the partition's four lanes, and every lane of the array
+gets it.
+
+Timing at the result register
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0's routed partition has, at the slow corner on its own extraction, this worst setup
+slack into each lane's ALU result register (the ECO stage's first session, which prints it):
+
+=====  ==================================  ==================================
+Lane   Worst setup slack into D, release   Worst setup slack into D, release
+       2.0                                 2.1 (after ECO 2)
+=====  ==================================  ==================================
+0      91.8 ps                             71.5 ps
+1      45.9 ps                             26.7 ps
+2      48.3 ps                             34.3 ps
+3      99.5 ps                             63.3 ps
+=====  ==================================  ==================================
+
+The result's own bits come at the end of the ALU's carry chain. A fix that sets a bit from the
+result's bit 15 adds two gates and a 15-pin net to a path with 46 ps of slack in lane 1, which no
+arrangement of spares meets (see Design of the fix), so the saturation is taken from earlier
+signals and does not pass through the register's data inputs.
+
+Logic of one lane
+~~~~~~~~~~~~~~~~~
+
+The result register loads only on an advance edge (``t1_valid``) out of reset with a non-zero
+opcode, and absdiff saturates exactly when the operands' signs differ and the low 15 bits compare
+so that the distance reaches 32768:
+
+.. code-block:: text
+
+   sat = t & ((!a15 & b15 & a[14:0] >= b[14:0]) | (a15 & !b15 & b[14:0] >= a[14:0]))
+   t   = (opcode == 15) & !reset & t1_valid
+
+Each comparison is the carry into bit 15 of one of the ALU's two subtractors (A - B and B - A),
+c15 = g14 | p14 & c14, which the fix takes one bit ahead from the carry into bit 14 and the
+operands' bits 14 (for A - B, g14 = a14 & !b14 and p14 = a14 | !b14). ``eco/eco2/find_carries.py``
+finds these carries and the ALU's own decode of opcode 15 on release 2.0's netlist by simulating
+each lane's cone with random operands. The carry into bit 14 arrives about 65 ps ahead of the
+carry into bit 15 and 170 ps ahead of the result's bit 15.
+
+The value reaches the register through the scan multiplexer of its flops (SDFHx1 loads SI when SE
+is high). The 16 SE pins leave the scan-enable tree for ``se = sat | scan_en``, and the SI pins
+take the chain's bit or a constant:
+
+.. code-block:: text
+
+   SE    = u_ab | u_ba | e                        NOR3 and INV, per group A and B
+   u     = t & x & p14 & c14                      NOR2 (inverse carry) or AND2 (true carry)
+   e     = t & x_ab & g14_ab | t & x_ba & g14_ba | scan_en
+   SIi'  = SIi | !scan_en      (bits 14 to 0)     OR2, or NOR2 and INV
+   SI15' = SI15 & scan_en                          AND2, AND4, or NAND2 and INV
+
+In functional mode ``scan_en`` is low, so a saturating bundle loads 0x7FFF through SI and every
+other bundle loads D as before. In shift mode ``scan_en`` is high, SE is high and SI carries the
+chain exactly as in release 2.0, so the chains, their order and the shift timing are unchanged.
+No data input of the register gets a gate. Only the carries' path to the SE pins is late: the
+carry's gate, a NOR3 and an inverter, with each of four inverters driving four SE pins.
+
+Spares
+~~~~~~
+
+The late gates take the lane's result group (A) and ALU group (B), the groups nearest to the
+carries' drivers. Every other gate is early and takes the nearest group with a free gate of its
+kind. Three rules keep the fix off release 2.0's own paths:
+
+* An early gate goes to the group nearest to the driver of its first input, so a chain of early
+  gates stays together.
+* A net of the ALU that the decode reads (opcode 15, the operands' bits) is buffered once in the
+  group nearest to its driver where a buffer is free within 10 um, so that the decode's wires stay
+  off the ALU.
+* A chain's previous flop most often drives logic too, and its net runs to the new SI gate in
+  place of the scan input, so that gate takes the group with the shortest detour from the flop to
+  the scan input. A detour over 40 um gets a buffer near the flop first, where one is free. Nets
+  with six pins or more choose first and ahead of the early gates, the others after them, tighter
+  nets first.
+
+Groups farther than a lane's own are used because the lanes' groups do not hold the fix: a lane
+takes 55 to 62 gates, and its two ALU groups hold 44 with their ties. Each group has one TIEHIx1
+for inputs that a gate must hold high, and each group that sets scan inputs inverts ``scan_en``
+once from the scan-enable net of its nearest flop. The AO22 is not used: with one net on two of
+its pins, the router left spacing markers between its pins in every call.
+
+ECO 2's stage (make, run in the ECO 2 record) gives, for each lane:
+
+=====  ======  ====================================================  ==========================
+Lane   Spares  Groups (spares used)                                  Longest new wire
+=====  ======  ====================================================  ==========================
+0      55      lane0_result 17, lane0_alu 11, lane0_mac 7,           59.3 um (a scan input)
+               lane1_alu 6, lane1_result 4, reach4 4, reach1 3,
+               port3 3
+1      62      lane1_result 13, lane1_alu 11, reach4 7, reach1 5,    61.2 um (x_ba, early)
+               lane3_alu 4, reach2 4, port2 4, lane3_result 3,
+               lane1_mac 3, lane0_alu 2, lane3_cordic 2,
+               lane0_mac 2, port3 2
+2      57      lane2_alu 17, lane2_result 16, lane1_cordic 9,        52.4 um (x_ba, early)
+               lane0_cordic 5, lane2_cordic 5, lane2_mac 3,
+               lane3_cordic 1, reach1 1
+3      58      lane3_result 16, lane3_alu 13, lane3_cordic 10,       78.6 um (a14, early)
+               port3 5, lane0_mac 4, local_mem1 4, reach4 2,
+               lane1_result 1, lane1_alu 1, lane1_mac 1, reach1 1
+=====  ======  ====================================================  ==========================
+
+The shared gates (the one NOR2 of reset and stall, the ties, the ``scan_en`` inverters and the
+buffers) are counted with the lane that took them first. In all, ECO 2 uses 232 of the
+partition's 572 spares and routes 380 nets: 232 new nets, each driven by a used spare, and 148
+nets of release 2.0 whose pins change, cut from a tie (the used groups' tie nets) or from logic
+(the 64 scan inputs' chain nets, the scan-enable tree's nets that lose the result registers' SE
+pins, the carries, the decode's inputs, and the reset and stall copies). The longest new wire is
+107.5 um, a scan input's, which is timed in shift only. The goal for the frozen figure
+``nets_rerouted`` is 400: every used spare's output (at most 240 for the four lanes, 60 a lane)
+and at most 160 nets of the start database (40 a lane: 16 chain nets, up to 8 scan-enable nets,
+2 carries, up to 6 decode inputs, and the tie nets of up to 8 groups).
+
+Lanes 1 and 3 had exactly ECO 1's 15 bit-setting spares within 30 um of their result register in
+release 2.0. Of the 21 cells of each of their ALU groups besides the tie, ECO 2 uses 18 in
+``lane1_result``, 18 in ``lane1_alu``, 19 in ``lane3_result`` and 17 in ``lane3_alu``, with the
+neighbouring lanes' fixes counted. The floorplan check still counts ECO 1's kinds there, because
+it counts the base layers' spares, and it notes the free ones at each result register, which are
+what a third fix there can use. In the whole partition 340 spares stay free:
+
+======  =====  ======  =====
+Kind    Free   Kind    Free
+======  =====  ======  =====
+tiehi   6      xor2    19
+inv     24     ao22    26
+buf2    37     nand3   22
+buf4    23     nor3    18
+nand2   15     and4    31
+nor2    29     dff     26
+and2    13     tie     26
+or2     25
+======  =====  ======  =====
+
+The top is not changed by ECO 2.
+
+Names and checks
+~~~~~~~~~~~~~~~~
+
+The used spares keep their ``spare_`` names, because sign-off's frozen check matches cells by
+name: a trial with one spare renamed in release 2.0's DEF failed its ``placement`` item with
+``spare_lane0_result_or2_1 (removed)``. New nets are named ``eco2_lane<n>_<signal>`` and
+``eco2_<group>_<signal>``. The ECO stage writes its list of used spares (lane, role, spare, group
+and kind). The floorplan check of the ECO'd partition counts every spare of the base layers
+against the group table, holds every free spare on its tie with its output open and every used
+spare off its tie on every pin with its output loaded, and keeps both kinds off clock nets. The
+hand-off spare list marks each used spare with its ECO, lane and role.
+
+The ECO is a scripted stage (``eco/eco2/partition.tcl``) on release 2.0's routed partition: the
+spares' new connections and a netlist of them, proved equal to the patched RTL before any wire
+is laid; the changed nets routed in a scratch session that holds every other net as special
+wiring (``eco/eco2/route_held.tcl``); their wiring spliced into the patched DEF; and the last
+session's check, extraction and timing at both corners, which writes the database, the DEF and,
+by make, the GDS and the partition's views.
 
 Sizes
 -----
