@@ -281,7 +281,9 @@ A fix with a spare is made as follows:
 
 An unused input stays on the tie only where low is its non-controlling value, as on an OR, NOR,
 XOR or one pair of the AO22x1. On an AND or NAND an unused input goes to the group's TIEHIx1 or is
-joined to a used one, because a low input fixes the output. A kind that a group lacks can be built
+joined to a used one, because a low input fixes the output. ECO 2 joins inputs and leaves the
+TIEHIx1 cells open, because a frozen check that compares netlists reads a tie whose output was open
+as a cell added. A kind that a group lacks can be built
 from the others through De Morgan's rules with the group's inverters. A used spare keeps its name,
 because a frozen check that matches cells by name reads a renamed one as removed and added, so
 ``get_cells spare_*`` still finds it. The spare list's ``use`` column and the ECO's own list tell

@@ -566,10 +566,13 @@ kind. Three rules keep the fix off release 2.0's own paths:
   nets first.
 
 Groups farther than a lane's own are used because the lanes' groups do not hold the fix: a lane
-takes 55 to 62 gates, and its two ALU groups hold 44 with their ties. Each group has one TIEHIx1
-for inputs that a gate must hold high, and each group that sets scan inputs inverts ``scan_en``
-once from the scan-enable net of its nearest flop. The AO22 is not used: with one net on two of
-its pins, the router left spacing markers between its pins in every call.
+takes @@LANE_RANGE@@ gates, and its two ALU groups hold 42 besides their ties. Each group that
+sets scan inputs inverts ``scan_en`` once from the scan-enable net of its nearest flop. An AND2
+that a group lacks is an AND4 with its inputs joined in pairs, and an inverter that it lacks a
+NAND2 or NOR2 with its inputs joined. The TIEHIx1 is not used: sign-off's frozen figures read a
+tie whose output was open in the start layout as a cell added (20 in a trial that used them),
+though its placement and base-layer items pass. The AO22 is not used either: with one net on two
+of its pins, the router left spacing markers between its pins in every call.
 
 ECO 2's stage (make, run in the ECO 2 record) gives, for each lane:
 
@@ -591,8 +594,8 @@ Lane   Spares  Groups (spares used)                                  Longest new
                lane1_result 1, lane1_alu 1, lane1_mac 1, reach1 1
 =====  ======  ====================================================  ==========================
 
-The shared gates (the one NOR2 of reset and stall, the ties, the ``scan_en`` inverters and the
-buffers) are counted with the lane that took them first. In all, ECO 2 uses 232 of the
+The shared gates (the one NOR2 of reset and stall, the ``scan_en`` inverters and the buffers) are
+counted with the lane that took them first. In all, ECO 2 uses 232 of the
 partition's 572 spares and routes 380 nets: 232 new nets, each driven by a used spare, and 148
 nets of release 2.0 whose pins change, cut from a tie (the used groups' tie nets) or from logic
 (the 64 scan inputs' chain nets, the scan-enable tree's nets that lose the result registers' SE

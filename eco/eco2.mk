@@ -80,6 +80,7 @@ $(eco2_partition)/9_eco_open.def: $(eco2_partition)/eco.stamp
 	@grep -h '^eco2: lane [0-9] fixed\|^eco2: [0-9]* spares' $(@D)/logs/eco2.log
 
 $(eco2_partition)/eco2.v: $(eco2_partition)/9_eco_open.def
+	@test -s $@ || { echo "no netlist $@ from the ECO stage"; exit 1; }
 
 $(eco2_partition)/open_equivalence.pass: private vla_partition_files = $(call eco2_files,$(partition_rtl))
 $(eco2_partition)/open_equivalence.pass: $(ECO2)/%/open_equivalence.pass: $(ECO2)/%/eco2.v $(ECO2)/%/synth.v
@@ -207,7 +208,7 @@ eco2_used_spares_vla_top :=
 eco2_layouts := vla_partition=$(eco2_partition)/final.def vla_top=$(eco2_top)/final.def
 
 $(foreach layout,$(eco2_layouts),eco2-check-floorplan-$(word 1,$(subst =, ,$(layout)))): eco2-check-floorplan-%: \
-		$(eco2_partition)/final.def $(eco2_top)/final.def scripts/check_floorplan.tcl
+		$(ECO2)/%/final.def scripts/check_floorplan.tcl
 	@echo "floorplan check of $*, ECO 2"
 	@mkdir -p $(ECO2)/$*/logs
 	@LEVEL=$* DEF=$(ECO2)/$*/final.def $(eco2_used_spares_$*) \

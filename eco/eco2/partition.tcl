@@ -285,23 +285,14 @@ proc driver_point {net} {
     error "eco2: net [$net getName] has no driver"
 }
 
-set tiehi_of [dict create]
-proc high_net {lane group} {
-    if {![dict exists $::tiehi_of $group]} {
-        set net [add_net eco2_${group}_high]
-        use_spare $lane high $group tiehi [list H $net]
-        dict set ::tiehi_of $group $net
-    }
-    dict get $::tiehi_of $group
-}
 
 # An early gate, from the group with one free that is nearest to the driver
 # of its first driven input, so that a chain of early gates stays together.
-# HIGH is the group's high tie and SCAN_N its own !scan_en.
+# SCAN_N is the group's own !scan_en.
 proc early_gate {lane role kind connections} {
     set point [dict get $::lane_point $lane]
     foreach {pin net} $connections {
-        if {$pin ne "Y" && $net ni {HIGH SCAN_N}} {
+        if {$pin ne "Y" && $net ne "SCAN_N"} {
             set driven 0
             foreach iterm [$net getITerms] {
                 if {[$iterm isOutputSignal]} {
@@ -316,13 +307,13 @@ proc early_gate {lane role kind connections} {
     }
     set group [nearest_group $point $::all_groups [list $kind]]
 
-    # An AND2 can be an AND4 with two inputs high.
+    # An AND2 can be an AND4 with its inputs joined in pairs.
     if {$kind eq "and2"} {
         set other [nearest_group $point $::all_groups and4]
         if {$other ne "" && ($group eq "" || [distance [group_point $other] $point] < [distance [group_point $group] $point])} {
             set group $other
             set kind and4
-            lappend connections C HIGH D HIGH
+            lappend connections C [dict get $connections A] D [dict get $connections B]
         }
     }
     if {$group eq ""} {
@@ -330,9 +321,8 @@ proc early_gate {lane role kind connections} {
     }
     set pins {}
     foreach {pin net} $connections {
-        switch -- $net {
-            HIGH { set net [high_net $lane $group] }
-            SCAN_N { set net [scan_n_of $lane $group] }
+        if {$net eq "SCAN_N"} {
+            set net [scan_n_of $lane $group]
         }
         lappend pins $pin $net
     }
@@ -363,8 +353,9 @@ proc tap {lane net reach} {
     dict get $::taps [$net getName]
 }
 
-# Each group that sets scan inputs inverts scan_en once, from the scan-enable
-# net of the nearest scan flop that the fix leaves on the tree.
+# Each group that sets scan inputs inverts scan_en once, with an INV or a
+# NAND2 with its inputs joined, from the scan-enable net of the nearest scan
+# flop that the fix leaves on the tree.
 set scan_n_nets [dict create]
 proc scan_enable_near {point} {
     set best {}
@@ -391,24 +382,23 @@ proc scan_n_of {lane group} {
         }
         set net [add_net eco2_${group}_scan_n]
         set scan_enable [scan_enable_near [group_point $group]]
-        set kind [expr {[llength [free_spares $group nand2]] > 0 ? "nand2" : "inv"}]
-        if {$kind eq "nand2"} {
-            use_spare $lane scan_n $group nand2 [list A $scan_enable B [high_net $lane $group] Y $net]
-        } else {
+        if {[llength [free_spares $group inv]] > 0} {
             use_spare $lane scan_n $group inv [list A $scan_enable Y $net]
+        } else {
+            use_spare $lane scan_n $group nand2 [list A $scan_enable B $scan_enable Y $net]
         }
         dict set ::scan_n_nets $group $net
     }
     dict get $::scan_n_nets $group
 }
 
-# An inverter from the nearest group to the net's driver with an INV, or
-# with an XOR2 or NAND2 whose other input is held high.
+# An inverter from the nearest group to the net's driver: an INV, or a
+# NAND2 or NOR2 with its inputs joined.
 proc early_inverter {lane role net inverse} {
     set point [driver_point $net]
     set choice {}
     set best inf
-    foreach kind {inv xor2 nand2} {
+    foreach kind {inv nand2 nor2} {
         set group [nearest_group $point $::all_groups [list $kind]]
         if {$group ne "" && [distance [group_point $group] $point] < $best} {
             set choice [list $group $kind]
@@ -422,7 +412,7 @@ proc early_inverter {lane role net inverse} {
     if {$kind eq "inv"} {
         use_spare $lane $role $group inv [list A $net Y $inverse]
     } else {
-        use_spare $lane $role $group $kind [list A $net B [high_net $lane $group] Y $inverse]
+        use_spare $lane $role $group $kind [list A $net B $net Y $inverse]
     }
 }
 
@@ -548,7 +538,7 @@ proc set_scan_input {entry} {
         foreach group $all_groups {
             set needs $kinds
             if {$bit != 15 && ![dict exists $scan_n_nets $group]} {
-                lappend needs [expr {[llength [free_spares $group nand2]] > 0 ? "nand2" : "inv"}]
+                lappend needs [expr {[llength [free_spares $group inv]] > 0 ? "inv" : "nand2"}]
             }
             if {[nearest_group $to [list $group] $needs] eq ""} {
                 continue
@@ -576,9 +566,8 @@ proc set_scan_input {entry} {
             use_spare $lane si$bit $group and2 [list A $chain B [scan_enable_near [group_point $group]] Y $patched]
         }
         and4 {
-            set high [high_net $lane $group]
-            use_spare $lane si$bit $group and4 [list A $chain B [scan_enable_near [group_point $group]] C $high D $high \
-                Y $patched]
+            set scan_enable [scan_enable_near [group_point $group]]
+            use_spare $lane si$bit $group and4 [list A $chain B $scan_enable C $chain D $scan_enable Y $patched]
         }
         nand2 {
             set inverse [add_net eco2_lane${lane}_si${bit}_n]
@@ -635,7 +624,7 @@ foreach lane {0 1 2 3} {
     set op15 [tap $lane [net_of $op15_name] 10000]
     if {$op15_polarity eq "inverse"} {
         set decode($lane,op15) [add_net ${name}_op15]
-        early_gate $lane op15 nand2 [list A $op15 B HIGH Y $decode($lane,op15)]
+        early_inverter $lane op15 $op15 $decode($lane,op15)
         set op15 $decode($lane,op15)
     }
     early_gate $lane t and2 [list A $op15 B $run Y $decode($lane,t)]
