@@ -550,6 +550,8 @@ foreach {clock ports} $scan_chains {
                     lappend flop [$term getInst]
                 }
             }
+            # A gate with the chain on two joined inputs reaches its flop twice.
+            set flop [lsort -unique $flop]
             if {[llength $flop] != 1 || [llength $members] > 10 * $target_chain_length} {
                 break
             }
