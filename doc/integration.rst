@@ -309,7 +309,7 @@ the SoC nothing else changes:
   register. In shift mode the chains, their order and their length are release 2.0's, so scan
   patterns for release 2.0 shift as before. A pattern set that captures with ``scan_en`` low sees
   the new function, and ATPG must be rerun on release 2.1's netlist.
-* ECO 2 uses 232 of the partition's 572 spares, and 340 stay free (the specification, ECO 2). The
+* ECO 2 uses 211 of the partition's 572 spares, and 361 stay free (the specification, ECO 2). The
   top's 352 spares are all free. The hand-off spare list marks each used spare with its lane and
   role.
 

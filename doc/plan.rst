@@ -501,8 +501,8 @@ Lane   Worst setup slack into D, release   Worst setup slack into D, release
 =====  ==================================  ==================================
 0      91.8 ps                             71.5 ps
 1      45.9 ps                             26.7 ps
-2      48.3 ps                             34.3 ps
-3      99.5 ps                             63.3 ps
+2      48.3 ps                             35.8 ps
+3      99.5 ps                             66.1 ps
 =====  ==================================  ==================================
 
 The result's own bits come at the end of the ALU's carry chain. A fix that sets a bit from the
@@ -566,7 +566,7 @@ kind. Three rules keep the fix off release 2.0's own paths:
   nets first.
 
 Groups farther than a lane's own are used because the lanes' groups do not hold the fix: a lane
-takes @@LANE_RANGE@@ gates, and its two ALU groups hold 42 besides their ties. Each group that
+takes 50 to 57 gates, and its two ALU groups hold 42 besides their ties. Each group that
 sets scan inputs inverts ``scan_en`` once from the scan-enable net of its nearest flop. An AND2
 that a group lacks is an AND4 with its inputs joined in pairs, and an inverter that it lacks a
 NAND2 or NOR2 with its inputs joined. The TIEHIx1 is not used: sign-off's frozen figures read a
@@ -574,55 +574,56 @@ tie whose output was open in the start layout as a cell added (20 in a trial tha
 though its placement and base-layer items pass. The AO22 is not used either: with one net on two
 of its pins, the router left spacing markers between its pins in every call.
 
-ECO 2's stage (make, run in the ECO 2 record) gives, for each lane:
+ECO 2's stage (the ECO 2 record, working build) gives, for each lane:
 
 =====  ======  ====================================================  ==========================
 Lane   Spares  Groups (spares used)                                  Longest new wire
 =====  ======  ====================================================  ==========================
-0      55      lane0_result 17, lane0_alu 11, lane0_mac 7,           59.3 um (a scan input)
-               lane1_alu 6, lane1_result 4, reach4 4, reach1 3,
-               port3 3
-1      62      lane1_result 13, lane1_alu 11, reach4 7, reach1 5,    61.2 um (x_ba, early)
-               lane3_alu 4, reach2 4, port2 4, lane3_result 3,
-               lane1_mac 3, lane0_alu 2, lane3_cordic 2,
-               lane0_mac 2, port3 2
-2      57      lane2_alu 17, lane2_result 16, lane1_cordic 9,        52.4 um (x_ba, early)
-               lane0_cordic 5, lane2_cordic 5, lane2_mac 3,
+0      51      lane0_result 15, lane0_alu 11, lane1_alu 6,           56.8 um (a scan input)
+               lane0_mac 6, lane1_result 4, port3 4, reach1 2,
+               reach4 2, port2 1
+1      57      lane1_result 11, lane1_alu 9, reach4 7, port2 5,      62.6 um (p14_ab, early)
+               lane3_alu 4, lane3_result 4, reach2 4, lane0_alu 3,
+               lane3_cordic 3, reach1 3, port3 2, lane1_mac 2
+2      50      lane2_alu 15, lane2_result 13, lane0_cordic 6,        52.4 um (tx_ba, early)
+               lane1_cordic 6, lane2_cordic 5, lane2_mac 3,
                lane3_cordic 1, reach1 1
-3      58      lane3_result 16, lane3_alu 13, lane3_cordic 10,       78.6 um (a14, early)
-               port3 5, lane0_mac 4, local_mem1 4, reach4 2,
-               lane1_result 1, lane1_alu 1, lane1_mac 1, reach1 1
+3      53      lane3_result 13, lane3_alu 12, lane3_cordic 8,        87.2 um (x_ab, early)
+               reach3 8, reach4 3, local_mem0 3, local_mem1 2,
+               lane1_result 1, lane1_alu 1, lane2_result 1,
+               reach1 1
 =====  ======  ====================================================  ==========================
 
 The shared gates (the one NOR2 of reset and stall, the ``scan_en`` inverters and the buffers) are
-counted with the lane that took them first. In all, ECO 2 uses 232 of the
-partition's 572 spares and routes 380 nets: 232 new nets, each driven by a used spare, and 148
+counted with the lane that took them first. In all, ECO 2 uses 211 of the
+partition's 572 spares and routes 362 nets: 211 new nets, each driven by a used spare, and 151
 nets of release 2.0 whose pins change, cut from a tie (the used groups' tie nets) or from logic
 (the 64 scan inputs' chain nets, the scan-enable tree's nets that lose the result registers' SE
 pins, the carries, the decode's inputs, and the reset and stall copies). The longest new wire is
-107.5 um, a scan input's, which is timed in shift only. The goal for the frozen figure
+107.0 um, a scan input's, which is timed in shift only. The goal for the frozen figure
 ``nets_rerouted`` is 400: every used spare's output (at most 240 for the four lanes, 60 a lane)
 and at most 160 nets of the start database (40 a lane: 16 chain nets, up to 8 scan-enable nets,
 2 carries, up to 6 decode inputs, and the tie nets of up to 8 groups).
 
 Lanes 1 and 3 had exactly ECO 1's 15 bit-setting spares within 30 um of their result register in
-release 2.0. Of the 21 cells of each of their ALU groups besides the tie, ECO 2 uses 18 in
-``lane1_result``, 18 in ``lane1_alu``, 19 in ``lane3_result`` and 17 in ``lane3_alu``, with the
-neighbouring lanes' fixes counted. The floorplan check still counts ECO 1's kinds there, because
+release 2.0. Of the 21 cells of each of their ALU groups besides the tie, ECO 2 uses 16 in
+``lane1_result``, 16 in ``lane1_alu``, 17 in ``lane3_result`` and 16 in ``lane3_alu``, with the
+neighbouring lanes' fixes counted. Within 30 um of the result registers of lanes 1 and 3, 6 cells
+that set a bit stay free, and none that clears one (12 and 9 at lanes 0 and 2). The floorplan check still counts ECO 1's kinds there, because
 it counts the base layers' spares, and it notes the free ones at each result register, which are
-what a third fix there can use. In the whole partition 340 spares stay free:
+what a third fix there can use. In the whole partition 361 spares stay free:
 
 ======  =====  ======  =====
 Kind    Free   Kind    Free
 ======  =====  ======  =====
-tiehi   6      xor2    19
-inv     24     ao22    26
-buf2    37     nand3   22
-buf4    23     nor3    18
-nand2   15     and4    31
-nor2    29     dff     26
+tiehi   26     xor2    26
+inv     15     ao22    26
+buf2    36     nand3   22
+buf4    22     nor3    18
+nand2   26     and4    31
+nor2    27     dff     26
 and2    13     tie     26
-or2     25
+or2     21
 ======  =====  ======  =====
 
 The top is not changed by ECO 2.
