@@ -19,21 +19,15 @@ monitor keep-out. The routed partition is in `doc/images/vla_partition_routed.pn
 
 ## Status
 
-**Release 2.0, tagged v2.0 on commit c29b0fb, is the block's second full-layer release.** ECO 1's saturating abs (ALU
-code 11 gives 0x7FFF for -32768) is now in the RTL, the model, the testbench and the cases, and
-both levels carry spare cells in their base layers, so that a later functional fix can be made in
-the metal layers alone: 26 groups of 22 cells in the partition and 16 at the top, placed by query
-on the units that a fix would touch, inputs tied low, outputs open, kept from repair, scan, the
-clock tree and fill (the specification's Spare cells section, reviewed in the design review's rows
-S1 to S9). The top's port buffers stand at their pins, so that its hand-off timing model agrees
-with its routed timing. In run W3 at commit 388e90c, from a clean checkout with an empty build
-folder, one `make signoff SIGNOFF_OPTIONS=--record` gives `SIGNOFF PASS vla_partition` (29 passed)
-and `SIGNOFF PASS vla_top` (30 passed) with every own check passed (flat timing in both modes at
-both corners, scan shift through all chains, the four-state reset, the floorplan and spare checks,
-the SLVT and IR-sum check, the memory table); the release bars then pass at both levels, one after
-the other (30 passed with record 21 of 21, and 31 passed with record 22 of 22), and `make handoff
-handoff-signoff-comparison` passes (SPEF equal to sign-off's, model within 2.0 ps). The records are
-in `runs/runs.rst` (Release 2.0, Release run W3).
+**Release 2.1, tagged v2.1, is release 2.0 with ECO 2: ALU code 15 (absdiff) saturates to
+0x7FFF where the distance exceeds 32767.** The fix is made in the partition's metal layers alone,
+on release 2.0's routed partition, from the spare cells that release 2.0 placed: 232 spares are
+reconnected and 380 nets routed, with every other net held, and no cell is added, removed, moved
+or resized. The saturated value is loaded through the scan multiplexer of each lane's ALU result
+register, from the ALU subtractors' carries, so that no data input of the register gets a gate
+(the specification's ECO 2 section). Release 2.0's RTL and scripts are unchanged, so make still
+rebuilds its databases; the RTL, model, bench and case changes are patches in `eco/eco2/` applied
+to a copy. The top's layout is release 2.0's byte for byte. @@RUN_X1@@
 
 **Releases.** The earlier ones rebuild from their own commits, since the head builds release 2.0 alone:
 
@@ -105,28 +99,32 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the model's self-test, the sign-off command's lock, design, bench, coverage and mutant
-checks on the top's bench, the lock and design checks of the partition, the partition's flow
-through placement with its floorplan check (spare cells included), the proof that the placed
-partition's netlist equals the RTL, and the early sign-off of both levels.
+checks on the top's bench, the lock and design checks of the partition, the same checks on ECO 2's
+patched copy (lock, design, bench, coverage and mutants at the top, lock, design and bench at the
+partition), the partition's flow with its floorplan check (spare cells included), the proof that
+the placed partition's netlist equals the RTL, and the early sign-off of both levels.
 
 Every deliverable rebuilds from a checkout:
 
 | Deliverable | Command | Result |
 | --- | --- | --- |
-| Netlists of both levels | `make synth` | `build/<level>/synth.v` |
-| Databases of both levels to GDS, through the post-route ECO stage | `make gds-partition views-partition gds-top` | `build/<level>/final.def`, `<level>.gds` |
-| Sign-off of both levels and every own check | `make signoff` | `build/signoff/<level>/`, `build/flat_timing/`, `build/memory_table/` |
-| Release bars | after `make signoff`: `signoff run signoff/<level>.toml --release -j 8 --out build/signoff/<level>.release`, one level after the other | `build/signoff/<level>.release/` |
-| Hand-off views and spare lists | `make handoff`, `make handoff-signoff-comparison` | `build/handoff/<level>/` |
+| Netlists of both levels (release 2.0's RTL) | `make synth` | `build/<level>/synth.v` |
+| Release 2.0's databases to GDS, through the post-route ECO stage | `make gds-partition views-partition gds-top` | `build/<level>/final.def`, `<level>.gds` |
+| ECO 2 on release 2.0's partition, and the top with its views | `make eco2-partition eco2-top` | `build/eco2/<level>/final.def`, `<level>.gds`, the partition's views and `reports/eco2.spares.txt` |
+| Sign-off of release 2.1 at both levels and every own check | `make signoff` | `build/signoff/<level>_eco2/`, `build/flat_timing/`, `build/memory_table_eco2/` |
+| Sign-off of release 2.0's own configurations on the same build | `make signoff-release-2.0` | `build/signoff/<level>/` |
+| Release bars | after `make signoff`: `signoff run signoff/<level>_eco2.toml --release -j 8 --out build/signoff/<level>_eco2.release`, one level after the other | `build/signoff/<level>_eco2.release/` |
+| Hand-off views and spare lists | `make handoff`, `make handoff-signoff-comparison` (release 2.1; `HANDOFF_RELEASE=2.0` for release 2.0) | `build/handoff-<release>/<level>/` |
+| ECO 2's benches on both RTLs | `make eco2-bench-patched-rtl`, `make eco2-bench-release-rtl` | |
 | Memory table | `make memory-table-doc` | the tables of `doc/memory_table.rst` |
-| Pictures | `make pictures` | `doc/images/<level>_routed.png` |
+| Pictures | `make pictures`, `make pictures-eco2` | `doc/images/` |
 | Reference model self-test | `python3 model/test_model.py` | |
-| Equivalence, synthesized and placed | `make equivalence`, `make equivalence-placed-partition` | |
+| Equivalence, synthesized and placed | `make equivalence`, `make equivalence-placed-partition`, `make eco2-equivalence` | |
 
-`make signoff` builds both levels from the RTL to GDS, runs the placement checks of each level
-ahead of its whole sign-off run, both runs one after the other, flat timing in both modes, the
-SLVT and IR-sum check and the memory table. It took 3,952 s in run W3 from an empty build folder, on 15 cores with `SIGNOFF_CORES=8`; the
-release bars then took 1,484 s (partition) and 1,800 s (top), and the hand-off 932 s beside them.
+`make signoff` builds release 2.0's levels from the RTL to GDS, makes ECO 2 on the routed
+partition and proves it, runs the ECO'd layouts' own checks ahead of each level's whole sign-off
+run, both runs one after the other, flat timing in both modes, the SLVT and IR-sum check and the
+memory table. @@TIMES@@
 
 Required tools: the machine's `signoff` command (the project's sign-off), the synthesis, layout,
 simulation and equivalence tools described in `tools/README.rst`, OpenROAD with its OpenSTA,
@@ -142,6 +140,7 @@ from `$FLOW_HOME/platforms/asap7`. `build/` may be a link to a cache folder.
 | `model/` | the reference model and the case generator |
 | `constraints/` | SDC of each level and mode |
 | `flow/` | the layout scripts, one per stage, the spare cells and the settings |
+| `eco/eco2/`, `eco/eco2.mk` | ECO 2: the RTL, model and bench patches, the ECO stage's scripts and its make rules |
 | `scripts/` | the project's own checks (floorplan and spares, scan shift, four-state reset, flat timing, levels, memory table), the hand-off checks, the spare list and the pictures |
 | `tools/` | everything that names the tools, with their versions |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
