@@ -323,17 +323,11 @@ eco2-top-unchanged: $(eco2_top)/final.def
 .PHONY: eco2-top-unchanged
 
 # PICTURE OF THE FIX
-# Lane 0's used spares outlined over M1 to M3 of the ECO'd partition, drawn
-# from the GDS that the ECO configuration's last whole sign-off run read.
-$(BUILD)/pictures/vla_partition_eco2_lane0.png: scripts/layout_picture.py FORCE
-	@mkdir -p $(@D)
-	@$(PYTHON) scripts/layout_picture.py --gds $(eco2_partition)/vla_partition.gds --cell vla_partition \
-		--lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-		--def $(eco2_partition)/final.def --mark-list $(eco2_partition)/reports/eco2.spares.txt --mark-lane 0 \
-		--layers M1,M2,M3 --window 48,34,94,86 --width 600 --report $(BUILD)/signoff/vla_partition_eco2/report.json --out $@
-
-doc/images/vla_partition_eco2_lane0.png: $(BUILD)/pictures/vla_partition_eco2_lane0.png
-	convert $< +dither -colors 64 -define png:exclude-chunks=date,time $@
+# Lane 0's used spares (white) and its result register (gold) with every wire
+# of the nets on those spares, by layer, drawn from the ECO'd partition's DEF.
+doc/images/vla_partition_eco2_lane0.png: scripts/eco_picture.py FORCE
+	@$(PYTHON) scripts/eco_picture.py --def $(eco2_partition)/final.def \
+		--spares $(eco2_partition)/reports/eco2.spares.txt --lane 0 --width 700 --out $@
 
 pictures-eco2: doc/images/vla_partition_eco2_lane0.png
 
