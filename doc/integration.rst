@@ -196,7 +196,8 @@ Spare list    ``<level>.spares.csv``            Every spare cell of the level (s
   the top's model agrees with its routed timing on sign-off's parasitics within 2.0 ps at every
   corner (``bundle_ready`` setup at the slow corner, where the model is pessimistic). It is
   optimistic on hold by at most 1.3 ps (``bundle_in``, slow corner). These figures are from
-  release 2.0's run W3 at commit 388e90c. Release 1.1's views agreed within 0.8 ps (run H2 on
+  release 2.0's run W3 at commit 388e90c, and release 2.1's run X2 at commit 3097def gives the
+  same. Release 1.1's views agreed within 0.8 ps (run H2 on
   release 1.0's databases); the views of release 1.0 itself (run V1) rest on the router's
   extraction and are optimistic on hold by up to 4.6 ps.
 * The models leave out the bounds on paths between ``core_clk`` and ``ring_clk``, so such paths

@@ -18,6 +18,25 @@ vla_partition,setup_slack_ns,0.010365
 vla_partition,synth_cells,24658
 vla_partition,timed_endpoints,17028
 vla_partition,wire_length_um,188116
+vla_partition-eco2,bench_bundles_per_cycle,1
+vla_partition-eco2,bench_cycles,5056
+vla_partition-eco2,bench_local_load_latency,5
+vla_partition-eco2,bench_results_per_cycle,4
+vla_partition-eco2,bench_shared_load_latency,5
+vla_partition-eco2,bench_shuffle_latency,5
+vla_partition-eco2,bench_shuffles_per_cycle,1
+vla_partition-eco2,cell_area_um2,4123.78
+vla_partition-eco2,core_area_um2,12511.6
+vla_partition-eco2,die_area_um2,12511.6
+vla_partition-eco2,excepted_endpoints,0
+vla_partition-eco2,exceptions,2
+vla_partition-eco2,hold_slack_ns,0.010828
+vla_partition-eco2,period_ns,1.111
+vla_partition-eco2,power_mw,24.3533
+vla_partition-eco2,setup_slack_ns,0.012727
+vla_partition-eco2,synth_cells,25142
+vla_partition-eco2,timed_endpoints,17028
+vla_partition-eco2,wire_length_um,192155
 vla_top,bench_bundles_per_cycle,1
 vla_top,bench_cycles,5056
 vla_top,bench_local_load_latency,5
@@ -38,3 +57,23 @@ vla_top,setup_slack_ns,0.115107
 vla_top,synth_cells,13108
 vla_top,timed_endpoints,16862
 vla_top,wire_length_um,277959
+vla_top-eco2,bench_bundles_per_cycle,1
+vla_top-eco2,bench_cycles,5056
+vla_top-eco2,bench_local_load_latency,5
+vla_top-eco2,bench_results_per_cycle,4
+vla_top-eco2,bench_shared_load_latency,5
+vla_top-eco2,bench_shuffle_latency,5
+vla_top-eco2,bench_shuffles_per_cycle,1
+vla_top-eco2,cell_area_um2,2788.25
+vla_top-eco2,core_area_um2,74660.1
+vla_top-eco2,die_area_um2,74660.1
+vla_top-eco2,excepted_endpoints,1574
+vla_top-eco2,exceptions,12
+vla_top-eco2,hold_slack_ns,0.011974
+vla_top-eco2,max_delays_ns,11.111
+vla_top-eco2,period_ns,1.111
+vla_top-eco2,power_mw,137.487
+vla_top-eco2,setup_slack_ns,0.115107
+vla_top-eco2,synth_cells,13108
+vla_top-eco2,timed_endpoints,16862
+vla_top-eco2,wire_length_um,277959
