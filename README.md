@@ -20,7 +20,7 @@ spares and wires in lane 0 in `doc/images/vla_partition_eco2_lane0.png`.
 
 ## Status
 
-**Release 2.1, tagged v2.1, is release 2.0 with ECO 2: ALU code 15 (absdiff) saturates to
+**Release 2.1, tagged v2.1 on commit 05f374c, is release 2.0 with ECO 2: ALU code 15 (absdiff) saturates to
 0x7FFF where the distance exceeds 32767.** The fix is made in the partition's metal layers alone,
 on release 2.0's routed partition, from the spare cells that release 2.0 placed: 232 spares are
 reconnected and 380 nets routed, with every other net held, and no cell is added, removed, moved
@@ -49,7 +49,7 @@ records are in `runs/runs.rst` (ECO 2: saturating absdiff, Release run X2).
 | 1.1 | v1.1 | e7dd198 (layout inputs of ebacaa5) | release 1.0 with ECO 1 (saturating abs) made as a patch on its routed partition | `git checkout e7dd198 && make signoff`; `make signoff-release-1.0` there runs release 1.0's configurations | V3: partition PASS, top OPEN on a frozen table that the top's configuration should not have had |
 | 1.1.1 | v1.1.1 | 27ae8b8 (layout inputs of c517e76) | release 1.1 with the top's ECO configuration signed off without a frozen table | `git checkout 27ae8b8 && make signoff`, then `signoff run signoff/<level>_eco1.toml --release` a level at a time | V4: both levels PASS, both release bars PASS |
 | 2.0 | v2.0 | c29b0fb, run W3's record (layout inputs of 388e90c) | ECO 1 in the RTL, spare cells at both levels, the top's port buffers at their pins | `git checkout v2.0 && make signoff`, then `signoff run signoff/<level>.toml --release -j 8 --out build/signoff/<level>.release` a level at a time, and `make handoff handoff-signoff-comparison` | W3: both levels PASS, both release bars PASS, hand-off comparison passed |
-| 2.1 | v2.1 | the commit that records run X2 (layout inputs of 3097def) | release 2.0 with ECO 2 (saturating absdiff) in the partition's metal layers, from its spares | `make signoff`, then `signoff run signoff/<level>_eco2.toml --release -j 8 --out build/signoff/<level>_eco2.release` a level at a time, and `make handoff handoff-signoff-comparison`; release 2.0 on the same build: `make signoff-release-2.0` and `make handoff HANDOFF_RELEASE=2.0` | X2: both levels PASS, both release bars PASS, hand-off comparison passed |
+| 2.1 | v2.1 | 05f374c, run X2's record (layout inputs of 3097def; only the picture target changed in `eco/eco2.mk` since) | release 2.0 with ECO 2 (saturating absdiff) in the partition's metal layers, from its spares | `make signoff`, then `signoff run signoff/<level>_eco2.toml --release -j 8 --out build/signoff/<level>_eco2.release` a level at a time, and `make handoff handoff-signoff-comparison`; release 2.0 on the same build: `make signoff-release-2.0` and `make handoff HANDOFF_RELEASE=2.0` | X2: both levels PASS, both release bars PASS, hand-off comparison passed |
 
 Tags are never moved. Each release's own README and `runs/runs.rst` give its figures. Runs W1 and
 W2 signed off an earlier layout of release 2.0 (commit c38f542), whose hand-off comparison failed
