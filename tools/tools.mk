@@ -86,6 +86,12 @@ $(foreach port,$(3),$(call remove_output,$(port),$(2)/in/net.v))
 @grep -h 'Verdict' $(2)/run.log > $@
 endef
 
+# A proof that must find a difference passes only on the checker's verdict of
+# one, read from its log $(1): a proof that gives no answer does not pass.
+define PROOF_FOUND_DIFFERENCE
+grep -h 'Verdict: NOT-EQUIVALENT' $(1)
+endef
+
 # An output port of the written netlist becomes a plain wire. The edit is
 # checked, so a change in the writer's layout stops the run.
 define remove_output
