@@ -27,7 +27,6 @@ include flow/flow.mk
 include flow/backend.mk
 include flow/handoff.mk
 include tools/own_checks.mk scripts/scan_shift.mk scripts/reset_4state.mk scripts/pictures.mk
-include eco/eco2.mk
 
 # CONTENT STAMPS
 # A stamp holds the checksums of a stage's inputs and its settings. It is
@@ -138,11 +137,11 @@ endef
 
 early-partition: $(BUILD)/vla_partition/6_place.odb
 	@echo "early sign-off of vla_partition"
-	$(call run_signoff,vla_partition,$(BUILD)/signoff/vla_partition.early,--early $(<:.odb=.def))
+	$(call run_signoff,vla_partition_1ghz,$(BUILD)/signoff/vla_partition_1ghz.early,--early $(<:.odb=.def))
 
 early-top: $(BUILD)/vla_top/synth.v $(partition_views)
 	@echo "early sign-off of vla_top"
-	$(call run_signoff,vla_top,$(BUILD)/signoff/vla_top.early,--early $< -D partition_views=$(BUILD)/vla_partition)
+	$(call run_signoff,vla_top_1ghz,$(BUILD)/signoff/vla_top_1ghz.early,--early $< -D partition_views=$(BUILD)/vla_partition)
 
 # CONTINUOUS INTEGRATION
 # The steps run in order and the first failure stops the run.
@@ -152,14 +151,10 @@ ci:
 	@$(PYTHON) model/test_model.py > $(BUILD)/model_test.log 2>&1 \
 		|| { tail -n 20 $(BUILD)/model_test.log; exit 1; }
 	@grep -E '^(Ran|OK|FAILED)' $(BUILD)/model_test.log
-	@echo "sign-off of vla_top: lock, design, bench, coverage, mutants"
-	$(call run_signoff,vla_top,$(BUILD)/signoff/vla_top.ci,--only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants)
-	@echo "sign-off of vla_partition: lock, design"
-	$(call run_signoff,vla_partition,$(BUILD)/signoff/vla_partition.ci,--only lock$(comma)design)
-	@echo "sign-off of ECO 2, patched copy: lock, design, bench, coverage, mutants"
-	@$(MAKE) --no-print-directory eco2-sources
-	$(call run_signoff,vla_top_eco2,$(BUILD)/signoff/vla_top_eco2.ci,--only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants)
-	$(call run_signoff,vla_partition_eco2,$(BUILD)/signoff/vla_partition_eco2.ci,--only lock$(comma)design$(comma)bench)
+	@echo "sign-off of vla_top-1ghz: lock, design, bench, coverage, mutants"
+	$(call run_signoff,vla_top_1ghz,$(BUILD)/signoff/vla_top_1ghz.ci,--only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants)
+	@echo "sign-off of vla_partition-1ghz: lock, design, bench, coverage, mutants"
+	$(call run_signoff,vla_partition_1ghz,$(BUILD)/signoff/vla_partition_1ghz.ci,--only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants)
 	@$(MAKE) --no-print-directory ci-partition
 	@head -n 3 $(BUILD)/vla_partition/reports/6_place.rpt
 	@$(MAKE) --no-print-directory check-floorplan-vla_partition
@@ -219,7 +214,7 @@ memory-table-doc: $(MEMORY_TABLE_DIR)/memory_table.rst
 # SLVT share of each level and the sum of the levels' IR drops, from their last
 # whole sign-off runs.
 # level_runs gives each level's run folder as LEVEL=FOLDER.
-level_runs := vla_partition=$(BUILD)/signoff/vla_partition vla_top=$(BUILD)/signoff/vla_top
+level_runs := vla_partition=$(BUILD)/signoff/vla_partition_1ghz vla_top=$(BUILD)/signoff/vla_top_1ghz
 level_run = $(word 2,$(subst =, ,$(filter $(1)=%,$(level_runs))))
 
 check-levels:
@@ -229,33 +224,58 @@ check-levels:
 
 .PHONY: check-levels
 
-# SIGN-OFF OF RELEASE 2.1
-# Release 2.0 is built to GDS, ECO 2 is made on its routed partition, and
-# both ECO configurations' whole runs go one after the other with the
-# project's own checks. The checks on a level's layout run ahead of its
-# sign-off run, whose planted faults read their outputs.
-eco2_runs := vla_partition=$(BUILD)/signoff/vla_partition_eco2 vla_top=$(BUILD)/signoff/vla_top_eco2
+# FOLD OF ECO 2
+# Release 3.0's partition netlist is proved equal to release 2.1's RTL, which
+# differs from the head's in the ALU alone, and proved to differ from release
+# 2.0's, whose ALU is release 2.1's with ECO 2's patch taken back. The second
+# proof is the first one's bad input, on which it must fail.
+FOLD := $(BUILD)/fold
+fold_alu_2_1 := fold/release_2_1/vla_alu.v
+fold_alu_2_0 := $(FOLD)/release_2_0/vla_alu.v
 
+$(fold_alu_2_0): $(fold_alu_2_1) fold/eco2_rtl.patch
+	@mkdir -p $(@D)
+	@patch --quiet -R -o - $(fold_alu_2_1) fold/eco2_rtl.patch > $@.new \
+		|| { rm -f $@.new; echo "ECO 2's patch does not come off release 2.1's ALU"; exit 1; }
+	@mv $@.new $@
+
+# $(1) is the release and $(2) its ALU. The proofs use the synthesis stages of
+# release 3.0's netlist, so they run in its folder.
+define fold_proof
+$(BUILD)/vla_partition/fold_$(1).stamp: $(BUILD)/vla_partition/synth.v $(2) FORCE
+	$$(call write_stamp,$$(EQUIVALENCE_SETTINGS) | $$(vla_partition_clocks),$$< $$(patsubst rtl/vla_alu.v,$(2),$$(vla_partition_files)) $$(EQUIVALENCE_INPUTS))
+
+$(BUILD)/vla_partition/fold_$(1).pass: private vla_partition_files = $$(patsubst rtl/vla_alu.v,$(2),$$(partition_rtl))
+$(BUILD)/vla_partition/fold_$(1).pass: $(BUILD)/%/fold_$(1).pass: $(BUILD)/%/fold_$(1).stamp $(2)
+	$$(call PROVE_EQUIVALENCE,$$(@D)/synth.v,$$(@D)/fold_$(1))
+endef
+
+$(eval $(call fold_proof,2.1,$(fold_alu_2_1)))
+$(eval $(call fold_proof,2.0,$(fold_alu_2_0)))
+
+equivalence-fold:
+	@$(MAKE) --no-print-directory $(BUILD)/vla_partition/fold_2.1.pass \
+		|| { echo "FAIL  release 3.0's partition is not proved equal to release 2.1's RTL"; exit 1; }
+	@echo "pass  release 3.0's partition equals release 2.1's RTL"
+	@rm -f $(BUILD)/vla_partition/fold_2.0.pass
+	@if $(MAKE) --no-print-directory $(BUILD)/vla_partition/fold_2.0.pass; then \
+		echo "FAIL  release 3.0's partition proved equal to release 2.0's RTL"; exit 1; fi
+	@$(call PROOF_FOUND_DIFFERENCE,$(BUILD)/vla_partition/fold_2.0/run.log) \
+		|| { echo "FAIL  no difference found between release 3.0's partition and release 2.0's RTL"; exit 1; }
+	@echo "pass  release 3.0's partition differs from release 2.0's RTL, as it must"
+
+.PHONY: equivalence-fold
+
+# SIGN-OFF OF RELEASE 3.0
+# Both levels are built to GDS. The checks on a level's layout run ahead of its
+# sign-off run, whose planted faults read their outputs, and the runs go one
+# after the other.
 signoff:
-	@$(MAKE) --no-print-directory gds-partition gds-top
-	@$(MAKE) --no-print-directory eco2-partition eco2-equivalence eco2-equivalence-release-rtl \
-		eco2-check-floorplan-vla_partition eco2-scan-shift-partition
-	@$(MAKE) --no-print-directory signoff-partition-eco2
-	@$(MAKE) --no-print-directory eco2-top eco2-top-unchanged eco2-check-floorplan-vla_top eco2-scan-shift-top \
-		eco2-reset-4state
-	@$(MAKE) --no-print-directory signoff-top-eco2
-	@$(MAKE) --no-print-directory flat-timing FLAT_TOP=$(BUILD)/signoff/vla_top_eco2 \
-		FLAT_PARTITION=$(BUILD)/signoff/vla_partition_eco2
-	@$(MAKE) --no-print-directory check-levels memory-table level_runs='$(eco2_runs)' \
-		MEMORY_TABLE_DIR=$(BUILD)/memory_table_eco2
-
-# SIGN-OFF OF RELEASE 2.0
-# Release 2.0's own configurations and checks on the same build.
-signoff-release-2.0:
-	@$(MAKE) --no-print-directory gds-partition check-floorplan-vla_partition scan-shift-partition
+	@$(MAKE) --no-print-directory gds-partition views-partition equivalence-fold check-floorplan-vla_partition \
+		scan-shift-partition
 	@$(MAKE) --no-print-directory signoff-partition
 	@$(MAKE) --no-print-directory gds-top check-floorplan-vla_top scan-shift-top reset-4state
 	@$(MAKE) --no-print-directory signoff-top
 	@$(MAKE) --no-print-directory flat-timing check-levels memory-table
 
-.PHONY: signoff signoff-release-2.0
+.PHONY: signoff

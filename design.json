@@ -25,8 +25,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 1.111,
-      "target_ns": 1.111
+      "period_ns": 1.000,
+      "target_ns": 1.000
     },
     {
       "port": "ring_clk",

@@ -1,5 +1,5 @@
 # CLOCKS
-create_clock -name core_clk -period 1111 [get_ports core_clk]
+create_clock -name core_clk -period 1000 [get_ports core_clk]
 set_clock_uncertainty -setup 33 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
@@ -26,35 +26,36 @@ set_load 5 [all_outputs]
 
 # PORT BUDGETS
 # Every port runs from a register on one side of the boundary to a register on
-# the other. The partition keeps 30% of the period on its side and the top's
-# wiring has 70%, so 778 ps lie outside.
+# the other. The partition keeps 35% of the period on its side and the top's
+# wiring has 65%, so 650 ps lie outside (the specification's Speed grade 1 GHz
+# section derives the split from the measured boundary paths).
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 # RESET
 # core_rst_n comes from the top's reset register and lands in an input register.
-set_input_delay {*}$outside -max 778 [get_ports core_rst_n]
+set_input_delay {*}$outside -max 650 [get_ports core_rst_n]
 set_input_delay {*}$outside -min 0 [get_ports core_rst_n]
 
 # BUNDLE
 set bundle_inputs [get_ports {bundle_valid bundle_lane[*]}]
-set_input_delay {*}$outside -max 778 $bundle_inputs
+set_input_delay {*}$outside -max 650 $bundle_inputs
 set_input_delay {*}$outside -min 0 $bundle_inputs
 
 # SHUFFLE
-set_input_delay {*}$outside -max 778 [get_ports {shuffle_in_data[*]}]
+set_input_delay {*}$outside -max 650 [get_ports {shuffle_in_data[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {shuffle_in_data[*]}]
-set_output_delay {*}$outside -max 778 [get_ports {shuffle_out_data[*]}]
+set_output_delay {*}$outside -max 650 [get_ports {shuffle_out_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {shuffle_out_data[*]}]
 
 # SHARED MEMORY
-set_input_delay {*}$outside -max 778 [get_ports {shared_in_data[*]}]
+set_input_delay {*}$outside -max 650 [get_ports {shared_in_data[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {shared_in_data[*]}]
-set_output_delay {*}$outside -max 778 [get_ports {shared_out_data[*]}]
+set_output_delay {*}$outside -max 650 [get_ports {shared_out_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {shared_out_data[*]}]
 
 # FLAGS
-set_output_delay {*}$outside -max 778 [get_ports {flag_out[*]}]
+set_output_delay {*}$outside -max 650 [get_ports {flag_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {flag_out[*]}]
 
 # CONFIGURATION
@@ -62,11 +63,11 @@ set_output_delay {*}$outside -min 0 [get_ports {flag_out[*]}]
 # land in registers that load on every edge. They keep the full port budget, so
 # no exception is needed.
 set config_inputs [get_ports {config_mac_shift[*] config_mac_saturate}]
-set_input_delay {*}$outside -max 778 $config_inputs
+set_input_delay {*}$outside -max 650 $config_inputs
 set_input_delay {*}$outside -min 0 $config_inputs
 
 # TEST
-set_input_delay {*}$outside -max 778 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max 650 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 778 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 650 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

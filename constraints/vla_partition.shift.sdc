@@ -26,34 +26,34 @@ set_load 5 [all_outputs]
 
 # PORT BUDGETS
 # The functional ports keep their budgets of the functional period. The chain
-# ends take the same 30% and 70% split of the shift period.
+# ends keep 30% of the shift period inside and 70% outside.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 # RESET
 # core_rst_n comes from the top's reset register and lands in an input register.
-set_input_delay {*}$outside -max 778 [get_ports core_rst_n]
+set_input_delay {*}$outside -max 650 [get_ports core_rst_n]
 set_input_delay {*}$outside -min 0 [get_ports core_rst_n]
 
 # BUNDLE
 set bundle_inputs [get_ports {bundle_valid bundle_lane[*]}]
-set_input_delay {*}$outside -max 778 $bundle_inputs
+set_input_delay {*}$outside -max 650 $bundle_inputs
 set_input_delay {*}$outside -min 0 $bundle_inputs
 
 # SHUFFLE
-set_input_delay {*}$outside -max 778 [get_ports {shuffle_in_data[*]}]
+set_input_delay {*}$outside -max 650 [get_ports {shuffle_in_data[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {shuffle_in_data[*]}]
-set_output_delay {*}$outside -max 778 [get_ports {shuffle_out_data[*]}]
+set_output_delay {*}$outside -max 650 [get_ports {shuffle_out_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {shuffle_out_data[*]}]
 
 # SHARED MEMORY
-set_input_delay {*}$outside -max 778 [get_ports {shared_in_data[*]}]
+set_input_delay {*}$outside -max 650 [get_ports {shared_in_data[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {shared_in_data[*]}]
-set_output_delay {*}$outside -max 778 [get_ports {shared_out_data[*]}]
+set_output_delay {*}$outside -max 650 [get_ports {shared_out_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {shared_out_data[*]}]
 
 # FLAGS
-set_output_delay {*}$outside -max 778 [get_ports {flag_out[*]}]
+set_output_delay {*}$outside -max 650 [get_ports {flag_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {flag_out[*]}]
 
 # CONFIGURATION
@@ -61,7 +61,7 @@ set_output_delay {*}$outside -min 0 [get_ports {flag_out[*]}]
 # land in registers that load on every edge. They keep the full port budget, so
 # no exception is needed.
 set config_inputs [get_ports {config_mac_shift[*] config_mac_saturate}]
-set_input_delay {*}$outside -max 778 $config_inputs
+set_input_delay {*}$outside -max 650 $config_inputs
 set_input_delay {*}$outside -min 0 $config_inputs
 
 # TEST

@@ -1,5 +1,5 @@
 # CLOCKS
-create_clock -name core_clk -period 1111 [get_ports core_clk]
+create_clock -name core_clk -period 1000 [get_ports core_clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 33 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -86,7 +86,7 @@ set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[39]}]
 # RESETS
 # The reset pins are asynchronous to both clocks and reach the clear pins of the
 # reset synchronizers. One core period bounds those wires.
-set_max_delay -ignore_clock_latency 1111 -from [get_ports {core_rst_n ring_rst_n}]
+set_max_delay -ignore_clock_latency 1000 -from [get_ports {core_rst_n ring_rst_n}]
 # Release is taken up again by the two synchronizer stages, so removal is not timed.
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
@@ -95,9 +95,9 @@ set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 # loads the held register two core edges after the toggle's first stage, so one
 # core period on every ring-to-core wire, toggle included, keeps the data ahead
 # of the toggle.
-set_max_delay -ignore_clock_latency 1111 -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency 1000 -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # Status crosses back the same way, with the same bound.
-set_max_delay -ignore_clock_latency 1111 -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay -ignore_clock_latency 1000 -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # Hold between the asynchronous clocks has no meaning at the synchronizers.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # Likewise in the status direction.

@@ -15,8 +15,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 1.111,
-      "target_ns": 1.111
+      "period_ns": 1.000,
+      "target_ns": 1.000
     }
   ],
   "reset": {

@@ -3,22 +3,13 @@
 HANDOFF_STAGE := 9_eco
 
 # RELEASE
-# Release 2.1 hands off the databases and partition views of ECO 2, and
-# release 2.0 those that its own flow builds. Each has its own folder and is
-# compared with its own sign-off runs. Release 2.1 marks the spares that ECO
-# 2 used in the partition's spare list.
-HANDOFF_RELEASE ?= 2.1
-handoff_source_2.0 := $(BUILD)
-handoff_source_2.1 := $(BUILD)/eco2
-handoff_signoff_suffix_2.0 :=
-handoff_signoff_suffix_2.1 := _eco2
-handoff_used_spares_2.0 :=
-handoff_used_spares_2.1 := vla_partition=eco2=$(BUILD)/eco2/vla_partition/reports/eco2.spares.txt
-handoff_source := $(handoff_source_$(HANDOFF_RELEASE))
-ifeq ($(handoff_source),)
-$(error HANDOFF_RELEASE is 2.0 or 2.1, not $(HANDOFF_RELEASE))
-endif
-handoff_used_spares = $(patsubst $(1)=%,--used %,$(filter $(1)=%,$(handoff_used_spares_$(HANDOFF_RELEASE))))
+# The head builds release 3.0, which hands off the databases and partition
+# views of its own flow and is compared with its own sign-off runs. Releases
+# 2.0 and 2.1 hand off from their own commits.
+HANDOFF_RELEASE := 3.0
+handoff_source := $(BUILD)
+handoff_signoff_suffix := _1ghz
+handoff_used_spares = 
 
 handoff_build := $(BUILD)/handoff-$(HANDOFF_RELEASE)
 handoff_levels := vla_partition vla_top
@@ -206,7 +197,7 @@ $(handoff_build)/%.comparison: $(handoff_build)/%.readback scripts/handoff_ports
 # Each level's hand-off SPEF must carry the parasitics of the level's last
 # whole sign-off run, and the top's model must give the same figures as that
 # run's netlist and parasitics. This target stands outside make handoff.
-handoff_signoff_run = $(BUILD)/signoff/$(1)$(handoff_signoff_suffix_$(HANDOFF_RELEASE))
+handoff_signoff_run = $(BUILD)/signoff/$(1)$(handoff_signoff_suffix)
 HANDOFF_SIGNOFF ?= $(call handoff_signoff_run,vla_top)
 handoff_signoff_runs := vla_partition=$(call handoff_signoff_run,vla_partition) vla_top=$(HANDOFF_SIGNOFF)
 signoff_spef_slow := SS

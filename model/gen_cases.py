@@ -880,9 +880,13 @@ def case_flags():
     index += 4
 
     # saturating abs, every edge value in every lane
-    abs_edges(case, index, out_rows)
+    absdiff_index = abs_edges(case, index, out_rows)
+
+    # saturating absdiff, every edge pair in every lane
+    absdiff_edges(case, absdiff_index, out_rows)
     lanes, words = run_case(case)
     check_abs_edges(lanes, words, index)
+    check_absdiff_edges(lanes, words, absdiff_index)
     return emit(case, lanes, words, simple_ring(case))
 
 
@@ -931,10 +935,82 @@ def abs_edges(case, index, out_rows):
 def check_abs_edges(lanes, words, first_bundle):
     """The beats sent from first_bundle on, against the typed-in table."""
     first_beat = (words[first_bundle] >> 128) & 0xFFFF
-    results = [data for data, _ in lanes.beats[first_beat:]]
     expected = [[ABS_EDGES[operand] for operand in row] for row in abs_edge_rows()]
     expected += [[ABS_EDGES[operand]] * model.LANES for operand in ABS_OPERANDS]
+    results = [data for data, _ in lanes.beats[first_beat:first_beat + len(expected)]]
     assert results == expected, "abs edge results differ from the table"
+
+
+# SATURATING ABSDIFF
+# |A - B| above 32767 is 0x7FFF from release 2.1, where release 2.0 gave the low 16 bits. The pairs
+# are (A, B), and the results are typed in, not taken from the model.
+ABSDIFF_EDGES = {
+    (0x7FFF, 0x8000): 0x7FFF,
+    (0x8000, 0x7FFF): 0x7FFF,
+    (0x0000, 0x8000): 0x7FFF,
+    (0xFFFF, 0x7FFF): 0x7FFF,
+    (0x0064, 0x8065): 0x7FFF,
+    (0x8065, 0x0064): 0x7FFF,
+    (0x7FFF, 0x0000): 0x7FFF,
+    (0x0064, 0x8066): 0x7FFE,
+}
+ABSDIFF_PAIRS = list(ABSDIFF_EDGES)
+
+
+def absdiff_edge_rows():
+    """Rows of pairs in which lane L takes every edge pair in turn."""
+    count = len(ABSDIFF_PAIRS)
+    lanes = range(model.LANES)
+    return [[ABSDIFF_PAIRS[(lane + row) % count] for lane in lanes] for row in range(count)]
+
+
+def absdiff_edges(case, index, out_rows):
+    """absdiff of each edge row pair from a tile, then of each edge pair from the immediate.
+
+    Both operands reach the ALU through the read ports, so that the triggers can come in consecutive
+    bundles. Each result is sent from bundle k+2, so a result that landed one bundle early or late
+    is sent in place of its neighbour's.
+    """
+    program = case.program
+    first_row = sum(len(beats) for beats, _, _ in case.tiles)
+    rows = absdiff_edge_rows()
+    count = len(rows)
+    case.tile([[a for a, _ in row] for row in rows] + [[b for _, b in row] for row in rows])
+
+    # A rows, then B rows, into the first registers
+    program[index].set("sm_op", SM_WAIT)
+    tile_rows = [first_row + position for position in range(2 * count)]
+    program[index + 1 + len(tile_rows)].set("sm_op", SM_RELEASE)
+    index = load_registers(program, index + 1, tile_rows, list(range(len(tile_rows))))
+    for position in range(count):
+        program.move(index + position, "alu_a", reg(position))
+        program.move(index + position, "alu_b", reg(count + position))
+        program[index + position].set("alu_op", model.ALU["absdiff"])
+        send_source(program, index + position + 2, SRC_ALU, out_rows())
+    index += count
+
+    # B into the registers after them, A from the immediate
+    for position, (_, operand) in enumerate(ABSDIFF_PAIRS):
+        program.write(index + position, 2 * count + position, SRC_IMM)
+        program.imm(index + position, operand)
+    index += count
+    for position, (operand, _) in enumerate(ABSDIFF_PAIRS):
+        program.move(index + position, "alu_a", SRC_IMM)
+        program.imm(index + position, operand)
+        program.move(index + position, "alu_b", reg(2 * count + position))
+        program[index + position].set("alu_op", model.ALU["absdiff"])
+        send_source(program, index + position + 2, SRC_ALU, out_rows(),
+                    last=int(position == count - 1))
+    return index + count + 4
+
+
+def check_absdiff_edges(lanes, words, first_bundle):
+    """The beats sent from first_bundle on, against the typed-in table."""
+    first_beat = (words[first_bundle] >> 128) & 0xFFFF
+    expected = [[ABSDIFF_EDGES[pair] for pair in row] for row in absdiff_edge_rows()]
+    expected += [[ABSDIFF_EDGES[pair]] * model.LANES for pair in ABSDIFF_PAIRS]
+    results = [data for data, _ in lanes.beats[first_beat:]]
+    assert results == expected, "absdiff edge results differ from the table"
 
 
 # CORDIC CORNERS

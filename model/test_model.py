@@ -77,13 +77,19 @@ class AluTest(unittest.TestCase):
         self.assertEqual(model.alu(9, 0xFFFF, 1), (0xFFFF, None))
         self.assertEqual(model.alu(10, 0xFFFF, 1), (1, None))
         self.assertEqual(model.alu(11, 0xFFFE, 0), (2, None))
-        self.assertEqual(model.alu(15, 0x8000, 0x7FFF), (0xFFFF, None))
-        self.assertEqual(model.alu(15, 0x7FFF, 0x8000), (0xFFFF, None))
+        self.assertEqual(model.alu(15, 0xFFFB, 3), (8, None))
+        self.assertEqual(model.alu(15, 0x0064, 0x8066), (0x7FFE, None))
 
     def test_abs_saturates(self):
         edges = {0x8000: 0x7FFF, 0x8001: 0x7FFF, 0x7FFF: 0x7FFF, 0x0000: 0x0000, 0xFFFF: 0x0001}
         for operand, result in edges.items():
             self.assertEqual(model.alu(11, operand, 0x8000), (result, None), f"abs of {operand:#06x}")
+
+    def test_absdiff_saturates(self):
+        edges = {(0x7FFF, 0x8000): 0x7FFF, (0x8000, 0x7FFF): 0x7FFF, (0x0000, 0x8000): 0x7FFF,
+                 (0xFFFF, 0x7FFF): 0x7FFF, (0x0064, 0x8065): 0x7FFF, (0x7FFF, 0x0000): 0x7FFF}
+        for (a, b), result in edges.items():
+            self.assertEqual(model.alu(15, a, b), (result, None), f"absdiff of {a:#06x} and {b:#06x}")
 
     def test_compares(self):
         self.assertEqual(model.alu(12, 0xFFFF, 0), (1, 1))

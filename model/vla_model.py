@@ -142,7 +142,8 @@ def alu(op, a, b):
         bit = int(a < b)
         return bit, bit
     if op == 15:
-        return abs(sa - sb) & MASK16, None
+        # absdiff saturates from release 2.1, so a distance above 32767 gives 0x7FFF
+        return min(abs(sa - sb), 0x7FFF), None
     raise ValueError("no ALU trigger")
 
 

@@ -43,6 +43,17 @@ module vla_alu (
   wire        [15:0] reverse_difference = operand_b - operand_a;
   wire        [15:0] negated_a = 16'd0 - operand_a;
   wire               most_negative = operand_a == 16'h8000;
+  wire        [15:0] distance = difference[16] ? reverse_difference : difference[15:0];
+
+  // The distance exceeds 32767 only where the signs differ, and then where
+  // the low bits of the non-negative operand are at least those of the other:
+  // with a >= 0 > b, a - b = a[14:0] - b[14:0] + 32768. The comparisons run
+  // beside the subtractors, so the saturation select is ready with them and
+  // not behind bit 15 of the distance.
+  wire               low_a_at_least_b = operand_a[14:0] >= operand_b[14:0];
+  wire               low_b_at_least_a = operand_b[14:0] >= operand_a[14:0];
+  wire               distance_saturates = (operand_b[15] & ~operand_a[15] & low_a_at_least_b)
+                                        | (operand_a[15] & ~operand_b[15] & low_b_at_least_a);
 
   wire less_signed = difference[16];
   wire less_unsigned = operand_a < operand_b;
@@ -67,7 +78,7 @@ module vla_alu (
       OP_LT:      value = {15'd0, less_signed};
       OP_EQ:      value = {15'd0, equal};
       OP_LTU:     value = {15'd0, less_unsigned};
-      OP_ABSDIFF: value = difference[16] ? reverse_difference : difference[15:0];
+      OP_ABSDIFF: value = distance_saturates ? 16'h7fff : distance;
       default:    value = 16'd0;
     endcase
   end

@@ -3,7 +3,7 @@
 
 module reset_4state_tb;
 
-  localparam real CORE_PERIOD = 1.111;
+  localparam real CORE_PERIOD = 1.000;
   localparam real RING_PERIOD = 10.0;
   localparam int  CORE_RESET_CYCLES = 16;
   localparam int  RING_RESET_CYCLES = 4;

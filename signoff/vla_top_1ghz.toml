@@ -1,20 +1,14 @@
-include = "signoff/vla_top.limits.toml"
-name = "vla_top-eco2"
-design = "eco/eco2/design.json"
+include = "signoff/vla_top_1ghz.limits.toml"
+name = "vla_top-1ghz"
+design = "design.json"
 
 [vars]
-partition_views = "build/eco2/vla_partition"
+partition_views = "build/vla_partition"
 
 [files]
 synth = "build/vla_top/synth.v"
-def = "build/eco2/vla_top/final.def"
-gds = "build/eco2/vla_top/vla_top.gds"
-
-# ECO 2 changes only the partition, so the top has no ECO of its own. This
-# run signs off release 2.0's top layout with the ECO'd partition's views and
-# GDS. The frozen table and the ECO's targets belong to the partition's ECO
-# configuration. The fault top_macro_moved below keeps the top's layout equal
-# to release 2.0's byte for byte, which is stricter than a frozen keep list.
+def = "build/vla_top/final.def"
+gds = "build/vla_top/vla_top.gds"
 
 [[mode]]
 name = "func"
@@ -26,7 +20,7 @@ sdc = ["constraints/vla_top.shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["build/eco2/src/tb/fakeram_256x64.v"]
+model = ["tb/fakeram_256x64.v"]
 
 [[macro]]
 name = "vla_partition"
@@ -146,7 +140,7 @@ sources.VSS = [
 [[fault]]
 name = "reset_sync_clear_open"
 patch = "tests/faults/reset_sync_clear_open.patch"
-command = "make eco2-reset-4state"
+command = "make reset-4state"
 says = "reset 4-state: FAIL"
 
 # This run empties its own report folder first, so the level checks read the
@@ -154,21 +148,13 @@ says = "reset 4-state: FAIL"
 # a copy of the project does not hold.
 [[fault]]
 name = "ir_drop_raised"
-build = "python3 tests/faults/raise_ir_drop.py build/signoff/vla_partition_eco2/report.json 3.2"
-command = "python3 scripts/check_levels.py --report vla_partition=build/signoff/vla_partition_eco2/report.json"
+build = "python3 tests/faults/raise_ir_drop.py build/signoff/vla_partition_1ghz/report.json 3.2"
+command = "python3 scripts/check_levels.py --report vla_partition=build/signoff/vla_partition_1ghz/report.json"
 says = "FAIL  IR drop of the levels together"
 
 [[fault]]
 name = "slvt_share_raised"
-build = "python3 tests/faults/raise_slvt_share.py build/eco2/vla_partition/synth.v"
-command = "python3 scripts/check_levels.py --netlist vla_partition=build/eco2/vla_partition/synth.v"
+build = "python3 tests/faults/raise_slvt_share.py build/vla_partition/synth.v"
+command = "python3 scripts/check_levels.py --netlist vla_partition=build/vla_partition/synth.v"
 says = "FAIL  SLVT share of vla_partition"
-needs = ["build/eco2/vla_partition/synth.v"]
-
-# The top's layout against release 2.0's.
-[[fault]]
-name = "top_macro_moved"
-build = "python3 tests/faults/move_macros.py build/eco2/vla_top/final.def 'u_shared_mem.*u_macro$' 2160"
-command = "make -o build/eco2/vla_top/final.def eco2-top-unchanged"
-says = "FAIL  the top's layout differs from release 2.0's"
-needs = ["build/eco2/vla_top/final.def", "build/vla_top/9_eco.def"]
+needs = ["build/vla_partition/synth.v"]

@@ -1,4 +1,5 @@
-include = "signoff/vla_partition.limits.toml"
+include = "signoff/vla_partition_1ghz.limits.toml"
+name = "vla_partition-1ghz"
 design = "designs/vla_partition.json"
 
 [files]
@@ -18,18 +19,19 @@ sdc = ["constraints/vla_partition.shift.sdc"]
 name = "fakeram_256x64"
 model = ["tb/fakeram_256x64.v"]
 
-# The plan's split: 30% of the period inside the partition, 70% at the top.
+# The plan's split at 1 GHz: 35% of the period inside the partition, 65% at the
+# top (the specification's Speed grade 1 GHz section).
 [[timing.port]]
 name = ["core_rst_n", "bundle_*", "shuffle_*", "shared_*", "flag_out", "config_*"]
 modes = ["func", "shift"]
-input_ns = [0.0, 0.778]
-output_ns = [0.0, 0.778]
+input_ns = [0.0, 0.65]
+output_ns = [0.0, 0.65]
 
 [[timing.port]]
 name = ["scan_in", "scan_out"]
 modes = ["func"]
-input_ns = [0.0, 0.778]
-output_ns = [0.0, 0.778]
+input_ns = [0.0, 0.65]
+output_ns = [0.0, 0.65]
 
 [[timing.port]]
 name = ["scan_in", "scan_out"]
