@@ -8,13 +8,37 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_propagated_clock [all_clocks]
 
 # GLOBAL ROUTE
+# A repair is followed by a new global route of every net, because an
+# incremental route of the touched nets leaves overflow where the new cells
+# stand. The earlier route's congestion markers and report go first, so that
+# the report holds only what the last route, from which detailed routing
+# runs, leaves over. The router writes no report when it leaves no marker,
+# and the stage then says so in the report's place. The router's rounds
+# against overflow are given as a number, so that they do not end early
+# where the last rounds gain little and a few tracks are still over.
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 if {[info exists route_layer_adjustments]} {
     dict for {layer adjustment} $route_layer_adjustments {
         set_global_routing_layer_adjustment $layer $adjustment
     }
 }
-global_route -congestion_report_file $build/reports/8_route.congestion.rpt -verbose
+
+proc route_globally {} {
+    global build
+    set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+    if {$markers ne "NULL"} {
+        odb::dbMarkerCategory_destroy $markers
+    }
+    file delete $build/reports/8_route.congestion.rpt
+    global_route -congestion_iterations 100 -congestion_report_file $build/reports/8_route.congestion.rpt -verbose
+    if {![file exists $build/reports/8_route.congestion.rpt]} {
+        set report [open $build/reports/8_route.congestion.rpt w]
+        puts $report "no congestion marker: the last global route left no gcell edge over the adjusted capacity"
+        close $report
+    }
+}
+
+route_globally
 estimate_parasitics -global_routing
 report_corners 8_route.global
 
@@ -25,8 +49,7 @@ if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $hold_margin
     detailed_placement
-    global_route -start_incremental
-    global_route -end_incremental
+    route_globally
     estimate_parasitics -global_routing
     report_corners 8_route.repair
 }
@@ -68,21 +91,7 @@ if {[info exists extracted_hold_margin] && [worst_slack -min] < $extracted_hold_
             odb::dbWire_destroy [$net getWire]
         }
     }
-    # The earlier routes' congestion markers and report go with their wires,
-    # so that the report holds only what this route, from which detailed
-    # routing runs, leaves over. The router writes no report when it leaves
-    # no marker, and the stage then says so in the report's place.
-    set markers [[ord::get_db_block] findMarkerCategory "Global route"]
-    if {$markers ne "NULL"} {
-        odb::dbMarkerCategory_destroy $markers
-    }
-    file delete $build/reports/8_route.congestion.rpt
-    global_route -congestion_report_file $build/reports/8_route.congestion.rpt -verbose
-    if {![file exists $build/reports/8_route.congestion.rpt]} {
-        set report [open $build/reports/8_route.congestion.rpt w]
-        puts $report "no congestion marker: the last global route left no gcell edge over the adjusted capacity"
-        close $report
-    }
+    route_globally
     detailed_route -output_drc $build/reports/8_route.drc.rpt -verbose 1
     check_antennas
     filler_placement $fill_masters

@@ -62,6 +62,11 @@ proc load_design {from} {
         read_db $build/$from.odb
         set_routing_layers -signal $signal_layers -clock $clock_layers
     }
+    if {[info exists ::placement_padding]} {
+        foreach {pattern left right} $::placement_padding {
+            set_placement_padding -masters [get_lib_cells $pattern] -left $left -right $right
+        }
+    }
 }
 
 # A query that matches nothing only warns in the timer, so the SDC is read
