@@ -1,9 +1,9 @@
 # SPARE GROUP
 # Kind, master and count. The low tie comes first and holds every spare
-# input. The high tie is left open, for the inputs that a fix must hold high.
+# input. A fix takes a high level from an inverter left on the tie, since a
+# high tie that only then drives a net is read as an added cell.
 set spare_kinds {
     tie   TIELOx1_ASAP7_75t_R  1
-    tiehi TIEHIx1_ASAP7_75t_R  1
     inv   INVx2_ASAP7_75t_R    2
     buf2  BUFx2_ASAP7_75t_R    2
     buf4  BUFx4_ASAP7_75t_R    1

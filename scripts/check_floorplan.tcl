@@ -36,7 +36,6 @@ set repeater_masters       {^(BUF|INV|HB[0-9])}
 # level by name, the reach from every logic cell and a group's spread.
 set target_spare_cells {
     tie   TIELOx1_ASAP7_75t_R  1
-    tiehi TIEHIx1_ASAP7_75t_R  1
     inv   INVx2_ASAP7_75t_R    2
     buf2  BUFx2_ASAP7_75t_R    2
     buf4  BUFx4_ASAP7_75t_R    1
@@ -52,7 +51,7 @@ set target_spare_cells {
     dff   DFFHQNx1_ASAP7_75t_R 1
 }
 set target_spare_groups [dict create \
-    vla_partition {{^lane[0-3]_(alu|result|mac|cordic)$} 16 {^local_mem[01]$} 2 {^port[1-4]$} 4 {^reach[1-4]$} 4} \
+    vla_partition {{^lane[0-3]_(alu|result|patch|mac|cordic)$} 20 {^local_mem[01]$} 2 {^port[1-4]$} 4 {^reach[1-4]$} 4} \
     vla_top       {{^spine[0-6]_(west|east)$} 14 {^ring$} 1 {^mouth$} 1}]
 set target_spare_reach     [dict create vla_partition 25.0 vla_top 45.0]
 set target_spare_spread    5.0

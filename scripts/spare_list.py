@@ -5,9 +5,8 @@ import re
 import sys
 
 # Kinds in the group's order, each with its pins on the tie (the tie's own
-# output, every input of the others, the flop's clock included). The high
-# tie has none, since its output is left open.
-KINDS = {"tie": 1, "tiehi": 0, "inv": 1, "buf2": 1, "buf4": 1, "nand2": 2, "nor2": 2, "and2": 2, "or2": 2, "xor2": 2,
+# output, every input of the others, the flop's clock included).
+KINDS = {"tie": 1, "inv": 1, "buf2": 1, "buf4": 1, "nand2": 2, "nor2": 2, "and2": 2, "or2": 2, "xor2": 2,
          "ao22": 4, "nand3": 3, "nor3": 3, "and4": 4, "dff": 2}
 ORDER = list(KINDS)
 SPARE = re.compile(r"^spare_(.+)_(%s)_(\d+)$" % "|".join(KINDS))

@@ -1,8 +1,10 @@
 # SPARE GROUPS
-# Two groups on each lane's ALU (its logic and its result register), one on
-# its MAC and one on its CORDIC, one in each macro pin channel of the local
-# memory, four along the port edge, and the rest where the logic is farthest
-# from them.
+# Three groups on each lane's ALU (its logic, and two on its result register),
+# one on its MAC and one on its CORDIC, one in each macro pin channel of the
+# local memory, four along the port edge, and the rest where the logic is
+# farthest from them. The result register's second group keeps a patch of
+# ECO 1's size within reach where two lanes' result registers lie close
+# together and share the groups between them.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set dbu [$block getDefUnits]
@@ -14,6 +16,7 @@ for {set lane 0} {$lane < 4} {incr lane} {
     foreach {unit pattern} [list \
         alu    "^u_lane$lane\[./\]u_alu\[./\]" \
         result "^u_lane$lane\[./\]u_alu\[./\]result" \
+        patch  "^u_lane$lane\[./\]u_alu\[./\]result" \
         mac    "^u_lane$lane\[./\]u_mac\[./\]" \
         cordic "^u_lane$lane\[./\]u_cordic\[./\]"] {
         lappend spare_points lane${lane}_$unit {*}[cell_centroid $pattern]
