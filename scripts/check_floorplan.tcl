@@ -544,7 +544,10 @@ foreach {clock ports} $scan_chains {
             foreach sink $next {
                 lassign $sink kind term
                 if {$kind eq "port"} {
-                    set ending [$term getName]
+                    # The last flop may also drive a functional output.
+                    if {$ending ne "$scan_out_port\[$port\]"} {
+                        set ending [$term getName]
+                    }
                 } elseif {[[$term getMTerm] getName] eq "SI"} {
                     lappend flop [$term getInst]
                 }
