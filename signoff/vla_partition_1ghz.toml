@@ -72,7 +72,7 @@ needs = ["build/vla_partition/6_place.def"]
 name = "spare_input_on_logic"
 build = "python3 tests/faults/spare_input_on_logic.py build/vla_partition/6_place.def spare_lane2_mac_nand2_1 A"
 command = "make -o build/vla_partition/6_place.odb check-floorplan-vla_partition"
-says = "FAIL  every spare input on its group's tie net"
+says = "FAIL  every free spare input on its group's tie net"
 needs = ["build/vla_partition/6_place.def", "build/vla_partition/reports/6_place.spares"]
 
 # The scan-shift netlist is removed so that it is written again from the
