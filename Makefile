@@ -26,7 +26,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/backend.mk
 include flow/handoff.mk
-include tools/own_checks.mk scripts/scan_shift.mk scripts/reset_4state.mk scripts/pictures.mk
+include tools/own_checks.mk scripts/scan_shift.mk scripts/reset_4state.mk scripts/pictures.mk scripts/period_study.mk
 
 # CONTENT STAMPS
 # A stamp holds the checksums of a stage's inputs and its settings. It is
