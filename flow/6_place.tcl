@@ -25,7 +25,9 @@ read_constraints
 # gives the model's boundary arcs a long wire whose delay the chip's timer
 # reads differently from the routed timing: at the top, bundle_in hold came
 # out several picoseconds optimistic. Done before the spares are placed, so
-# that no spare group takes the sites at the pins.
+# that no spare group takes the sites at the pins. The buffers are kept from
+# later repair, which at 1 GHz removed the one on m_axis_tready and left the
+# port on logic.
 if {$port_buffers_at_pins} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
@@ -47,6 +49,7 @@ if {$port_buffers_at_pins} {
             set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [$master getWidth])}]
             set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [$master getHeight])}]
             $inst setLocation $x $y
+            $inst setDoNotTouch 1
             incr moved
         }
     }
