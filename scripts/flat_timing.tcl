@@ -113,7 +113,8 @@ if {[catch {
     # ANNOTATION
     # A driver whose net reaches no other pin (an unread input, a spare tie or
     # carry output) has nothing routed and is passed over, as in sign-off.
-    # So is a spare cell's open output, which has no net at all.
+    # So is an output with no net at all, such as a spare cell's or the unused
+    # sum of a full adder.
     with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
     if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers\.\n(.*)$} \
             $annotation -> count listed partial rest]} {
@@ -130,7 +131,7 @@ if {[catch {
         set object [get_ports -quiet $driver]
         if {$object eq ""} { set object [get_pins -quiet $driver] }
         set net [get_nets -quiet -of_objects $object]
-        if {$object ne "" && $net eq "" && [regexp {(^|/)spare_[^/]+/[^/]+$} $driver]} {
+        if {$object ne "" && $net eq ""} {
             incr dangling
         } elseif {$object ne "" && $net ne ""
             && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] == 1} {
