@@ -16,6 +16,7 @@ STUDY_VIEWS ?=
 STUDY_CONSTRAINTS ?= constraints
 STUDY_LEVELS ?= partition top flat
 STUDY_THREADS := 4
+STUDY_SLACK_LIMIT ?= 0
 
 study_tool.partition = openroad -no_init -no_splash -threads $(STUDY_THREADS) -exit
 study_tool.top = $(study_tool.partition)
@@ -40,7 +41,7 @@ period-study:
 		echo "period study: $$session"; \
 		LEVEL=$$level MODE=$$mode CORNER=$$corner THREADS=$(STUDY_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
 			PARTITION_DIR=$(STUDY_PARTITION) TOP_DIR=$(STUDY_TOP) VIEW_DIR=$(STUDY_VIEWS) \
-			SDC=$(STUDY_CONSTRAINTS)/$$sdc.$$mode.sdc REPORT=$(STUDY_DIR)/$$session.tsv \
+			SDC=$(STUDY_CONSTRAINTS)/$$sdc.$$mode.sdc REPORT=$(STUDY_DIR)/$$session.tsv SLACK_LIMIT=$(STUDY_SLACK_LIMIT) \
 			$$tool scripts/period_study.tcl > $(STUDY_DIR)/$$session.log 2>&1 || status=1; \
 		grep -q "^period study $$level $$mode $$corner: " $(STUDY_DIR)/$$session.log || { \
 			status=1; echo "FAIL period study $$session: no result, see $(STUDY_DIR)/$$session.log"; }; \

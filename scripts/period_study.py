@@ -26,21 +26,25 @@ def session(folder, level, mode, corner):
         print(f"{name}: FAIL, worst path file is incomplete")
         return False
     rows = read_rows(failing)
+    failing_count = sum(float(row["slack_ps"]) < 0 for row in rows)
 
     judged = worst_rows[check]
     print(f"{name}: worst {check} {float(judged['slack_ps']):.1f} ps "
           f"({judged['class']}: {judged['startpoint']} -> {judged['endpoint']}), "
-          f"{len(rows)} failing endpoints; worst {other} {float(worst_rows[other]['slack_ps']):.1f} ps")
+          f"{failing_count} failing endpoints; worst {other} {float(worst_rows[other]['slack_ps']):.1f} ps")
 
+    # Per class: failing endpoints, endpoints listed, and the worst path.
     classes = {}
     for row in rows:
         slack = float(row["slack_ps"])
-        entry = classes.setdefault(row["class"], [0, None])
-        entry[0] += 1
-        if entry[1] is None or slack < float(entry[1]["slack_ps"]):
-            entry[1] = row
-    for label, (count, row) in sorted(classes.items(), key=lambda item: float(item[1][1]["slack_ps"])):
-        print(f"  {label:<20} {count:6d} {float(row['slack_ps']):8.1f}  {row['startpoint']} -> {row['endpoint']}")
+        entry = classes.setdefault(row["class"], [0, 0, None])
+        entry[0] += slack < 0
+        entry[1] += 1
+        if entry[2] is None or slack < float(entry[2]["slack_ps"]):
+            entry[2] = row
+    for label, (count, listed, row) in sorted(classes.items(), key=lambda item: float(item[1][2]["slack_ps"])):
+        print(f"  {label:<20} {count:6d} {listed:6d} {float(row['slack_ps']):8.1f}  "
+              f"{row['startpoint']} -> {row['endpoint']}")
     return True
 
 

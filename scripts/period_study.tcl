@@ -185,21 +185,28 @@ proc path_class {from to} {
 
 # ENDPOINTS
 # Setup is judged at the slow corner and hold at the fast one. The worst
-# path of the other check is kept beside them.
+# path of the other check is kept beside them. Endpoints up to the slack
+# limit are listed, so that a class that passes still shows its worst path.
+set limit 0.0
+if {[info exists ::env(SLACK_LIMIT)] && $::env(SLACK_LIMIT) ne ""} {
+    set limit $::env(SLACK_LIMIT)
+}
 set judged [dict get {slow max fast min} $corner]
 set other [dict get {max min min max} $judged]
 set out [open $report w]
 puts $out [join {check endpoint startpoint slack_ps class} \t]
 set failing 0
 foreach path_end [find_timing_paths -path_delay $judged -group_path_count 1000000 -endpoint_path_count 1 \
-        -slack_max 0 -sort_by_slack] {
+        -slack_max $limit -sort_by_slack] {
     set slack [get_property $path_end slack]
     if {![string is double -strict $slack]} { error "unreadable slack '$slack'" }
-    if {$slack >= 0} continue
+    if {$slack >= $limit} continue
     set from [get_full_name [get_property $path_end startpoint]]
     set to [get_full_name [get_property $path_end endpoint]]
     puts $out [join [list [dict get {max setup min hold} $judged] $to $from [format %.1f $slack] [path_class $from $to]] \t]
-    incr failing
+    if {$slack < 0} {
+        incr failing
+    }
 }
 close $out
 
