@@ -9,21 +9,18 @@ IR_LIMIT_PCT = 3.0
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
 
-def slvt_share(netlist):
-    cells = 0
-    slvt = 0
+def flavor_counts(netlist):
+    counts = {"R": 0, "L": 0, "SL": 0}
     instance = re.compile(r"^\s*([A-Za-z][A-Za-z0-9_]*_ASAP7_75t_(R|L|SL))\s+\S+\s*\(")
     with open(netlist) as handle:
         for line in handle:
             match = instance.match(line)
             if not match or PHYSICAL_ONLY.match(match.group(1)):
                 continue
-            cells += 1
-            if match.group(2) == "SL":
-                slvt += 1
-    if cells == 0:
+            counts[match.group(2)] += 1
+    if sum(counts.values()) == 0:
         raise ValueError(f"no standard cell found in {netlist}")
-    return 100.0 * slvt / cells, slvt, cells
+    return counts
 
 
 def ir_drop(report):
@@ -44,11 +41,14 @@ def main():
     # SLVT SHARE
     for item in arguments.netlist:
         level, path = item.split("=", 1)
-        share, slvt, cells = slvt_share(path)
+        counts = flavor_counts(path)
+        cells = sum(counts.values())
+        share = 100.0 * counts["SL"] / cells
         ok = share <= SLVT_LIMIT_PCT
         failures += not ok
         print(f"{'pass' if ok else 'FAIL'}  SLVT share of {level}: {share:.1f}% "
-              f"({slvt} of {cells} cells, limit {SLVT_LIMIT_PCT:.0f}%)")
+              f"({counts['SL']} of {cells} cells, limit {SLVT_LIMIT_PCT:.0f}%)")
+        print(f"      LVT share of {level}: {100.0 * counts['L'] / cells:.1f}% ({counts['L']} cells)")
 
     # IR DROP OF BOTH LEVELS
     if arguments.report:
