@@ -259,6 +259,61 @@ and 14 groups at the top. The table gives each failing case and what the specifi
        inverters that they need.
      - not tested (text)
 
+Speed grade 1 GHz
+-----------------
+
+The plan of the 1 GHz grade (the specification's Speed grade 1 GHz section) was reviewed before
+its first layout against the items below, each with the run that now shows it (rows G). Run Y2 is
+release 3.0's clean ``make signoff`` and its release bars (the runs record, Release run Y2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - At release 2.x's split of 30%, the partition's worst port path (``bundle_lane`` into the
+       read-select decode, 320 ps of its 333 ps at 900 MHz) fails by about 20 ps at 1.000 ns.
+     - serious
+     - The partition keeps 35% of the period (350 ps) and the top 65% (650 ps), derived from the
+       measured paths. The top's wiring used at most 449 ps at 900 MHz.
+     - Y2: partition setup on every port (worst path a port path, +11.9 ps at SS, ``bundle_lane[68]`` into ``read_select_b[12]``), flat timing
+       across the boundary in both modes (partition to top +375.3 ps and top to partition +209.9 ps setup, +29.1 and +68.0 ps hold)
+   * - G2
+     - ECO 2 loads the saturation through the result registers' scan multiplexers from the
+       subtractors' carries, which at 1.000 ns fails by 57.4 ps (52 endpoints), and a select
+       behind bit 15 of the result measured -129.5 ps at 1.111 ns.
+     - serious
+     - The fold decodes the saturation from the operands' signs and low bits beside the
+       subtractors, proved equal to release 2.1's RTL.
+     - Y2: the locked bench's absdiff cases (``test=flags`` and the partition bench),
+       ``make equivalence-fold``, setup into every result register (+53.4 ps at worst, lane 1's bit 15, ``make period-study`` on Y2's partition run)
+   * - G3
+     - More LVT and SLVT cells and sizing might need area, and the plan left the 54% utilization
+       open next to the partition's 3-track overflow.
+     - minor
+     - Utilization stays at 54% within 2 points (a Vt swap keeps the footprint). The overflow is
+       fixed at its cause, the OA332x1 clusters, by padding, with three attempts recorded.
+     - Y2: floorplan check (54.0% without spares, 54.5% with), route stage (partition none, top in
+       ``signoff/pending``)
+   * - G4
+     - The macros' power at 1 GHz was not stated, and a level's IR drop could pass alone and fail
+       with the other's.
+     - minor
+     - Each macro counts 2.22 mW (2.0 mW scaled by frequency) in power and IR drop at both levels,
+       and the two levels' drops are summed against 3%.
+     - Y2: power and IR of each level's sign-off, ``make check-levels`` (partition 26.84 mW and 0.65%, top with partitions 151.83 mW and 1.26%, 1.91% together)
+   * - G5
+     - Patterns of release 2.1 do not fit the new chains, since synthesis and placement are new.
+     - minor
+     - Every chain is shifted through on the routed netlists of both levels, and the integration
+       notes ask for new patterns.
+     - Y2: ``make scan-shift-partition scan-shift-top`` (8 chains of 498 to 499 flops in the partition, 40 of 408 to 499 at the top)
+
 Equivalent mutant
 -----------------
 

@@ -36,7 +36,7 @@ Clocks and resets
 =================  ==========  ===============================================================
 Pin                Edge        Requirement
 =================  ==========  ===============================================================
-``core_clk``       north       900 MHz, the clock of the sequencer link, the streams and the flags
+``core_clk``       north       1 GHz, the clock of the sequencer link, the streams and the flags
 ``ring_clk``       west        100 MHz, asynchronous to ``core_clk``, the clock of the ring ports
 ``core_rst_n``     north       active low, asserted asynchronously, at least 16 ``core_clk``
                                cycles, released synchronously inside
@@ -161,9 +161,9 @@ Views
 -----
 
 ``make handoff`` builds the views of each level from its final routed database into
-``build/handoff-<release>/<level>``, release 2.1 unless ``HANDOFF_RELEASE=2.0`` is given. Release
-2.1's views are those of ECO 2's partition and of release 2.0's top. The partition's views are
-those that the top reads.
+``build/handoff-3.0/<level>`` at the head, which builds release 3.0. Releases 2.0 and 2.1 write
+theirs at their own commits (v2.0, v2.1), where release 2.1's views are those of ECO 2's partition
+and of release 2.0's top. The partition's views are those that the top reads.
 
 ============  ================================  ===================================================
 View          Files                             Notes
@@ -192,12 +192,15 @@ Spare list    ``<level>.spares.csv``            Every spare cell of the level (s
 
 * The SDC is for timing the block alone with its netlist and SPEF. With the Liberty model the
   chip times its own registers against the model's arcs and sets no delays on the block's pins.
-* The SPEF of each level equals that of the level's sign-off run apart from its date line, and
-  the top's model agrees with its routed timing on sign-off's parasitics within 2.0 ps at every
-  corner (``bundle_ready`` setup at the slow corner, where the model is pessimistic). It is
-  optimistic on hold by at most 1.3 ps (``bundle_in``, slow corner). These figures are from
-  release 2.0's run W3 at commit 388e90c, and release 2.1's run X2 at commit 3097def gives the
-  same. Release 1.1's views agreed within 0.8 ps (run H2 on
+* The SPEF of each level equals that of the level's sign-off run apart from its date line. In
+  release 3.0 (run Y2) the top's model agrees with its routed timing on sign-off's parasitics
+  within 1.6 ps outside the ``stream_in`` and ``bundle_in`` groups. In those it is pessimistic by
+  up to 8.8 ps (``stream_in`` setup at the slow corner) and 5.1 ps (``bundle_in`` hold at the fast
+  corner), against the hand-off's tolerance of 5 ps. The model writer's timer reads one AO32x1 stage behind a 99 ps
+  input slew 10.8 ps slower than the sign-off timer. A chip timed on the model therefore sees
+  those two groups up to 8.8 ps worse than they are, which stays open (``signoff/pending``).
+  Releases 2.0 and 2.1 (runs W3 and X2) agreed within 2.0 ps and were optimistic on hold by at
+  most 1.3 ps. Release 1.1's views agreed within 0.8 ps (run H2 on
   release 1.0's databases); the views of release 1.0 itself (run V1) rest on the router's
   extraction and are optimistic on hold by up to 4.6 ps.
 * The models leave out the bounds on paths between ``core_clk`` and ``ring_clk``, so such paths
@@ -216,9 +219,10 @@ Spare cells
 -----------
 
 From release 2.0 both levels carry spare cells in their base layers, so that a later functional fix
-can be made in the metal layers alone. Spares come in groups of 22 RVT cells. Every spare input of
-a group, the flop's clock and data included, is held low by the group's own TIELOx1, and every
-output is open, the group's TIEHIx1 included. The partition has 26 groups and the top 16, placed
+can be made in the metal layers alone. Spares come in groups of 21 RVT cells (22 in release 2.x,
+with a TIEHIx1). Every spare input of a group, the flop's clock and data included, is held low by
+the group's own TIELOx1, and every output is open. The partition has 30 groups and the top 16
+(26 and 16 in release 2.x), placed
 so that every logic cell lies within 25 um (Manhattan) of a group in the partition and within
 45 um at the top.
 
@@ -226,7 +230,6 @@ so that every logic cell lies within 25 um (Manhattan) of a group in the partiti
 Kind       Cell                  Count
 =========  ====================  =====
 ``tie``    TIELOx1_ASAP7_75t_R   1
-``tiehi``  TIEHIx1_ASAP7_75t_R   1
 ``inv``    INVx2_ASAP7_75t_R     2
 ``buf2``   BUFx2_ASAP7_75t_R     2
 ``buf4``   BUFx4_ASAP7_75t_R     1
@@ -259,8 +262,9 @@ the usual queries find them:
 * ``get_cells spare_lane2_mac_*`` gives one group.
 * ``get_cells spare_*_or2_*`` gives one kind.
 
-The partition's groups are ``lane<n>_alu``, ``lane<n>_result``, ``lane<n>_mac`` and
-``lane<n>_cordic`` in each lane, ``local_mem0`` and ``local_mem1`` in the local macros' pin
+The partition's groups are ``lane<n>_alu``, ``lane<n>_result``, ``lane<n>_patch`` (a second
+group at the ALU result register, from release 3.0), ``lane<n>_mac`` and ``lane<n>_cordic`` in
+each lane, ``local_mem0`` and ``local_mem1`` in the local macros' pin
 channels, ``port1`` to ``port4`` along the port edge and ``reach1`` to ``reach4``. The top's are
 ``spine<band>_west`` and ``spine<band>_east`` in seven bands from south (0) to north (6),
 ``ring`` by the ring node and ``mouth`` in the channel by the west pins. At the SoC the top's
@@ -281,10 +285,11 @@ A fix with a spare is made as follows:
 * The TIELOx1 and its net stay in place, and hold the group's unused inputs.
 
 An unused input stays on the tie only where low is its non-controlling value, as on an OR, NOR,
-XOR or one pair of the AO22x1. On an AND or NAND an unused input goes to the group's TIEHIx1 or is
-joined to a used one, because a low input fixes the output. ECO 2 joins inputs and leaves the
-TIEHIx1 cells open, because a frozen check that compares netlists reads a tie whose output was open
-as a cell added. A kind that a group lacks can be built
+XOR or one pair of the AO22x1. On an AND or NAND an unused input goes to the output of one of the
+group's inverters, which is high while the inverter's input stays on the tie, or is joined to a
+used one, because a low input fixes the output. From release 3.0 the groups have no TIEHIx1,
+because a frozen check that compares netlists reads a tie whose output was open as a cell added
+(ECO 2 joined inputs and left the release 2.x groups' TIEHIx1 cells open for that reason). A kind that a group lacks can be built
 from the others through De Morgan's rules with the group's inverters. A used spare keeps its name,
 because a frozen check that matches cells by name reads a renamed one as removed and added, so
 ``get_cells spare_*`` still finds it. The spare list's ``use`` column and the ECO's own list tell
@@ -313,6 +318,31 @@ the SoC nothing else changes:
 * ECO 2 uses 211 of the partition's 572 spares, and 361 stay free (the specification, ECO 2). The
   top's 352 spares are all free. The hand-off spare list marks each used spare with its lane and
   role.
+
+Release 3.0, the 1 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.0 is release 2.1's function at 1 GHz. A program and a floorplan slot built for release
+2.1 take it unchanged:
+
+* ``core_clk`` runs at 1.000 ns, timed at the slow corner with OCV. ``ring_clk`` stays at 100 MHz,
+  and scan shift at 10 ns on both clocks. The SoC's side of every top port keeps its absolute
+  budget (bundle and flags 500 ps, stream inputs 550 ps, stream outputs 450 ps, ring 4 ns).
+* The outline (273.24 um square), every pin and its edge, the 24 macros and every latency and
+  rate are release 2.1's. Absdiff saturates as in release 2.1, now from the RTL.
+* Power rises with the clock: the workload takes 26.84 mW per partition and 151.83 mW for the top
+  with its partitions (run Y2), against 24.35 and 137.49 mW in release 2.1. Each macro counts
+  2.22 mW, the 2.0 mW at 900 MHz scaled by frequency, in power and in IR drop, which is 0.65% in
+  the partition and 1.26% at the top.
+* Every database is new: synthesis, placement, clock trees, routing and spares. Scan chains are
+  stitched again by placement, so their order and the flops at their ends differ from release
+  2.1's. The 40 chains keep their ports and their limit of 600 flops, and scan patterns must be
+  generated again on release 3.0's netlist. The last flop of top chain 32 is also a functional
+  output register (``m_axis_tdata[164]``).
+* The spare groups have 21 cells, without the high tie. The partition has 30 groups (a second at
+  each lane's ALU result register), 630 cells, and the top 16 groups, 336 cells. A fix takes a
+  high level from a group inverter whose input stays on the tie.
+* The hand-off views are written by ``make handoff`` into ``build/handoff-3.0``.
 
 The spare flop
 ~~~~~~~~~~~~~~

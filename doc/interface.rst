@@ -15,7 +15,7 @@ Every port is on ``core_clk`` unless the table says otherwise.
 ============================  =====  ======  ==========================================================
 Port                          Dir    Width   Meaning
 ============================  =====  ======  ==========================================================
-``core_clk``                  in     1       core clock, 900 MHz
+``core_clk``                  in     1       core clock, 1 GHz (900 MHz up to 2.1)
 ``core_rst_n``                in     1       core reset, active low, asynchronous assertion
 ``bundle_valid``              in     1       a bundle is offered on ``bundle_data``
 ``bundle_ready``              out    1       the bundle register will take the offered bundle
@@ -184,17 +184,17 @@ other code, gives the same result in every release, at the same bundle.
 Release                abs of -32768  abs of -32767  abs of any other A
 =====================  =============  =============  ========================================
 1.0                    0x8000         0x7FFF         \|A\|
-1.1, 1.1.1, 2.0, 2.1   0x7FFF         0x7FFF         \|A\|
+1.1 to 3.0             0x7FFF         0x7FFF         \|A\|
 =====================  =============  =============  ========================================
 
-Absdiff saturates from release 2.1, where it is made as ECO 2. Up to release 2.0 it gives the low
-16 bits of \|A - B\| taken on the 17-bit difference, so a distance above 32767 reads as a negative
-number. Every other absdiff result, and every other code, is the same in releases 2.0 and 2.1, at
-the same bundle (result at k+2) and with no flag.
+Absdiff saturates from release 2.1, where it is made as ECO 2, and in the RTL itself from release
+3.0. Up to release 2.0 it gives the low 16 bits of \|A - B\| taken on the 17-bit difference, so a
+distance above 32767 reads as a negative number. Every other absdiff result, and every other code,
+is the same in releases 2.0, 2.1 and 3.0, at the same bundle (result at k+2) and with no flag.
 
-=======  =======  ===========  ===========  ===========
-A        B        \|A - B\|    Release 2.0  Release 2.1
-=======  =======  ===========  ===========  ===========
+=======  =======  ===========  ===========  ==================
+A        B        \|A - B\|    Release 2.0  Releases 2.1, 3.0
+=======  =======  ===========  ===========  ==================
 32767    -32768   65535        0xFFFF       0x7FFF
 -32768   32767    65535        0xFFFF       0x7FFF
 0        -32768   32768        0x8000       0x7FFF
@@ -202,7 +202,7 @@ A        B        \|A - B\|    Release 2.0  Release 2.1
 100      -32667   32767        0x7FFF       0x7FFF
 100      -32666   32766        0x7FFE       0x7FFE
 32767    0        32767        0x7FFF       0x7FFF
-=======  =======  ===========  ===========  ===========
+=======  =======  ===========  ===========  ==================
 
 MAC
 ~~~

@@ -6,7 +6,8 @@ bundle per cycle from the scalar sequencer, executes it in lock step on sixteen 
 returns a 16-bit lane-flag word. The lanes sit in four identical hardened partitions of four lanes
 each, around a spine that holds the bundle transport, a 16-by-16 shuffle crossbar, a shared memory
 of 512 rows of 256 bits and the two AXI4-Stream engines that fill and drain it. Configuration
-arrives on the chip's register ring. The target is ASAP7 at 900 MHz (1.111 ns) at the slow corner.
+arrives on the chip's register ring. The target is ASAP7 at 1 GHz (1.000 ns) at the slow corner
+from release 3.0 (Speed grade 1 GHz); releases 1.0 to 2.1 run at 900 MHz (1.111 ns).
 
 What is seen at the ports is given in the interface note (Dillweed-VLA interface). This document
 gives the structure behind it: levels, clocks and resets, the pipeline, the units, the memories,
@@ -18,8 +19,8 @@ Levels
 =========  =================  =========  ==================================================
 Level      Module             Instances  Sign-off configuration
 =========  =================  =========  ==================================================
-top        ``vla_top``        1          ``signoff/vla_top.toml``, ``design.json``
-partition  ``vla_partition``  4          ``signoff/vla_partition.toml``,
+top        ``vla_top``        1          ``signoff/vla_top_1ghz.toml``, ``design.json``
+partition  ``vla_partition``  4          ``signoff/vla_partition_1ghz.toml``,
                                          ``designs/vla_partition.json``
 =========  =================  =========  ==================================================
 
@@ -216,7 +217,14 @@ release.
 Absdiff (code 15) saturates from release 2.1 in the same way and for the same reason: a distance
 above 32767 gives 0x7FFF, where release 2.0 gives the low 16 bits, which read as a negative
 number. Release 2.1 makes the change as ECO 2 in the metal layers of release 2.0's routed
-partition (ECO 2), with the RTL change as a patch beside release 2.0's RTL.
+partition (ECO 2), with the RTL change as a patch beside release 2.0's RTL. From release 3.0 the
+change is in the RTL. The saturation is decoded from the operands' signs and the comparison of
+their low 15 bits, beside the subtractors, and not from bit 15 of the distance: where the signs
+differ, the distance reaches 32768 exactly when the low bits of the non-negative operand are at
+least those of the other. The result's select is then ready with the subtractors, so the
+saturation adds one gate level behind the distance. ``make equivalence-fold`` proves release
+3.0's partition netlist equal to release 2.1's RTL (``fold/release_2_1/vla_alu.v``) and
+different from release 2.0's.
 
 Memory release
 --------------
@@ -318,12 +326,13 @@ four copies bring them close to the die centre.
 Timing budgets
 --------------
 
-Partition ports run register to register across the boundary. The partition keeps 30% of the
-period on each side of a port (333 ps) and the top's wiring has 70% (778 ps), both counted from the
-mean clock arrival at the registers, not from the clock pin. The longest top wire of that kind is
-the bundle broadcast from the north band to the south partitions' pins near the centre, about
-160 um plus the bend around the keep-out, which repeaters on M7 cover in about 250 ps. Flat timing
-across the hierarchy checks the split.
+Partition ports run register to register across the boundary. At 1 GHz the partition keeps 35%
+of the period on each side of a port (350 ps) and the top's wiring has 65% (650 ps), both counted
+from the mean clock arrival at the registers, not from the clock pin. Releases 1.0 to 2.1 split
+1.111 ns as 30% and 70% (333 and 778 ps); the Speed grade 1 GHz section derives the new split. The
+longest top wire of that kind is the bundle broadcast from the north band to the south partitions'
+pins near the centre, about 160 um plus the bend around the keep-out, which repeaters on M7 cover
+in about 250 ps. Flat timing across the hierarchy checks the split.
 
 The top's port budgets are the specification's: bundle in 500 ps and ``bundle_ready`` out 500 ps,
 flags out 500 ps, stream inputs 550 ps (``m_axis_tready`` included) and stream outputs 450 ps
@@ -348,8 +357,9 @@ Power and clock distribution
 * The top adds M5 and M6 straps in the spine and channel, and an M8 and M9 mesh over the whole die
   that lands on the partitions' M6 pins.
 * The static IR-drop limit of 3% per rail is shared between the levels, because their drops add:
-  1.0% inside a partition and 2.0% at the top. Each macro counts 2.0 mW. The top is fed from the
-  chip's bumps over it, taken at most 50 um apart per rail on M9 (an integration assumption).
+  1.0% inside a partition and 2.0% at the top. Each macro counts 2.0 mW at 900 MHz and 2.22 mW
+  at 1 GHz. The top is fed from the chip's bumps over it, taken at most 50 um apart per rail on
+  M9 (an integration assumption).
 * The top's tree starts at ``core_clk`` on the north edge and runs a trunk down the spine to the
   four partition clock pins, the spine registers and the eight macros. It is balanced to the
   partitions' insertion delay from their timing views, and the macros are clocked slightly ahead of
@@ -367,15 +377,15 @@ count toward the planned cell count, and they take white space inside the frozen
 Group
 ~~~~~
 
-Spares come in identical groups of 22 cells, all RVT (``_ASAP7_75t_R``), placed on the free
-sites nearest the group's point, which gives a cluster of eight or nine rows under 3 um wide:
+Spares come in identical groups of 21 cells, all RVT (``_ASAP7_75t_R``), placed on the free
+sites nearest the group's point, which gives a cluster of eight or nine rows under 3 um wide.
+Releases 2.0 and 2.1 had a 22nd cell, a TIEHIx1 left open (see Tie scheme):
 
 ==============  =====  ================================================================
 Cell            Count  Use in a fix
 ==============  =====  ================================================================
 TIELOx1         1      the group's tie, which holds every spare input of the group low
-TIEHIx1         1      left open, for inputs that a fix must hold high
-INVx2           2      a polarity, the inverse of a condition
+INVx2           2      a polarity, the inverse of a condition, or a high level
 BUFx2           2      a hold buffer, the cell that post-route repair adds most
 BUFx4           1      a longer ECO net, the repair's second buffer
 NAND2x1         2      two-input logic
@@ -407,11 +417,18 @@ Tie scheme
 ~~~~~~~~~~
 
 Every input of a spare, the flop's clock and data included, is on its group's TIELOx1, and every
-output is left open, the TIEHIx1's included. A tied-low clock keeps the flop off every clock net,
-so the tree builder never sees it, and its state is never loaded. The tie lies in the group, so its
-net (43 inputs, about 30 fF) stays within the group's cluster and a fix rewires only short stubs.
-Low is the controlling value of AND, NAND and AO22 inputs, so a fix that uses such a cell joins
-its unused inputs to a live net or to the TIEHIx1.
+output is left open. A tied-low clock keeps the flop off every clock net, so the tree builder never
+sees it, and its state is never loaded. The tie lies in the group, so its net (43 inputs, about
+30 fF) stays within the group's cluster and a fix rewires only short stubs. Low is the controlling
+value of AND, NAND and AO22 inputs, so a fix that uses such a cell joins its unused inputs to a
+live net, or to the output of one of the group's inverters, which is high while its input stays
+on the tie.
+
+From release 3.0 the groups have no TIEHIx1. A tie cell with an open output is not in the
+netlists that sign-off's frozen check compares, so the check counts a high tie that an ECO
+connects as an added cell (ECO 2's trial E1 counted 20). An inverter on the tie is already a
+connected cell of the base netlist, so using it as the high level adds nothing, and the group
+keeps two of them. ECO 2 used no high tie for the same reason.
 
 Number and places
 ~~~~~~~~~~~~~~~~~
@@ -419,15 +436,20 @@ Number and places
 Groups are placed where the logic that a fix would touch lies, found by query on the placed design,
 and the rest reach what those leave out:
 
-* partition, 26 groups (572 cells, 2.3% of 24,658): two on each lane's ALU, at the centroid of its
-  cells and at that of its result register, one at the centroid of each lane's MAC and one at its
-  CORDIC's (16), one in the middle of each local macro pair's pin channel (2), four along the port
-  edge 6 um inside it at an eighth, three eighths, five eighths and seven eighths of its height,
-  and four reach groups;
-* top, 16 groups (352 cells, 2.7% of 13,108): two across the spine, at a quarter and three
-  quarters of its width, in each of seven bands of equal height (14), where the transport, the
-  crossbar, the shared memory's control and the stream engines lie, one at the centroid of the
-  ring node and one in the mouth of the channel, 15 um from the west edge.
+* partition, 30 groups (630 cells, 2.6% of release 3.0's 23,963 cells): three on each lane's
+  ALU, one at the centroid of its cells and two at that of its result register, one at the
+  centroid of each lane's MAC and one at its CORDIC's (20), one in the middle of each local macro
+  pair's pin channel (2), four along the port edge 6 um inside it at an eighth, three eighths,
+  five eighths and seven eighths of its height, and four reach groups;
+* top, 16 groups (336 cells, 2.6% of release 3.0's 13,082 cells): two across the spine, at a
+  quarter and three quarters of its width, in each of seven bands of equal height (14), where the
+  transport, the crossbar, the shared memory's control and the stream engines lie, one at the
+  centroid of the ring node and one in the mouth of the channel, 15 um from the west edge.
+
+Releases 2.0 and 2.1 had one group at each result register (26 groups, 572 cells). In release
+3.0's layout the result registers of lanes 1 and 2 lie 22 um apart, and their two groups each,
+shared between them by distance, held 10 cells that set a bit against ECO 1's 15, so the
+floorplan check failed; the second group at each result register restores the margin.
 
 A reach group goes where the logic cell farthest from every group so far lies, one after the other.
 After the detailed placement, every logic cell must lie within 25 um (Manhattan) of a group's tie
@@ -439,20 +461,22 @@ than to any other lane's, at least 15 cells that can set a bit, 1 that can clear
 Each cell of a group is placed on the free sites nearest the group's point, row by row, clear of
 taps, macros, blockages, the keep-out and other spares, and fixed (``FIRM``) before the detailed
 placement, which then moves the logic around them. A group whose point lies in a macro or the
-keep-out is placed at the nearest free sites. A group takes 2.26 um2, so the partition's 26 groups
-take 59 um2 (0.5 points of utilization) and the top's 16 take 36 um2. The floorplan check reports
-utilization with and without spares and holds the figure without them to the 54% target.
+keep-out is placed at the nearest free sites. A group takes 2.22 um2 from release 3.0 (2.26 um2
+with the high tie), so the partition's 30 groups take 67 um2 (0.5 points of utilization) and the
+top's 16 take 36 um2. The floorplan check reports utilization with and without spares and holds
+the figure without them to the 54% target.
 
 Names
 ~~~~~
 
 A spare instance is named ``spare_<group>_<kind>_<n>`` and its tie net ``spare_<group>_tie``, so
 that ``get_cells spare_*`` finds them all, ``get_cells spare_lane2_mac_*`` one group, and
-``get_cells spare_*_or2_*`` one kind (kinds are ``tie``, ``tiehi``, ``inv``, ``buf2``, ``buf4``,
+``get_cells spare_*_or2_*`` one kind (kinds are ``tie``, ``inv``, ``buf2``, ``buf4``,
 ``nand2``, ``nor2``, ``and2``, ``or2``, ``xor2``, ``ao22``, ``nand3``, ``nor3``, ``and4`` and
-``dff``). Group names are ``lane<n>_alu``, ``lane<n>_result``, ``lane<n>_mac``,
-``lane<n>_cordic``, ``local_mem<n>``, ``port<n>`` and ``reach<n>`` in the partition, and
-``spine<band>_west``, ``spine<band>_east``, ``ring`` and ``mouth`` at the top.
+``dff``; ``tiehi`` in release 2.x). Group names are ``lane<n>_alu``, ``lane<n>_result``,
+``lane<n>_patch``, ``lane<n>_mac``, ``lane<n>_cordic``, ``local_mem<n>``, ``port<n>`` and
+``reach<n>`` in the partition, and ``spine<band>_west``, ``spine<band>_east``, ``ring`` and
+``mouth`` at the top.
 
 Keeping spares
 ~~~~~~~~~~~~~~
@@ -487,7 +511,9 @@ Release 2.1 makes absdiff (ALU code 15) saturate like abs: a distance above 3276
 partition, from the spares that release 2.0 placed. No cell is added, removed, moved or resized,
 and every net that the fix does not touch keeps its wires. The four partition copies share one
 layout, so the fix is made once for the partition's four lanes, and every lane of the array
-gets it.
+gets it. This section records release 2.1. The ECO's stage and scripts named here are in the
+repository at release 2.1's commit (tag v2.1); from release 3.0 the change is in the RTL (Lane
+ALU), and the head builds no ECO.
 
 Timing at the result register
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -577,7 +603,8 @@ of its pins, the router left spacing markers between its pins in every call.
 ECO 2's stage (the ECO 2 record, working build) gives, for each lane:
 
 =====  ======  ====================================================  ==========================
-Lane   Spares  Groups (spares used)                                  Longest new wire
+Lane   Spares  Groups (spares used)                                  Longest net on a used
+                                                                     spare's output
 =====  ======  ====================================================  ==========================
 0      51      lane0_result 15, lane0_alu 11, lane1_alu 6,           56.8 um (a scan input)
                lane0_mac 6, lane1_result 4, port3 4, reach1 2,
@@ -599,8 +626,11 @@ counted with the lane that took them first. In all, ECO 2 uses 211 of the
 partition's 572 spares and routes 362 nets: 211 new nets, each driven by a used spare, and 151
 nets of release 2.0 whose pins change, cut from a tie (the used groups' tie nets) or from logic
 (the 64 scan inputs' chain nets, the scan-enable tree's nets that lose the result registers' SE
-pins, the carries, the decode's inputs, and the reset and stall copies). The longest new wire is
-107.0 um, a scan input's, which is timed in shift only. The goal for the frozen figure
+pins, the carries, the decode's inputs, and the reset and stall copies). Wire lengths are the
+routed length of each rerouted net in the ECO'd DEF (``reports/eco2.wires.txt`` of the ECO stage,
+run X2). The longest net that a used spare drives is 87.2 um (lane 3's ``x_ab``), the figure of the
+lane table. Among the 151 nets of release 2.0 whose pins change, one chain net into a result
+register's scan input is longer, at 107.0 um, and is timed in shift only. The goal for the frozen figure
 ``nets_rerouted`` is 400: every used spare's output (at most 240 for the four lanes, 60 a lane)
 and at most 160 nets of the start database (40 a lane: 16 chain nets, up to 8 scan-enable nets,
 2 carries, up to 6 decode inputs, and the tie nets of up to 8 groups).
@@ -646,6 +676,190 @@ is laid; the changed nets routed in a scratch session that holds every other net
 wiring (``eco/eco2/route_held.tcl``); their wiring spliced into the patched DEF; and the last
 session's check, extraction and timing at both corners, which writes the database, the DEF and,
 by make, the GDS and the partition's views.
+
+Speed grade 1 GHz
+-----------------
+
+Release 3.0 is release 2.1's function closed at 1.000 ns at the slow corner with OCV, in release
+2.1's outlines, with the same top pins on the same edges, the same 24 macros and the same cycle
+behaviour. It is a full-layer release: synthesis, placement, clock trees, routing and spares are
+made again from the RTL, which carries ECO 2 (Lane ALU).
+
+Budgets
+~~~~~~~
+
+The period is 1000 ps for ``core_clk`` in functional mode, 10 ns in shift mode, and 10 ns for
+``ring_clk``. Setup uncertainty stays 33 ps and hold 8 ps, with the 5% derates and 10% on the
+macros. The SoC keeps its side of every top port in absolute terms, so each port group has less
+time inside the block than at 900 MHz:
+
+=============================================  ==========  =============================
+Top port group                                 SoC side    Left inside (1000 - SoC - 33)
+=============================================  ==========  =============================
+``bundle_valid``, ``bundle_data`` in           500 ps      467 ps
+``bundle_ready`` out                           500 ps      467 ps
+``flag_valid``, ``flag_word`` out              500 ps      467 ps
+``s_axis_tvalid``, ``_tdata``, ``_tlast``,     550 ps      417 ps
+``m_axis_tready`` in
+``m_axis_tvalid``, ``_tdata``, ``_tlast``,     450 ps      517 ps
+``s_axis_tready`` out
+ring ports (``ring_clk``)                      4000 ps     5967 ps
+=============================================  ==========  =============================
+
+The partition's port split is set again from the measured boundary paths. At 900 MHz the worst
+partition port path (``bundle_lane`` into the read-select decode, ``read_select_a``) used 320 ps
+of its 333 ps (+12.7 ps, run X2), and the top's wiring used at most 449 ps of its 778 ps. At 30% of
+1000 ps that port path fails by about 20 ps. We give the partition 35% (350 ps) and the top 65%
+(650 ps), which leaves the port path about 30 ps and the top's wiring about 200 ps over what it
+used at 900 MHz. Flat timing across the hierarchy checks the split in both modes.
+
+Release 2.1 at 1.000 ns
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1's routed databases (run X2, layout inputs of tag v2.1) were timed with the 1 GHz
+constraints by ``make period-study``, each level alone and the flat netlist, in both modes, setup
+at SS and hold at FF. The same script at the 900 MHz constraints gives sign-off's figures exactly
+(partition +12.7 and +10.8 ps, top +115.1 and +12.0 ps, flat functional +35.2 against
+``make flat-timing``'s +35.1 ps).
+
+=========  ======  ===========  ================  ==========  ================
+Level      Mode    Setup (SS)   Failing setup     Hold (FF)   Failing hold
+                                endpoints                     endpoints
+=========  ======  ===========  ================  ==========  ================
+partition  func    -75.8 ps     375               +10.8 ps    0
+partition  shift   +2719.3 ps   0                 +10.8 ps    0
+top        func    +4.1 ps      0                 +12.0 ps    0
+top        shift   +1389.8 ps   0                 +12.0 ps    0
+flat       func    -75.8 ps     1,500             +10.8 ps    0
+flat       shift   +1389.8 ps   0                 +10.8 ps    0
+=========  ======  ===========  ================  ==========  ================
+
+Every failing endpoint lies inside the partition, and the flat count is the partition's four
+times over. By path class, in the partition's functional mode:
+
+==============================  ========  ========  ===============================================
+Class                           Failing   Worst     Worst path
+==============================  ========  ========  ===============================================
+ALU into the result register    38        -75.8 ps  ``u_lane1.alu_a[0]`` to ``u_alu.result[3]/D``
+CORDIC gain stage               34        -62.1 ps  ``u_lane3.u_cordic.final_x[0]`` to ``gain_b[19]``
+MAC                             94        -58.6 ps  ``u_lane3.mac_b[9]`` to ``u_mac.product_high[22]``
+CORDIC, two iterations a cycle  157       -57.5 ps  ``u_lane3.u_cordic.pass_done[1]`` to
+                                                    ``final_z[13]``
+ALU, ECO 2's scan multiplexer   52        -57.4 ps  ``u_lane0.u_alu.opcode[3]`` to
+(SE and SI)                                         ``u_alu.result[9]/SE``
+==============================  ========  ========  ===============================================
+
+The partition's port paths, the macro reads, the register bank, the shuffle, the broadcast and the
+top's port paths fail nowhere. The top's worst path is a stream port path at +4.1 ps
+(``s_axis_tvalid`` into the clock gate of the second beat register). Hold does not move with the
+period. From release 2.0's slack into the result registers' data inputs (45.9 ps in lane 1 at
+1.111 ns) the ALU class was expected near -65 ps. It measures -75.8 ps, because ECO 2's gates load
+the carries and operand bits that the data inputs also wait for (ECO 2 took lane 1's slack into
+D from 45.9 to 26.7 ps at 900 MHz).
+
+Fixes by class
+~~~~~~~~~~~~~~
+
+Release 2.1's netlist was mapped for 1.111 ns and carries 5.6% SLVT cells. Every failing class is
+logic inside one lane, 58 to 76 ps short, so the plan starts at the mapping and keeps the RTL:
+
+* ALU, MAC and CORDIC: synthesis again at 1.000 ns with the RVT, LVT and SLVT libraries, which maps
+  the adders and the multiplier for speed and puts LVT and SLVT cells on the critical cones. The
+  synthesis estimate at 1.000 ns meets the period with 3 ps to spare at 23,963 cells, 12.7% SLVT and
+  14.4% LVT, well inside the 32% SLVT share. Layout repair sizes and swaps Vt on what is left.
+* ECO 2's scan multiplexer path goes away with the fold. The saturation select is decoded beside
+  the subtractors and adds one gate level behind the distance (Lane ALU).
+* Partition ports: the 35% split (Budgets) leaves the measured port path about 30 ps.
+* Top ports: the stream port path had +4.1 ps on release 2.1's top and is closed by the top's own
+  synthesis and repair at 1.000 ns, with the port buffers at the pins as before.
+* Hold: the new clock trees are repaired at the fast corner with the 10 ps margin of release 2.x,
+  and the top's hold is repaired again on the extracted parasitics below 5 ps.
+* Useful skew, macro moves and RTL restructuring are held in reserve for a class that the layout
+  cannot close. None was needed (Results).
+
+Area and power
+~~~~~~~~~~~~~~
+
+The outlines stay frozen, and utilization stays at the requirements' 54% within the floorplan
+check's 2 points. The netlist synthesized at 1.000 ns has 3,372 um2 of cells against 3,433 um2 at
+the RTL freeze, and an LVT or SLVT cell keeps its footprint. Workload power scales with the clock, so release 2.1's
+figures give 27.1 mW per partition (24.35 mW x 1.111) and 152.8 mW for the top with its
+partitions (137.49 mW x 1.111), under the locked ceilings of 29.8 and 168.2 mW. Each macro counts
+2.22 mW in power and IR drop at both levels. The extra SLVT cells raise leakage, which is small at
+the typical corner where power is judged.
+
+Global route
+~~~~~~~~~~~~
+
+The partition's global route ended with 3 tracks over the router's adjusted capacity in releases
+2.0 and 2.1, and so did the first 1 GHz layout, all among lane 0's source multiplexers. These map
+to OA332x1, eight inputs on eleven sites, and the lanes hold about 2,800 of them in clusters of up
+to 65 in a 5 um square. Attempts, each a full layout at 1.000 ns:
+
+=============================================  =============================================
+Attempt                                        Last global route
+=============================================  =============================================
+none (first 1 GHz layout)                      3 tracks on 3 edges
+OA332x1 padded by one site a side              1 track, then 2 after the route stage's
+                                               incremental route of the hold buffers
+synthesis without OA332                        6 tracks on 6 edges
+OA332x1 padded by two sites a side             1 track on 1 edge
+three sites a side, and a full new route       none (tightest area 97% of what detailed
+after any repair                               routing can fill)
+=============================================  =============================================
+
+Release 3.0 keeps three sites of padding on OA332x1 and routes every net again after a repair.
+The top's last global route is covered in Results.
+
+Results
+~~~~~~~
+
+Release 3.0 meets 1.000 ns at both levels and flat, in both modes, with no exception added (run
+Y2, a clean ``make signoff`` at commit 57a5e06, then both release bars and the hand-off). No RTL
+change beyond the fold, no useful skew and no macro move was needed.
+
+==================================  ==========================  ==========================
+Figure                              Release 2.1 at 1.111 ns     Release 3.0 at 1.000 ns
+                                    (X2)                        (Y2)
+==================================  ==========================  ==========================
+Partition setup (SS), hold (FF)     +12.7, +10.8 ps             +11.9, +9.3 ps
+Top setup, hold                     +115.1, +12.0 ps            +47.1, +11.5 ps
+Flat, func: setup, hold             +35.1, +10.8 ps             +34.2, +9.3 ps
+Flat, shift: setup, hold            +1375.7, +10.8 ps           +1394.0, +9.3 ps
+SLVT share, partition and top       5.6%, 0.8%                  7.2%, 0.4%
+LVT share, partition and top        14.9%, 3.1%                 16.0%, 2.8%
+Partition utilization               54.4% (release 2.0)         54.0% without spares, 54.5%
+                                                                with
+Workload power, partition; top      24.35; 137.49 mW            26.84; 151.83 mW
+with partitions                                                 (ceilings 29.8; 168.2 mW)
+IR drop, partition; top; together   0.52%; 1.14%; 1.66%         0.65%; 1.26%; 1.91%
+Wire length, partition; top         192,155; 277,959 um         188,328; 280,700 um
+Global route overflow               partition 3 tracks, top     partition none, top 2 tracks
+                                    none
+==================================  ==========================  ==========================
+
+The worst path of each class of the partition's functional mode at the slow corner, on release
+2.1's databases at 1.000 ns (``make period-study``, run X2's databases) and on release 3.0's:
+
+==============================  ========  ========  ==============================================
+Class                           2.1       3.0       Worst path of release 3.0
+==============================  ========  ========  ==============================================
+partition ports                 +29.7 ps  +11.9 ps  ``bundle_lane[68]`` to ``read_select_b[12]``
+CORDIC, two iterations a cycle  -57.5 ps  +35.5 ps  ``u_lane3.u_cordic.pass_done[2]`` to
+                                                    ``iterate_y[17]``
+CORDIC gain stage               -62.1 ps  +42.8 ps  ``u_lane3.u_cordic.final_x[0]`` to ``gain_b[19]``
+MAC                             -58.6 ps  +45.2 ps  ``u_lane3.mac_a[6]`` to ``u_mac.product_high[21]``
+ALU into the result register    -75.8 ps  +53.4 ps  ``u_lane1.alu_b[0]`` to ``u_alu.result[15]``
+ALU scan multiplexer            -57.4 ps  over      the scan enable alone, as before ECO 2
+(SE, SI)                                  150 ps
+==============================  ========  ========  ==============================================
+
+The partition's port split of 35% leaves the port path 11.9 ps, less than the 30 ps that release
+2.1's layout gave at the same split. The cause of the difference was not traced. The register
+bank has +139.5 ps, and no macro read comes within the study's limit of 150 ps (the memory table
+gives every macro pin). The top's last global route leaves 2 tracks over capacity, and
+the top's hand-off timing model is pessimistic by up to 8.8 ps against its 5 ps tolerance on two
+port groups. Both stay open (``signoff/pending``, the runs record).
 
 Sizes
 -----
