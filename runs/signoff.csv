@@ -18,6 +18,25 @@ vla_partition,setup_slack_ns,0.010365
 vla_partition,synth_cells,24658
 vla_partition,timed_endpoints,17028
 vla_partition,wire_length_um,188116
+vla_partition-1ghz,bench_bundles_per_cycle,1
+vla_partition-1ghz,bench_cycles,5121
+vla_partition-1ghz,bench_local_load_latency,5
+vla_partition-1ghz,bench_results_per_cycle,4
+vla_partition-1ghz,bench_shared_load_latency,5
+vla_partition-1ghz,bench_shuffle_latency,5
+vla_partition-1ghz,bench_shuffles_per_cycle,1
+vla_partition-1ghz,cell_area_um2,4063.39
+vla_partition-1ghz,core_area_um2,12511.6
+vla_partition-1ghz,die_area_um2,12511.6
+vla_partition-1ghz,excepted_endpoints,0
+vla_partition-1ghz,exceptions,2
+vla_partition-1ghz,hold_slack_ns,0.009297
+vla_partition-1ghz,period_ns,1
+vla_partition-1ghz,power_mw,26.8415
+vla_partition-1ghz,setup_slack_ns,0.011942
+vla_partition-1ghz,synth_cells,23959
+vla_partition-1ghz,timed_endpoints,17028
+vla_partition-1ghz,wire_length_um,188328
 vla_partition-eco2,bench_bundles_per_cycle,1
 vla_partition-eco2,bench_cycles,5056
 vla_partition-eco2,bench_local_load_latency,5
@@ -57,6 +76,26 @@ vla_top,setup_slack_ns,0.115107
 vla_top,synth_cells,13108
 vla_top,timed_endpoints,16862
 vla_top,wire_length_um,277959
+vla_top-1ghz,bench_bundles_per_cycle,1
+vla_top-1ghz,bench_cycles,5121
+vla_top-1ghz,bench_local_load_latency,5
+vla_top-1ghz,bench_results_per_cycle,4
+vla_top-1ghz,bench_shared_load_latency,5
+vla_top-1ghz,bench_shuffle_latency,5
+vla_top-1ghz,bench_shuffles_per_cycle,1
+vla_top-1ghz,cell_area_um2,2753.65
+vla_top-1ghz,core_area_um2,74660.1
+vla_top-1ghz,die_area_um2,74660.1
+vla_top-1ghz,excepted_endpoints,1576
+vla_top-1ghz,exceptions,12
+vla_top-1ghz,hold_slack_ns,0.011507
+vla_top-1ghz,max_delays_ns,11
+vla_top-1ghz,period_ns,1
+vla_top-1ghz,power_mw,151.826
+vla_top-1ghz,setup_slack_ns,0.047132
+vla_top-1ghz,synth_cells,13070
+vla_top-1ghz,timed_endpoints,16863
+vla_top-1ghz,wire_length_um,280700
 vla_top-eco2,bench_bundles_per_cycle,1
 vla_top-eco2,bench_cycles,5056
 vla_top-eco2,bench_local_load_latency,5
