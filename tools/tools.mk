@@ -104,6 +104,10 @@ endef
 # LAYOUT
 PNR = $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit
 
+# The router's timer setting for the sessions that write hand-off timing
+# models (hooks/model_timer.tcl), sourced through this variable.
+MODEL_TIMER_HOOK := tools/hooks/model_timer.tcl
+
 # TOOL CHECK
 CHECKED_TOOLS := $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK) $(SIGNOFF) openroad verilator
 
