@@ -108,7 +108,7 @@ $(foreach level,$(handoff_levels),$(eval $(filter $(handoff_build)/$(level).%,$(
 $(handoff_corner_stamps): FORCE
 	$(call write_stamp,handoff timing $(HANDOFF_STAGE),$(call handoff_database,$(firstword $(subst ., ,$(@F)))) \
 		$(call handoff_spef,$(firstword $(subst ., ,$(@F)))) \
-		flow/handoff_corner.tcl flow/settings/$(firstword $(subst ., ,$(@F))).tcl \
+		flow/handoff_corner.tcl flow/settings/$(firstword $(subst ., ,$(@F))).tcl $(MODEL_TIMER_HOOK) \
 		$(wildcard constraints/$(firstword $(subst ., ,$(@F))).*.sdc) $(SDC_HELPER_DIR)/sdc.tcl)
 
 $(foreach corner,$(handoff_corners),$(handoff_build)/vla_top.$(corner).timing): $(handoff_build)/vla_top.%.timing: \
@@ -120,7 +120,7 @@ $(handoff_build)/%.timing: $(handoff_build)/%.timing.stamp
 	$(call handoff_run,$* timing,$(handoff_build)/logs/$*.timing.log,LEVEL=$(basename $*) CORNER=$(subst .,,$(suffix $*)) \
 		DATABASE=$(call handoff_database,$(basename $*)) \
 		HANDOFF_DIR=$(handoff_build)/$(basename $*) BLOCK_VIEWS='$(call handoff_block_views,$(basename $*))' \
-		$(if $(filter .slow,$(suffix $*)),SDC_MODES='$(handoff_modes)') $(PNR) flow/handoff_corner.tcl)
+		MODEL_TIMER_HOOK=$(MODEL_TIMER_HOOK) $(if $(filter .slow,$(suffix $*)),SDC_MODES='$(handoff_modes)') $(PNR) flow/handoff_corner.tcl)
 	@grep -h -E '^(worst slack|[a-z]+: budgets)' $(handoff_build)/logs/$*.timing.log
 	@touch $@
 

@@ -34,6 +34,11 @@ foreach view $::env(BLOCK_VIEWS) {
 }
 read_db $::env(DATABASE)
 
+# TIMER
+# The hook sets the router's timer to read each gate as sign-off's timer does,
+# so that the model gives sign-off's figures.
+source $::env(MODEL_TIMER_HOOK)
+
 # CONSTRAINTS
 # Functional mode without the driving cells, as for the partition's views.
 set ::clock_tree_built 1
