@@ -264,7 +264,9 @@ Speed grade 1 GHz
 
 The plan of the 1 GHz grade (the specification's Speed grade 1 GHz section) was reviewed before
 its first layout against the items below, each with the run that now shows it (rows G). Run Y2 is
-release 3.0's clean ``make signoff`` and its release bars (the runs record, Release run Y2).
+release 3.0's clean ``make signoff`` and its release bars (the runs record, Release run Y2). Run
+Y3 repeats them on the same layout, byte for byte, and passes the hand-off comparison (Release
+run Y3).
 
 .. list-table::
    :header-rows: 1

@@ -193,12 +193,11 @@ Spare list    ``<level>.spares.csv``            Every spare cell of the level (s
 * The SDC is for timing the block alone with its netlist and SPEF. With the Liberty model the
   chip times its own registers against the model's arcs and sets no delays on the block's pins.
 * The SPEF of each level equals that of the level's sign-off run apart from its date line. In
-  release 3.0 (run Y2) the top's model agrees with its routed timing on sign-off's parasitics
-  within 1.6 ps outside the ``stream_in`` and ``bundle_in`` groups. In those it is pessimistic by
-  up to 8.8 ps (``stream_in`` setup at the slow corner) and 5.1 ps (``bundle_in`` hold at the fast
-  corner), against the hand-off's tolerance of 5 ps. The model writer's timer reads one AO32x1 stage behind a 99 ps
-  input slew 10.8 ps slower than the sign-off timer. A chip timed on the model therefore sees
-  those two groups up to 8.8 ps worse than they are, which stays open (``signoff/pending``).
+  release 3.0 (run Y3) the top's model agrees with its routed timing on sign-off's parasitics
+  within 1.0 ps in every port group at every corner. The model is written with each input of a
+  gate timed on its own, as the sign-off timer times it; written with inputs that carry one
+  signal counted as switching together (run Y2), it was pessimistic by up to 8.8 ps on
+  ``stream_in`` setup at the slow corner and 5.1 ps on ``bundle_in`` hold at the fast corner.
   Releases 2.0 and 2.1 (runs W3 and X2) agreed within 2.0 ps and were optimistic on hold by at
   most 1.3 ps. Release 1.1's views agreed within 0.8 ps (run H2 on
   release 1.0's databases); the views of release 1.0 itself (run V1) rest on the router's

@@ -854,12 +854,26 @@ ALU scan multiplexer            -57.4 ps  over      the scan enable alone, as be
 (SE, SI)                                  150 ps
 ==============================  ========  ========  ==============================================
 
-The partition's port split of 35% leaves the port path 11.9 ps, less than the 30 ps that release
-2.1's layout gave at the same split. The cause of the difference was not traced. The register
-bank has +139.5 ps, and no macro read comes within the study's limit of 150 ps (the memory table
-gives every macro pin). The top's last global route leaves 2 tracks over capacity, and
-the top's hand-off timing model is pessimistic by up to 8.8 ps against its 5 ps tolerance on two
-port groups. Both stay open (``signoff/pending``, the runs record).
+The partition's port split of 35% leaves the port path 11.9 ps, less than the 29.7 ps that
+release 2.1's layout gave at the same split. Against release 2.1's worst port path at 900 MHz
+(``bundle_lane[74]`` into ``read_select_a[0]``, run X2's sign-off report, whose delays the 1 GHz
+study reads unchanged), release 3.0's path (run Y2) takes 17.1 ps longer from the port to the
+register (233.1 against 216.0 ps), its capturing SDFHx2 in RVT asks 3.6 ps more setup time than
+release 2.1's in LVT, and its clock comes 3.0 ps less early against the reference register (45.8
+against 48.8 ps), which sums to the 17.8 ps. The read-select decode is mapped differently: an RVT
+INVx1 with seven loads, an SLVT AND2x2 and an RVT AND4x1 (53.3, 33.3 and 46.9 ps) where release
+2.1 had an SLVT INVx1, AND2x2 and AND3x1 (26.9, 28.5 and 24.3 ps), so the logic takes 53.8 ps
+more, of which the port's buffers and the hold buffers give back 43.5 ps (two hold buffers of
+62.9 ps where release 2.1 had three of 97.8 ps), and the port's own wire takes 6.7 ps more
+(8.6 against 1.9 ps). The layout's setup repair stops at its 10 ps
+margin and these paths end just above it, so 11.9 ps is where repair left them, not a limit of
+the split. The register bank has +139.5 ps, and no macro read comes within the study's limit of
+150 ps (the memory table gives every macro pin). The top's last global route leaves 2 tracks over
+capacity, which stays open (``signoff/pending``, the runs record). The top's hand-off timing model
+of run Y2 was pessimistic by up to 8.8 ps on two port groups against its 5 ps tolerance, because
+the layout tool's timer, which writes the model, added a delay for inputs of one gate that carry
+one signal; timed input by input as sign-off does, the model agrees within 1.0 ps (the runs
+record, Release run Y3).
 
 Sizes
 -----
