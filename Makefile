@@ -7,6 +7,13 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 BUILD := build
 
+# RELEASE
+# The head builds release 3.1. Its sign-off configurations are
+# signoff/<level>$(CONFIG).toml, and signoff/<level>$(CONFIG)_kernel.toml
+# measures power and IR drop in the workload's kernel window.
+RELEASE := 3.1
+CONFIG := _1ghz_lp
+
 # LEVELS
 vla_partition_design := designs/vla_partition.json
 vla_partition_sdc := constraints/vla_partition.func.sdc
@@ -137,11 +144,11 @@ endef
 
 early-partition: $(BUILD)/vla_partition/6_place.odb
 	@echo "early sign-off of vla_partition"
-	$(call run_signoff,vla_partition_1ghz,$(BUILD)/signoff/vla_partition_1ghz.early,--early $(<:.odb=.def))
+	$(call run_signoff,vla_partition$(CONFIG),$(BUILD)/signoff/vla_partition$(CONFIG).early,--early $(<:.odb=.def))
 
 early-top: $(BUILD)/vla_top/synth.v $(partition_views)
 	@echo "early sign-off of vla_top"
-	$(call run_signoff,vla_top_1ghz,$(BUILD)/signoff/vla_top_1ghz.early,--early $< -D partition_views=$(BUILD)/vla_partition)
+	$(call run_signoff,vla_top$(CONFIG),$(BUILD)/signoff/vla_top$(CONFIG).early,--early $< -D partition_views=$(BUILD)/vla_partition)
 
 # CONTINUOUS INTEGRATION
 # The steps run in order and the first failure stops the run.
@@ -151,10 +158,10 @@ ci:
 	@$(PYTHON) model/test_model.py > $(BUILD)/model_test.log 2>&1 \
 		|| { tail -n 20 $(BUILD)/model_test.log; exit 1; }
 	@grep -E '^(Ran|OK|FAILED)' $(BUILD)/model_test.log
-	@echo "sign-off of vla_top-1ghz: lock, design, bench, coverage, mutants"
-	$(call run_signoff,vla_top_1ghz,$(BUILD)/signoff/vla_top_1ghz.ci,--only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants)
-	@echo "sign-off of vla_partition-1ghz: lock, design, bench, coverage, mutants"
-	$(call run_signoff,vla_partition_1ghz,$(BUILD)/signoff/vla_partition_1ghz.ci,--only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants)
+	@echo "sign-off of vla_top$(subst _,-,$(CONFIG)): lock, design, bench, coverage, mutants"
+	$(call run_signoff,vla_top$(CONFIG),$(BUILD)/signoff/vla_top$(CONFIG).ci,--only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants)
+	@echo "sign-off of vla_partition$(subst _,-,$(CONFIG)): lock, design, bench, coverage, mutants"
+	$(call run_signoff,vla_partition$(CONFIG),$(BUILD)/signoff/vla_partition$(CONFIG).ci,--only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants)
 	@$(MAKE) --no-print-directory ci-partition
 	@head -n 3 $(BUILD)/vla_partition/reports/6_place.rpt
 	@$(MAKE) --no-print-directory check-floorplan-vla_partition
@@ -214,7 +221,7 @@ memory-table-doc: $(MEMORY_TABLE_DIR)/memory_table.rst
 # SLVT share of each level and the sum of the levels' IR drops, from their last
 # whole sign-off runs.
 # level_runs gives each level's run folder as LEVEL=FOLDER.
-level_runs := vla_partition=$(BUILD)/signoff/vla_partition_1ghz vla_top=$(BUILD)/signoff/vla_top_1ghz
+level_runs := vla_partition=$(BUILD)/signoff/vla_partition$(CONFIG) vla_top=$(BUILD)/signoff/vla_top$(CONFIG)
 level_run = $(word 2,$(subst =, ,$(filter $(1)=%,$(level_runs))))
 
 check-levels:

@@ -66,7 +66,7 @@ SIGNOFF_OPTIONS ?=
 signoff-partition: SIGNOFF_CORES := 4
 signoff-partition: $(partition_build)/final.def $(partition_build)/vla_partition.gds
 	@echo "sign-off of vla_partition"
-	$(call run_signoff,vla_partition_1ghz,$(BUILD)/signoff/vla_partition_1ghz,$(SIGNOFF_OPTIONS))
+	$(call run_signoff,vla_partition$(CONFIG),$(BUILD)/signoff/vla_partition$(CONFIG),$(SIGNOFF_OPTIONS))
 
 # TARGETS
 route-partition: $(partition_build)/8_route.odb
@@ -103,7 +103,7 @@ $(top_build)/vla_top.gds: $(top_build)/gds.stamp
 signoff-top: SIGNOFF_CORES := 4
 signoff-top: $(top_build)/final.def $(top_build)/vla_top.gds
 	@echo "sign-off of vla_top"
-	$(call run_signoff,vla_top_1ghz,$(BUILD)/signoff/vla_top_1ghz,$(SIGNOFF_OPTIONS))
+	$(call run_signoff,vla_top$(CONFIG),$(BUILD)/signoff/vla_top$(CONFIG),$(SIGNOFF_OPTIONS))
 
 route-top: $(top_build)/8_route.odb
 eco-top: $(top_build)/final.def
@@ -118,8 +118,8 @@ gds-top: $(top_build)/vla_top.gds
 # before the target fails. A session that ends without its PASS line fails too.
 # The typical corner is left out because no target is set there: setup is held
 # at the slow corner and hold at the slow and fast ones.
-FLAT_TOP ?= $(BUILD)/signoff/vla_top_1ghz
-FLAT_PARTITION ?= $(BUILD)/signoff/vla_partition_1ghz
+FLAT_TOP ?= $(BUILD)/signoff/vla_top$(CONFIG)
+FLAT_PARTITION ?= $(BUILD)/signoff/vla_partition$(CONFIG)
 FLAT_STITCH_LOG ?= $(BUILD)/vla_top/logs/5_scan_stitch.log
 FLAT_CONSTRAINTS ?= constraints
 flat_build := $(BUILD)/flat_timing

@@ -3,12 +3,12 @@
 HANDOFF_STAGE := 9_eco
 
 # RELEASE
-# The head builds release 3.0, which hands off the databases and partition
+# The head builds release $(RELEASE), which hands off the databases and partition
 # views of its own flow and is compared with its own sign-off runs. Releases
-# 2.0 and 2.1 hand off from their own commits.
-HANDOFF_RELEASE := 3.0
+# 2.0, 2.1 and 3.0 hand off from their own commits.
+HANDOFF_RELEASE := $(RELEASE)
 handoff_source := $(BUILD)
-handoff_signoff_suffix := _1ghz
+handoff_signoff_suffix := $(CONFIG)
 handoff_used_spares = 
 
 handoff_build := $(BUILD)/handoff-$(HANDOFF_RELEASE)

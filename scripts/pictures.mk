@@ -10,7 +10,7 @@ $(foreach level,$(picture_levels),$(BUILD)/pictures/$(level)_routed.png): $(BUIL
 	@mkdir -p $(@D)
 	@$(PYTHON) scripts/layout_picture.py --gds $(BUILD)/$*/$*.gds --cell $* \
 		--lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef --def $(BUILD)/$*/final.def $(picture_blocks_$*) \
-		--report $(BUILD)/signoff/$*_1ghz/report.json --out $@
+		--report $(BUILD)/signoff/$*$(CONFIG)/report.json --out $@
 
 # A palette of 64 colours keeps the committed copies small. The date chunks
 # are left out, so an unchanged layout gives an unchanged file.

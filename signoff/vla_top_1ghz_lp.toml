@@ -1,0 +1,2 @@
+include = ["signoff/vla_top_1ghz_lp.limits.toml", "signoff/vla_top_common.toml"]
+name = "vla_top-1ghz-lp"
