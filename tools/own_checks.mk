@@ -45,3 +45,9 @@ define PROVE_EQUIVALENCE_FROM_RESET
 	grep -h 'Verdict' run.log || tail -n 20 run.log; exit $$status
 @grep -h 'Verdict' $(2)/run.log > $@
 endef
+
+# Registers that no reset sets start from the seed's values, as in sign-off's
+# activity run.
+define SIMULATE_RTL_TWO_STATE
+$(POPPY) sim --timescale 1ns/1ps --seed $(CHECK_SEED) --two-state=random:$(CHECK_SEED) --top $(2) -f $(1) $(3) > $(4) 2>&1
+endef
