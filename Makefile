@@ -33,7 +33,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/backend.mk
 include flow/handoff.mk
-include tools/own_checks.mk scripts/scan_shift.mk scripts/reset_4state.mk scripts/pictures.mk scripts/period_study.mk
+include tools/own_checks.mk scripts/scan_shift.mk scripts/reset_4state.mk scripts/pictures.mk scripts/period_study.mk scripts/power_study.mk
 
 # CONTENT STAMPS
 # A stamp holds the checksums of a stage's inputs and its settings. It is
