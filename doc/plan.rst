@@ -875,6 +875,209 @@ the layout tool's timer, which writes the model, added a delay for inputs of one
 one signal; timed input by input as sign-off does, the model agrees within 1.0 ps (the runs
 record, Release run Y3).
 
+Power recovery at 1 GHz
+-----------------------
+
+Release 3.1 is release 3.0's function, period, outlines, pins, macros, spares and cycle behaviour
+with each level's logic power cut by at least a tenth on the workload run. Logic power is
+``power_mw`` less the assumed 2.22 mW of each macro, that is the total of sign-off's per-instance
+table: 17.96 mW per partition and 26.70 mW of the top's own in release 3.0 (run Y3). The targets
+are 25.0 mW per partition and 141.8 mW for the top with its partitions (locked), at most 41.8 mW of
+the top's own, and in the kernel window logic power at least a twentieth below release 3.0's at
+each level, with IR drop within its shares at that power.
+
+Phases
+~~~~~~
+
+The workload run (``test=workload``, seed 1) lasts 5,121 core cycles and carries 1,568 bundles, all
+of them from the Sobel kernel's program. The rest is the reset, the configuration resend, two
+configuration settles and the drain. The kernel window runs from the edge that takes the first
+bundle (3,291.5 ns) to the edge that takes the last one (4,915.5 ns). It is fixed as 3,291.0 to
+4,916.0 ns, because the run has no random stall and its cycle behaviour is locked, and it is given
+to sign-off's own power and IR checks by ``signoff/<level>_1ghz_kernel.toml`` (release 3.0) and
+``signoff/<level>_1ghz_lp_kernel.toml`` (release 3.1), run with ``--only power,ir``. The bundle
+count and times come from a bind probe on the handshake in the workload run on the RTL.
+
+==============  ==========  ========  ========================
+Phase           Cycles      Bundles   Bundles per cycle
+==============  ==========  ========  ========================
+whole run       5,121       1,568     0.306
+kernel window   1,625       1,568     0.965 (57 cycles stalled)
+==============  ==========  ========  ========================
+
+Release 3.0's power
+~~~~~~~~~~~~~~~~~~~
+
+The figures below are sign-off's on release 3.0's routed databases (run Y3, commit 0cf9d29) for the
+whole run, and of run K0, the kernel-window configurations on the same databases. The units come
+from ``make power-breakdown``, which sorts the per-instance table by instance path and checks that
+the rows add up to the run's total. The top's sign-off counts each partition at its own whole
+run's 26.84 mW in both phases, so the top's kernel figure is judged on its own power.
+
+=============================  ===========  ============  ===========  ============
+mW                             partition,   partition,    top's own,   top's own,
+                               whole run    kernel        whole run    kernel
+=============================  ===========  ============  ===========  ============
+internal                       15.10        17.14         23.80        25.60
+switching                      2.32         5.09          1.87         4.46
+leakage                        0.55         0.54          1.04         1.04
+logic power                    17.96        22.78         26.70        31.09
+of it, macros' own model       11.28        11.28         22.61        22.73
+clock group                    1.48         1.53          0.99         1.23
+sequential group               3.48         4.59          1.49         2.43
+combinational group            1.72         5.38          1.62         4.71
+assumed macro power            8.88         8.88          17.76        17.76
+level's power                  26.84        31.66         44.46        48.85
+IR drop, worst rail            0.65%        0.67%         1.26%        1.36%
+=============================  ===========  ============  ===========  ============
+
+Most of the logic power is the macros' own Liberty model. Each fakeram_256x64 draws 1.345 pJ on
+each rising and each falling clock edge at its ``clk`` pin, with no condition on ``ce_in``, which
+is 2.69 mW per macro at 1 GHz whether the macro is accessed or not. The local macros are never
+accessed by the kernel, and the shared ones in a third of the cycles or less.
+
+========================================  ===========  ============
+Partition unit, mW (four lanes together)  whole run    kernel
+========================================  ===========  ============
+local memory macros                       11.28        11.28
+CORDIC                                    1.56         3.04
+clock tree (buffers and gates)            1.48         1.53
+MAC                                       0.87         1.62
+lane operand and result registers         0.94         1.28
+partition's decode, input and port logic  0.46         0.99
+local memory control                      0.49         0.49
+repair cells between units                0.25         0.78
+ALU                                       0.23         0.51
+register bank                             0.20         0.64
+operand multiplexers                      0.12         0.39
+port and hold buffers, spares             0.08         0.25
+========================================  ===========  ============
+
+========================================  ===========  ============
+Top unit, mW                              whole run    kernel
+========================================  ===========  ============
+shared memory macros                      22.61        22.73
+clock tree                                0.99         1.23
+repair cells between units                0.73         2.12
+stream out                                0.42         1.01
+crossbar                                  0.42         1.12
+configuration copy and crossing           0.41         0.41
+shared memory control                     0.34         1.01
+stream in                                 0.23         0.47
+transport                                 0.23         0.28
+port and hold buffers                     0.19         0.42
+ring node, resets, top's glue             0.14         0.30
+========================================  ===========  ============
+
+Idle shares
+~~~~~~~~~~~
+
+The share of core-clock edges at which a register group holds its value, and at which its load or
+chip enable is high, comes from the workload run on the RTL with a probe bound to each group
+(``make idle-shares``, run I0 at release 3.0's RTL). Lane groups are the mean of the sixteen lanes,
+which agree within 0.1 points.
+
+==========================================  ==========  ==========  ==========  ==========
+Group                                       held, run   load, run   held,       load,
+                                                                    kernel      kernel
+==========================================  ==========  ==========  ==========  ==========
+CORDIC fold and iteration registers         70.1%       29.9%       5.9%        94.1%
+CORDIC final, gain and result registers     77.6%       22.4%       29.5%       70.5%
+each of final, gain, magnitude and angle    92.5%       7.5%        76.5%       23.5%
+MAC operands, products and accumulator      77.6%       22.4%       29.5%       70.5%
+ALU operands and result                     70.1%       29.9%       5.9%        94.1%
+register bank entry                         98.7%       1.3%        96.1%       3.9%
+local memory control                        100%        0%          100%        0%
+local macros, chip enable high              100%        0%          100%        0%
+shared bank 0 macros, chip enable high      68.3%       29.9%       0.4%        94.2%
+shared bank 1 macros, chip enable high      75.8%       15.0%       23.9%       46.9%
+stream-in and stream-out beat registers     85 to 87%   n/a         53 to 58%   n/a
+configuration copy                          99.9%       0.4%        100%        0%
+==========================================  ==========  ==========  ==========  ==========
+
+Fixes by their saving
+~~~~~~~~~~~~~~~~~~~~~
+
+A register that holds on a running clock costs 1.21 uW at 1 GHz (the local memory control's 402
+registers, which never change, in run Y3), and one behind a stopped gate 0.09 uW (the register
+bank). The estimates below take 1.12 uW per register per idle edge, and 2.69 mW per macro for each
+edge without an access.
+
+==========================================  ===========  ==========  ==========  ==========
+Fix                                         partition,   partition,  top,        top,
+                                            run          kernel      run         kernel
+==========================================  ===========  ==========  ==========  ==========
+clock gate on each macro, open on access    10.8         10.8        16.7        6.3
+local memory control registers (402)        0.45         0.45
+CORDIC final, gain and result (420)         0.44         0.36
+MAC registers (564)                         0.49         0.19
+configuration copy                                                   0.3         0.3
+CORDIC iteration registers (300)            0.24         0.02
+threshold voltage and size recovery         under 0.2    under 0.2   under 0.2   under 0.2
+==========================================  ===========  ==========  ==========  ==========
+
+The macro clock gates alone take 60% off the partition's logic power and 62% off the top's own on
+the whole run, and 47% and 20% in the kernel window, against targets of 10% and 5%. We make this
+fix first and judge the others on its result. Every register gate beyond it saves under 0.5 mW per
+partition, and each one adds a gating check, a new branch of the clock tree with its hold
+buffers, and a mutant site that a functional test can't see. The recovery stage on the routed
+database works on leakage, which is 0.55 mW per partition in all. No operand isolation is made,
+because the MAC and CORDIC operands already load only in their trigger bundles.
+
+The saving on the macros is what the kit's memory model charges. A compiled memory whose model
+conditions its clock energy on the chip enable would save less, and a memory that burns its clock
+energy whatever the enable would save the same. The integration notes say so.
+
+IR drop at the kernel window's power is 0.67% in the partition and 1.36% at the top (run K0),
+2.03% together, against shares of 1.0%, 2.0% and 3%, so
+release 3.0 holds its IR shares in both phases.
+
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+Each ``vla_sram_256x64`` holds its macro and a ``vla_clock_gate`` in front of the macro's clock.
+The gate's enable is the macro's chip enable, or the level's synchronized reset. Both come from
+registers inside the level: the local memory's strobe is its T2 enable register and ``advance``
+(the T1 valid register), and the shared memory's bank enable is decoded from its T1 registers and
+the two stream engines' request registers. The enable is high during reset, and the gate's test
+enable is ``test_mode``. A macro edge without the chip enable writes no word and leaves the read
+data undefined in the macro's model, and no unit reads a macro's data after a cycle without an
+access (the holding registers of both memories exist for that), so the gated macro behaves as one
+of the ungated macro's behaviours. Twelve gates are added in all, four in each partition and eight
+in the shared memory.
+
+The layout takes each gate's clock pin where release 3.0 took the macro's: the tree builder leaves
+the memories off the register tree, and the level's macro clock script feeds the gate from the root
+buffer's net (partition) or from the branch of its stack (top). Placement leaves the gates at their
+enable logic, up to 120 um from their macros at the top, so the clock tree stage moves each gate
+next to its macro's clock pin and puts a BUFx12 between them, because the gate alone drives the
+pin's 25 fF with a 380 ps slew at the slow corner.
+
+Proof and tests
+~~~~~~~~~~~~~~~
+
+Each level's netlist is proved equal to release 3.0's RTL (``make equivalence-release-3.0``), with a
+copy of release 3.0's changed RTL files in ``fold/release_3_0``. The proof ties each macro's clock
+pin to the clock port and removes the macro's gate in a copy of the netlist, so every register,
+every port and every other macro pin is compared with the macros as boxes. The unchanged netlist,
+whose macro clock pins sit behind their gates, must fail the same proof, and does at exactly the
+macro clock pins. That the gated macro acts as one of the ungated one's behaviours rests on the
+macro model and on the holding registers (Macro clock gates above). A proof of it on the model
+itself, with the 16,384-bit array synthesized as registers, gave no answer in 14 minutes, and it
+is listed as not proved.
+
+A testbench of its own at each level resets the core in the middle of traffic, in each of the four
+phases of the kernel's bundle group, and reads every result register and the accumulator in the
+first bundle after the release. Sign-off runs both benches on the RTL and on the synthesized and
+final netlists.
+
+Spares
+~~~~~~
+
+Release 3.1's partition netlist, placed with release 3.0's spare points, leaves a register bank
+cell 25.6 um from the nearest of 30 groups, over the 25 um reach. One more reach group goes where
+the logic is farthest, so the partition has 31 groups (651 cells). The top keeps its 16 groups.
+
 Sizes
 -----
 
