@@ -91,6 +91,7 @@ MUTANT_DIR := $(BUILD)/mutant
 mutant_patch := tests/cases/cordic_fold_valid.patch
 mutant_levels := vla_partition vla_cordic
 partition_rtl := $(vla_partition_files)
+top_rtl := $(vla_top_files)
 
 vla_cordic_files := rtl/vla_cordic.v
 vla_cordic_sdc := tests/cases/vla_cordic.sdc
@@ -182,6 +183,7 @@ early: early-partition early-top
 	equivalence-placed-partition early-partition early-top
 .PRECIOUS: $(BUILD)/%/synth.stamp $(BUILD)/%/synth.done $(BUILD)/%/synth.v $(BUILD)/%/equivalence.stamp $(BUILD)/%/equivalence.pass \
 	$(BUILD)/%/placed_equivalence.stamp $(BUILD)/%/placed_equivalence.pass
+.PRECIOUS: $(BUILD)/%/ungated.v $(BUILD)/%/release_3.0.stamp $(BUILD)/%/release_3.0.pass
 
 # MEMORY TABLE
 # Slack from and to each macro of both levels at SS and FF, read from their
@@ -272,6 +274,48 @@ equivalence-fold:
 	@echo "pass  release 3.0's partition differs from release 2.0's RTL, as it must"
 
 .PHONY: equivalence-fold
+
+# PROOF AGAINST RELEASE 3.0
+# Release 3.1 differs from release 3.0 by a clock gate in front of each memory
+# macro. Each level's netlist, with its macros clocked straight from the clock
+# and their gates taken out, is proved equal to release 3.0's RTL, and the
+# same copy with the gates left in must differ from it.
+release_3_0_files := $(wildcard fold/release_3_0/*.v)
+release_3_0_rtl = $(foreach file,$(1),$(or $(filter %/$(notdir $(file)),$(release_3_0_files)),$(file)))
+vla_partition_macros := 4
+vla_top_macros := 8
+
+$(BUILD)/%/ungated.v: $(BUILD)/%/synth.v scripts/ungate_macros.py
+	@$(PYTHON) scripts/ungate_macros.py $< --clock core_clk --macros $($*_macros) --out $@.new
+	@mv $@.new $@
+
+$(BUILD)/%/release_3.0.stamp: $(BUILD)/%/ungated.v FORCE
+	$(call write_stamp,$(EQUIVALENCE_SETTINGS) | $($*_blackbox) $($*_clocks),$< $(call release_3_0_rtl,$($*_files)) $(EQUIVALENCE_INPUTS))
+
+$(BUILD)/%/release_3.0.pass: private vla_partition_files = $(call release_3_0_rtl,$(partition_rtl))
+$(BUILD)/%/release_3.0.pass: private vla_top_files = $(call release_3_0_rtl,$(top_rtl))
+$(BUILD)/%/release_3.0.pass: $(BUILD)/%/release_3.0.stamp
+	$(call PROVE_EQUIVALENCE,$(@D)/ungated.v,$(@D)/release_3.0)
+
+$(BUILD)/%/release_3.0_gated.pass: private vla_partition_files = $(call release_3_0_rtl,$(partition_rtl))
+$(BUILD)/%/release_3.0_gated.pass: private vla_top_files = $(call release_3_0_rtl,$(top_rtl))
+$(BUILD)/%/release_3.0_gated.pass: $(BUILD)/%/synth.v
+	$(call PROVE_EQUIVALENCE,$(@D)/synth.v,$(@D)/release_3.0_gated)
+
+equivalence-release-3.0-partition equivalence-release-3.0-top: equivalence-release-3.0-%:
+	@$(MAKE) --no-print-directory $(BUILD)/vla_$*/release_3.0.pass \
+		|| { echo "FAIL  vla_$*'s netlist is not proved equal to release 3.0's RTL"; exit 1; }
+	@echo "pass  vla_$*'s netlist, its macros clocked straight, equals release 3.0's RTL"
+	@rm -f $(BUILD)/vla_$*/release_3.0_gated.pass
+	@if $(MAKE) --no-print-directory $(BUILD)/vla_$*/release_3.0_gated.pass; then \
+		echo "FAIL  vla_$*'s netlist with its macro clock gates proved equal to release 3.0's RTL"; exit 1; fi
+	@$(call PROOF_FOUND_DIFFERENCE,$(BUILD)/vla_$*/release_3.0_gated/run.log) \
+		|| { echo "FAIL  no difference found at vla_$*'s gated macro clocks"; exit 1; }
+	@echo "pass  vla_$*'s netlist with its macro clock gates differs from release 3.0's RTL, as it must"
+
+equivalence-release-3.0: equivalence-release-3.0-partition equivalence-release-3.0-top
+
+.PHONY: equivalence-release-3.0 equivalence-release-3.0-partition equivalence-release-3.0-top
 
 # SIGN-OFF OF RELEASE 3.0
 # Both levels are built to GDS. The checks on a level's layout run ahead of its

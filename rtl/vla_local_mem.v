@@ -2,6 +2,7 @@
 module vla_local_mem (
   input             clk,
   input             reset,
+  input             test_mode,
   input             advance,
   input      [1:0]  operation,
   input             pixel,
@@ -58,45 +59,54 @@ module vla_local_mem (
   // Chip enables are qualified by advance to sample each access once, at
   // its T3 edge, however long a stall lasts.
   wire [3:0]  strobe = enable & {4{advance}};
+  wire [3:0]  macro_enable = strobe | {4{reset}};   // open in reset
   wire [63:0] bank0_half0;
   wire [63:0] bank0_half1;
   wire [63:0] bank1_half0;
   wire [63:0] bank1_half1;
 
   vla_sram_256x64 u_bank0_half0 (
-    .clk   (clk),
-    .ce    (strobe[0]),
-    .we    (write),
-    .addr  (address),
-    .wdata (write_half0),
-    .rdata (bank0_half0)
+    .clk          (clk),
+    .test_mode    (test_mode),
+    .clock_enable (macro_enable[0]),
+    .ce           (strobe[0]),
+    .we           (write),
+    .addr         (address),
+    .wdata        (write_half0),
+    .rdata        (bank0_half0)
   );
 
   vla_sram_256x64 u_bank0_half1 (
-    .clk   (clk),
-    .ce    (strobe[1]),
-    .we    (write),
-    .addr  (address),
-    .wdata (write_half1),
-    .rdata (bank0_half1)
+    .clk          (clk),
+    .test_mode    (test_mode),
+    .clock_enable (macro_enable[1]),
+    .ce           (strobe[1]),
+    .we           (write),
+    .addr         (address),
+    .wdata        (write_half1),
+    .rdata        (bank0_half1)
   );
 
   vla_sram_256x64 u_bank1_half0 (
-    .clk   (clk),
-    .ce    (strobe[2]),
-    .we    (write),
-    .addr  (address),
-    .wdata (write_half0),
-    .rdata (bank1_half0)
+    .clk          (clk),
+    .test_mode    (test_mode),
+    .clock_enable (macro_enable[2]),
+    .ce           (strobe[2]),
+    .we           (write),
+    .addr         (address),
+    .wdata        (write_half0),
+    .rdata        (bank1_half0)
   );
 
   vla_sram_256x64 u_bank1_half1 (
-    .clk   (clk),
-    .ce    (strobe[3]),
-    .we    (write),
-    .addr  (address),
-    .wdata (write_half1),
-    .rdata (bank1_half1)
+    .clk          (clk),
+    .test_mode    (test_mode),
+    .clock_enable (macro_enable[3]),
+    .ce           (strobe[3]),
+    .we           (write),
+    .addr         (address),
+    .wdata        (write_half1),
+    .rdata        (bank1_half1)
   );
 
   // BANK SELECT

@@ -213,6 +213,7 @@ module vla_partition #(
   vla_local_mem u_local_mem (
     .clk         (core_clk),
     .reset       (reset),
+    .test_mode   (test_mode),
     .advance     (advance),
     .operation   (t1_bundle[3:2]),
     .pixel       (t1_bundle[1]),

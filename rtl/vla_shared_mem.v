@@ -81,78 +81,95 @@ module vla_shared_mem (
   wire [7:0]   bank1_address = bundle_claim[1] ? t1_row[7:0] : out_claim[1] ? out_row[7:0] : in_row[7:0];
   wire [255:0] bank0_write_data = bundle_claim[0] ? store_data : in_data;
   wire [255:0] bank1_write_data = bundle_claim[1] ? store_data : in_data;
+  wire [1:0]   macro_enable = bank_enable | {2{!rst_n}};   // open in reset
 
   // MACROS
   vla_sram_256x64 u_bank0_slice0 (
-    .clk   (clk),
-    .ce    (bank_enable[0]),
-    .we    (bank_write[0]),
-    .addr  (bank0_address),
-    .wdata (bank0_write_data[63:0]),
-    .rdata (bank0_data[63:0])
+    .clk          (clk),
+    .test_mode    (test_mode),
+    .clock_enable (macro_enable[0]),
+    .ce           (bank_enable[0]),
+    .we           (bank_write[0]),
+    .addr         (bank0_address),
+    .wdata        (bank0_write_data[63:0]),
+    .rdata        (bank0_data[63:0])
   );
 
   vla_sram_256x64 u_bank0_slice1 (
-    .clk   (clk),
-    .ce    (bank_enable[0]),
-    .we    (bank_write[0]),
-    .addr  (bank0_address),
-    .wdata (bank0_write_data[127:64]),
-    .rdata (bank0_data[127:64])
+    .clk          (clk),
+    .test_mode    (test_mode),
+    .clock_enable (macro_enable[0]),
+    .ce           (bank_enable[0]),
+    .we           (bank_write[0]),
+    .addr         (bank0_address),
+    .wdata        (bank0_write_data[127:64]),
+    .rdata        (bank0_data[127:64])
   );
 
   vla_sram_256x64 u_bank0_slice2 (
-    .clk   (clk),
-    .ce    (bank_enable[0]),
-    .we    (bank_write[0]),
-    .addr  (bank0_address),
-    .wdata (bank0_write_data[191:128]),
-    .rdata (bank0_data[191:128])
+    .clk          (clk),
+    .test_mode    (test_mode),
+    .clock_enable (macro_enable[0]),
+    .ce           (bank_enable[0]),
+    .we           (bank_write[0]),
+    .addr         (bank0_address),
+    .wdata        (bank0_write_data[191:128]),
+    .rdata        (bank0_data[191:128])
   );
 
   vla_sram_256x64 u_bank0_slice3 (
-    .clk   (clk),
-    .ce    (bank_enable[0]),
-    .we    (bank_write[0]),
-    .addr  (bank0_address),
-    .wdata (bank0_write_data[255:192]),
-    .rdata (bank0_data[255:192])
+    .clk          (clk),
+    .test_mode    (test_mode),
+    .clock_enable (macro_enable[0]),
+    .ce           (bank_enable[0]),
+    .we           (bank_write[0]),
+    .addr         (bank0_address),
+    .wdata        (bank0_write_data[255:192]),
+    .rdata        (bank0_data[255:192])
   );
 
   vla_sram_256x64 u_bank1_slice0 (
-    .clk   (clk),
-    .ce    (bank_enable[1]),
-    .we    (bank_write[1]),
-    .addr  (bank1_address),
-    .wdata (bank1_write_data[63:0]),
-    .rdata (bank1_data[63:0])
+    .clk          (clk),
+    .test_mode    (test_mode),
+    .clock_enable (macro_enable[1]),
+    .ce           (bank_enable[1]),
+    .we           (bank_write[1]),
+    .addr         (bank1_address),
+    .wdata        (bank1_write_data[63:0]),
+    .rdata        (bank1_data[63:0])
   );
 
   vla_sram_256x64 u_bank1_slice1 (
-    .clk   (clk),
-    .ce    (bank_enable[1]),
-    .we    (bank_write[1]),
-    .addr  (bank1_address),
-    .wdata (bank1_write_data[127:64]),
-    .rdata (bank1_data[127:64])
+    .clk          (clk),
+    .test_mode    (test_mode),
+    .clock_enable (macro_enable[1]),
+    .ce           (bank_enable[1]),
+    .we           (bank_write[1]),
+    .addr         (bank1_address),
+    .wdata        (bank1_write_data[127:64]),
+    .rdata        (bank1_data[127:64])
   );
 
   vla_sram_256x64 u_bank1_slice2 (
-    .clk   (clk),
-    .ce    (bank_enable[1]),
-    .we    (bank_write[1]),
-    .addr  (bank1_address),
-    .wdata (bank1_write_data[191:128]),
-    .rdata (bank1_data[191:128])
+    .clk          (clk),
+    .test_mode    (test_mode),
+    .clock_enable (macro_enable[1]),
+    .ce           (bank_enable[1]),
+    .we           (bank_write[1]),
+    .addr         (bank1_address),
+    .wdata        (bank1_write_data[191:128]),
+    .rdata        (bank1_data[191:128])
   );
 
   vla_sram_256x64 u_bank1_slice3 (
-    .clk   (clk),
-    .ce    (bank_enable[1]),
-    .we    (bank_write[1]),
-    .addr  (bank1_address),
-    .wdata (bank1_write_data[255:192]),
-    .rdata (bank1_data[255:192])
+    .clk          (clk),
+    .test_mode    (test_mode),
+    .clock_enable (macro_enable[1]),
+    .ce           (bank_enable[1]),
+    .we           (bank_write[1]),
+    .addr         (bank1_address),
+    .wdata        (bank1_write_data[255:192]),
+    .rdata        (bank1_data[255:192])
   );
 
   // READ REGISTER (T3)
