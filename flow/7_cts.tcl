@@ -35,14 +35,45 @@ foreach inst [get_cells -quiet port_input*] {
 
 # MACRO CLOCK PINS
 # The tree builder puts the memories on a tree of their own, apart from the
-# registers that drive them. Their clock pins are taken off before the tree
-# is built and joined again by the level's own script. Hardened blocks stay
-# on the tree as sinks with their insertion delay.
+# registers that drive them. Their clocks are taken off before the tree is
+# built and joined again by the level's own script. A macro behind a clock
+# gate of its own is joined at the gate's clock pin. The gate moves next to
+# the macro's clock pin, since placement leaves it at its enable logic, and
+# a strong buffer behind it drives the pin, which the gate alone would give
+# a 380 ps slew.
+# Hardened blocks stay on the tree as sinks with their insertion delay.
 set macros {}
+set macro_clock_entries {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] in $macro_masters} {
         lappend macros $inst
-        [$inst findITerm $macro_clock_pin] disconnect
+        set entry [$inst findITerm $macro_clock_pin]
+        set driver [[$entry getNet] getFirstOutput]
+        if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq $macro_clock_gate} {
+            set gate [$driver getInst]
+            lassign [$entry getAvgXY] found x y
+            $gate setLocation $x $y
+            $gate setPlacementStatus PLACED
+            insert_buffer -buffer_cell $macro_clock_buffer -load_pins [get_pins [$inst getName]/$macro_clock_pin] \
+                -buffer_name clkbuf_gated -net_name clknet_gated
+            set buffer [[[$entry getNet] getFirstOutput] getInst]
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            set entry [$gate findITerm CLK]
+        }
+        dict set macro_clock_entries [$inst getName] $entry
+        $entry disconnect
+    }
+}
+detailed_placement
+check_placement
+foreach macro $macros {
+    set entry [dict get $macro_clock_entries [$macro getName]]
+    if {[$entry getInst] ne $macro} {
+        lassign [$entry getAvgXY] found gate_x gate_y
+        lassign [[$macro findITerm $macro_clock_pin] getAvgXY] found pin_x pin_y
+        puts [format "macro %s: clock gate %.1f um from its clock pin" [$macro getName] \
+            [expr {(abs($gate_x - $pin_x) + abs($gate_y - $pin_y)) / double([$block getDefUnits])}]]
     }
 }
 

@@ -51,7 +51,7 @@ set target_spare_cells {
     dff   DFFHQNx1_ASAP7_75t_R 1
 }
 set target_spare_groups [dict create \
-    vla_partition {{^lane[0-3]_(alu|result|patch|mac|cordic)$} 20 {^local_mem[01]$} 2 {^port[1-4]$} 4 {^reach[1-4]$} 4} \
+    vla_partition {{^lane[0-3]_(alu|result|patch|mac|cordic)$} 20 {^local_mem[01]$} 2 {^port[1-4]$} 4 {^reach[1-5]$} 5} \
     vla_top       {{^spine[0-6]_(west|east)$} 14 {^ring$} 1 {^mouth$} 1}]
 set target_spare_reach     [dict create vla_partition 25.0 vla_top 45.0]
 set target_spare_spread    5.0

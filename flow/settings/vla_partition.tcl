@@ -89,7 +89,9 @@ set port_buffers_at_pins 0
 
 # SPARE CELLS
 set spare_port_inset   6.0          ;# um inside the port edge
-set spare_reach_groups 4
+# Release 3.1's placement leaves a register bank cell 25.6 um from 30 groups,
+# so one more group goes where the logic is farthest.
+set spare_reach_groups 5
 set spare_reach_limit  25.0         ;# um, Manhattan, from every logic cell
 
 # CLOCK TREE
@@ -102,6 +104,7 @@ set clock_max_skew 25               ;# ps, port registers within 30 of the mean
 set clock_max_slew 45               ;# ps at the slow corner, 60 allowed at typical
 set clock_port     core_clk
 set macro_clock_pin clk
+set macro_clock_gate ICGx1_ASAP7_75t_R
 set macro_clock_buffer BUFx12_ASAP7_75t_L
 
 # REPAIR

@@ -119,6 +119,7 @@ set clock_max_skew 25               ;# ps, port registers within 30 of the mean
 set clock_max_slew 45               ;# ps at the slow corner, 60 allowed at typical
 set clock_port     core_clk
 set macro_clock_pin clk
+set macro_clock_gate ICGx1_ASAP7_75t_R
 set macro_clock_buffer BUFx12_ASAP7_75t_L
 set macro_clock_levels 1            ;# tree levels above the nearest leaf where the search for a tap starts
 set macro_stacks   {north {0 1} south {2 3}}

@@ -47,20 +47,22 @@ set dbu [$block getDefUnits]
 set branches {}
 foreach {stack slices} $macro_stacks {
     set pins {}
+    set entries {}
     set x_sum 0
     set y_sum 0
     foreach macro $macros {
         regexp $macro_pattern [$macro getName] -> bank slice
         if {$slice in $slices} {
-            set pin [$macro findITerm $macro_clock_pin]
-            lassign [$pin getAvgXY] found x y
-            lappend pins $pin
+            set entry [dict get $macro_clock_entries [$macro getName]]
+            lassign [$entry getAvgXY] found x y
+            lappend pins [$macro findITerm $macro_clock_pin]
+            lappend entries $entry
             incr x_sum $x
             incr y_sum $y
         }
     }
-    set centre_x [expr {$x_sum / [llength $pins]}]
-    set centre_y [expr {$y_sum / [llength $pins]}]
+    set centre_x [expr {$x_sum / [llength $entries]}]
+    set centre_y [expr {$y_sum / [llength $entries]}]
 
     set nearest {}
     foreach driver $leaf_drivers {
@@ -80,23 +82,23 @@ foreach {stack slices} $macro_stacks {
         set tap [$above getNet]
     }
 
-    foreach pin $pins {
-        $pin connect $tap
+    foreach entry $entries {
+        $entry connect $tap
     }
-    set names [lmap pin $pins {string cat [[$pin getInst] getName] / $macro_clock_pin}]
+    set names [lmap entry $entries {string cat [[$entry getInst] getName] / [[$entry getMTerm] getName]}]
     insert_buffer -buffer_cell $macro_clock_buffer -load_pins [get_pins $names] \
         -buffer_name clkbuf_macro_$stack -net_name clknet_macro_$stack
-    set buffer [[[[lindex $pins 0] getNet] getFirstOutput] getInst]
+    set buffer [[[[lindex $entries 0] getNet] getFirstOutput] getInst]
     $buffer setLocation $centre_x $centre_y
     $buffer setPlacementStatus PLACED
 
     foreach slice $slices {
         set pair_pins {}
         set pair_names {}
-        foreach pin $pins name $names {
-            regexp $macro_pattern $name -> bank pin_slice
+        foreach pin $pins entry $entries name $names {
+            regexp $macro_pattern [[$pin getInst] getName] -> bank pin_slice
             if {$pin_slice == $slice} {
-                lappend pair_pins $pin
+                lappend pair_pins $entry
                 lappend pair_names $name
             }
         }
