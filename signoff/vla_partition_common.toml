@@ -57,6 +57,14 @@ top = "vla_partition_tb"
 files = ["tb/vla_partition_tb.sv"]
 plusargs = ["+seed=1"]
 
+# A core reset in the middle of Sobel traffic, in each phase of the kernel's
+# four-bundle group, with every result register and the accumulator read in
+# the first bundle after it.
+[[extra_bench]]
+top = "vla_partition_reset_tb"
+files = ["tb/vla_reset_traffic_pkg.sv", "tb/vla_partition_reset_tb.sv"]
+plusargs = ["+seed=1"]
+
 # OWN CHECKS SEEN TO FAIL
 # The commands keep the placement stages from being remade, because the copy
 # holds only their DEF.
@@ -83,3 +91,10 @@ build = "python3 tests/faults/swap_scan_inputs.py build/vla_partition/6_place.de
 command = "make -o build/vla_partition/6_place.odb scan-shift-partition"
 says = "scan shift vla_partition: FAIL"
 needs = ["build/vla_partition/6_place.def", "build/scan_shift/vla_partition.v", "build/scan_shift/cells.v"]
+
+# The MAC accumulator keeps its value through the core reset.
+[[fault]]
+name = "mac_accumulator_reset_lost"
+patch = "tests/faults/mac_accumulator_reset_lost.patch"
+command = "make reset-traffic"
+says = "reset traffic vla_partition: FAIL"

@@ -136,6 +136,14 @@ sources.VSS = [
     ["M9", 37.8, 253.8], ["M9", 81.0, 253.8], ["M9", 124.2, 253.8], ["M9", 167.4, 253.8], ["M9", 210.6, 253.8], ["M9", 253.8, 253.8],
 ]
 
+# A core reset in the middle of Sobel traffic, in each phase of the kernel's
+# four-bundle group, with every result register and the accumulator read in
+# the first bundle after it.
+[[extra_bench]]
+top = "vla_reset_tb"
+files = ["tb/vla_reset_traffic_pkg.sv", "tb/vla_reset_tb.sv"]
+plusargs = ["+seed=1"]
+
 # OWN CHECKS SEEN TO FAIL
 [[fault]]
 name = "reset_sync_clear_open"
