@@ -33,7 +33,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/backend.mk
 include flow/handoff.mk
-include tools/own_checks.mk scripts/scan_shift.mk scripts/reset_4state.mk scripts/pictures.mk scripts/period_study.mk scripts/power_study.mk
+include tools/own_checks.mk scripts/scan_shift.mk scripts/reset_4state.mk scripts/pictures.mk scripts/period_study.mk scripts/power_study.mk scripts/reset_traffic.mk
 
 # CONTENT STAMPS
 # A stamp holds the checksums of a stage's inputs and its settings. It is
@@ -317,16 +317,18 @@ equivalence-release-3.0: equivalence-release-3.0-partition equivalence-release-3
 
 .PHONY: equivalence-release-3.0 equivalence-release-3.0-partition equivalence-release-3.0-top
 
-# SIGN-OFF OF RELEASE 3.0
+# SIGN-OFF OF THE RELEASE
 # Both levels are built to GDS. The checks on a level's layout run ahead of its
 # sign-off run, whose planted faults read their outputs, and the runs go one
-# after the other.
+# after the other, each level's kernel-window run behind its whole run.
 signoff:
-	@$(MAKE) --no-print-directory gds-partition views-partition equivalence-fold check-floorplan-vla_partition \
-		scan-shift-partition
+	@$(MAKE) --no-print-directory gds-partition views-partition equivalence-fold equivalence-release-3.0-partition \
+		check-floorplan-vla_partition scan-shift-partition
 	@$(MAKE) --no-print-directory signoff-partition
-	@$(MAKE) --no-print-directory gds-top check-floorplan-vla_top scan-shift-top reset-4state
+	@$(MAKE) --no-print-directory power-kernel-partition
+	@$(MAKE) --no-print-directory gds-top equivalence-release-3.0-top check-floorplan-vla_top scan-shift-top reset-4state
 	@$(MAKE) --no-print-directory signoff-top
-	@$(MAKE) --no-print-directory flat-timing check-levels memory-table
+	@$(MAKE) --no-print-directory power-kernel-top
+	@$(MAKE) --no-print-directory flat-timing check-levels check-power memory-table
 
 .PHONY: signoff

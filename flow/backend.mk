@@ -111,6 +111,28 @@ gds-top: $(top_build)/vla_top.gds
 
 .PHONY: route-top eco-top gds-top signoff-top
 
+# KERNEL WINDOW
+# Power and IR drop from the first to the last bundle of the Sobel kernel,
+# on the same layout as the level's whole run.
+power-kernel-partition power-kernel-top: power-kernel-%: SIGNOFF_CORES := 4
+power-kernel-partition power-kernel-top: power-kernel-%:
+	@echo "kernel-window power and IR drop of vla_$*"
+	$(call run_signoff,vla_$*$(CONFIG)_kernel,$(BUILD)/signoff/vla_$*$(CONFIG)_kernel,--only power$(comma)ir)
+
+# POWER TARGETS
+# The top's own power, and each level's logic power in the kernel window
+# against release 3.0's on the same window (run K0), a twentieth below it.
+TOP_OWN_POWER_MW := 41.8
+kernel_reference_mw := vla_partition=22.78 vla_top=31.09
+kernel_run = $(BUILD)/signoff/$(1)$(CONFIG)_kernel
+
+check-power:
+	$(PYTHON) scripts/check_power.py --own vla_top=$(call level_run,vla_top):$(TOP_OWN_POWER_MW) \
+		$(foreach item,$(kernel_reference_mw),--kernel $(word 1,$(subst =, ,$(item)))=$(call kernel_run,$(word 1,$(subst =, ,$(item)))):$(word 2,$(subst =, ,$(item))))
+	$(PYTHON) scripts/check_levels.py $(foreach level,vla_partition vla_top,--report $(level)=$(call kernel_run,$(level))/report.json)
+
+.PHONY: power-kernel-partition power-kernel-top check-power
+
 # FLAT TIMING
 # The top and the four partition copies in one netlist, each with the
 # parasitics of its own sign-off run. Setup and hold are judged in both modes
