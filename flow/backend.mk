@@ -133,6 +133,23 @@ check-power:
 
 .PHONY: power-kernel-partition power-kernel-top check-power
 
+# GATES WITH TWO INPUTS ON ONE NET
+# Each level's gates whose inputs share a net, from its signed-off netlist, by
+# origin, with their slack under the layout's own timing.
+SHARED_INPUTS_DIR := $(BUILD)/shared_inputs
+
+shared-inputs-partition shared-inputs-top: shared-inputs-%:
+	@mkdir -p $(SHARED_INPUTS_DIR)
+	@$(PYTHON) scripts/shared_input_gates.py --level vla_$*=$(BUILD)/vla_$*/synth.v,$(call level_run,vla_$*)/layout/final.v \
+		--list $(SHARED_INPUTS_DIR)/vla_$*.list > $(SHARED_INPUTS_DIR)/vla_$*.txt
+	@grep -v '^  ' $(SHARED_INPUTS_DIR)/vla_$*.txt
+	@LEVEL=vla_$* BUILD_DIR=$(BUILD)/vla_$* SDC=constraints/vla_$*.func.sdc SHARED_INPUTS=$(SHARED_INPUTS_DIR)/vla_$*.list \
+		SHARED_INPUTS_SLACK=$(SHARED_INPUTS_DIR)/vla_$*.slack $(PNR) flow/shared_inputs.tcl > $(SHARED_INPUTS_DIR)/vla_$*.log 2>&1 \
+		|| { tail -n 5 $(SHARED_INPUTS_DIR)/vla_$*.log; exit 1; }
+	@grep '^shared inputs:' $(SHARED_INPUTS_DIR)/vla_$*.log
+
+.PHONY: shared-inputs-partition shared-inputs-top
+
 # FLAT TIMING
 # The top and the four partition copies in one netlist, each with the
 # parasitics of its own sign-off run. Setup and hold are judged in both modes
