@@ -114,7 +114,7 @@ gds-top: $(top_build)/vla_top.gds
 # KERNEL WINDOW
 # Power and IR drop from the first to the last bundle of the Sobel kernel,
 # on the same layout as the level's whole run.
-power-kernel-partition power-kernel-top: power-kernel-%: SIGNOFF_CORES := 4
+power-kernel-partition power-kernel-top: SIGNOFF_CORES := 4
 power-kernel-partition power-kernel-top: power-kernel-%:
 	@echo "kernel-window power and IR drop of vla_$*"
 	$(call run_signoff,vla_$*$(CONFIG)_kernel,$(BUILD)/signoff/vla_$*$(CONFIG)_kernel,--only power$(comma)ir)
