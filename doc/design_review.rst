@@ -316,6 +316,72 @@ run Y3).
        notes ask for new patterns.
      - Y2: ``make scan-shift-partition scan-shift-top`` (8 chains of 498 to 499 flops in the partition, 40 of 408 to 499 at the top)
 
+Power recovery at 1 GHz
+-----------------------
+
+The plan of release 3.1 (the specification's Power recovery at 1 GHz section) and its locked limits
+were reviewed before the first RTL change against the items below (rows P), each with the run that
+now shows it. Run K0 is release 3.0's kernel window and run R1 release 3.1's clean ``make signoff``
+with its release bars (the runs record, Release 3.1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The measured run is mostly cycles without a bundle (5,121 cycles, 1,568 bundles), so a
+       tenth on the whole run could leave the kernel's own power about 4% lower, and IR drop was
+       judged at the diluted power.
+     - serious
+     - The whole run keeps its locked target, and the kernel window (3,291.0 to 4,916.0 ns) is
+       measured by sign-off's own power and IR checks on both releases: a twentieth off each
+       level's logic power there, and IR within the shares at that power.
+     - K0 and R1: kernel-window logic power 22.78 to 12.19 mW in the partition and 31.09 to 25.38 mW of the top's own, IR drop 0.40% and 1.17%, 1.57% together (``make check-power``)
+   * - P2
+     - Operand isolation of the multiplier and the CORDIC fold adds switching on this workload,
+       whose operands load only in their trigger bundles.
+     - serious
+     - No operand isolation. The fixes are ranked by the measured breakdown and idle shares, and
+       the macro clock gates come first, since the macros' own model holds 63% of the partition's
+       logic power and 85% of the top's.
+     - Y3, K0 and R1: ``make power-breakdown`` before and after in both phases, ``make
+       idle-shares`` (I0)
+   * - P3
+     - A gate enabled only by a unit's registered valid keeps its registers from the synchronous
+       reset, so a reset in the middle of traffic could leave old results readable.
+     - serious
+     - Each new gate's enable is the macro's chip enable or the synchronized reset, from registers
+       inside the level, and its test enable is ``test_mode``. No register gets a new gate.
+     - R1: the reset benches of both levels (``vla_partition_reset_tb``, ``vla_reset_tb``) on the
+       RTL and on both netlists from three random starts and all ones (sign-off's bench and
+       gatesim), ``make reset-traffic``
+   * - P4
+     - A sequential proof at the partition's ports has never decided on this design, so a proof
+       of every power change at that level would end undecided.
+     - serious
+     - Each level's netlist is proved equal to release 3.0's RTL with the macros' clock pins tied
+       to the clock, and must fail at exactly those pins with the gates in. The gated macro's
+       equality to the ungated one on the memory model gave no answer and is listed.
+     - R1: ``make equivalence-release-3.0`` at both levels, sign-off's equivalence and mutant
+       checks
+   * - P5
+     - A threshold-voltage and size recovery stage would spend the margin that sign-off reads
+       lower than the layout's timer, on the class with 11.9 ps.
+     - serious
+     - The stage stops at the repair margins and leaves the tree and the port paths alone. It is
+       not made in release 3.1, because the macro clock gates meet every power target with a wide
+       margin and the stage's estimate is under 0.2 mW per level.
+     - R1: sign-off's slack at both levels and flat timing in both modes (no recovery stage)
+
+The review did not reach the top's own cut (now a target of 41.8 mW), hold in shift mode where
+chains enter gated groups (no register is newly gated, and the macro gates are open in
+``test_mode``), or enables from top ports (every macro gate's enable comes from registers).
+
 Equivalent mutant
 -----------------
 

@@ -343,6 +343,33 @@ Release 3.0 is release 2.1's function at 1 GHz. A program and a floorplan slot b
   high level from a group inverter whose input stays on the tie.
 * The hand-off views are written by ``make handoff`` into ``build/handoff-3.0``.
 
+Release 3.1, power recovery at 1 GHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.1 is release 3.0 with a clock gate in front of each memory macro. A program and a
+floorplan slot built for release 3.0 take it unchanged:
+
+* The period, the outline, every pin and its edge, the 24 macros, every latency and rate and every
+  port budget are release 3.0's.
+* Each macro's clock runs only in cycles that access it, and during reset. On the workload the
+  partition takes 16.34 mW and the top with its partitions 93.54 mW, of which 28.20 mW are the top's
+  own (release 3.0: 26.84, 151.83 and 44.46 mW). From the first to the last bundle of the kernel
+  the partition takes 21.07 mW and the top's own logic 25.38 mW (release 3.0: 31.66 and 31.09 mW), all from run R2.
+  IR drop is 0.40% in the partition and 0.84% at the top on the whole run, and 0.40% and
+  1.17% in the kernel window.
+* The saving is what the kit's memory model charges: 1.345 pJ on each clock edge at the macro's
+  clock pin whatever its chip enable, which a stopped clock does not draw. A compiled memory whose
+  model already conditions its clock energy on the chip enable saves less, and each macro's own
+  2.22 mW is counted as before.
+* The twelve gates are new clocks of the macros (``u_local_mem.u_bank<b>_half<h>.u_gate`` in each
+  partition, ``u_shared_mem.u_bank<b>_slice<s>.u_gate`` at the top). Each is enabled by its macro's
+  chip enable or the synchronized core reset and opened by ``test_mode``, so scan shift and capture
+  clock the macros as in release 3.0. The gating checks are met at the slow corner by 180 ps or more.
+* Synthesis, placement, clock trees, routing and spares are new. Scan chains are stitched again,
+  so scan patterns must be generated again on release 3.1's netlists. The partition has 31 spare
+  groups (651 cells), one more reach group than release 3.0, and the top 16 (336 cells).
+* The hand-off views are written by ``make handoff`` into ``build/handoff-3.1``.
+
 The spare flop
 ~~~~~~~~~~~~~~
 

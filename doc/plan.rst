@@ -1078,6 +1078,42 @@ Release 3.1's partition netlist, placed with release 3.0's spare points, leaves 
 cell 25.6 um from the nearest of 30 groups, over the 25 um reach. One more reach group goes where
 the logic is farthest, so the partition has 31 groups (651 cells). The top keeps its 16 groups.
 
+Results
+~~~~~~~
+
+Release 3.1 (run R2, commit ff156e9, clean checkout) against release 3.0 (runs Y3 and K0):
+
+==========================================  ==============  ==============  ===============
+Figure                                      Release 3.0     Release 3.1     Target
+==========================================  ==============  ==============  ===============
+partition ``power_mw``, whole run           26.84 mW        16.34 mW        at most 25.0 mW
+partition logic, whole run                  17.96 mW        7.46 mW         a tenth off
+partition logic, kernel window              22.78 mW        12.19 mW        at most 21.64 mW
+top with partitions ``power_mw``            151.83 mW       93.54 mW        at most 141.8 mW
+top's own power, whole run                  44.46 mW        28.20 mW        at most 41.8 mW
+top's own logic, whole run                  26.70 mW        10.44 mW        a tenth off
+top's own logic, kernel window              31.09 mW        25.38 mW        at most 29.54 mW
+IR drop, partition (run / kernel)           0.65% / 0.67%   0.40% / 0.40%   1.0%
+IR drop, top (run / kernel)                 1.26% / 1.36%   0.84% / 1.17%     2.0%
+partition setup (SS) / hold (FF)            +11.9 / +9.3    +36.0 / +7.3    positive
+top setup (SS) / hold (FF)                  +47.1 / +11.5   +36.8 / +7.9    positive
+flat, func setup (SS) / hold (FF)           +34.2 / +9.3    +33.9 / +7.3    positive
+flat, shift setup (SS) / hold (FF)          +1394.0 / +9.3  +1318.4 / +7.3  positive
+SLVT share, partition / top                 7.2% / 0.4%     7.7% / 2.3%     at most 32%
+==========================================  ==============  ==============  ===============
+
+The macros' own model falls from 11.28 to 0.66 mW in the partition, whose local macros are never
+accessed by the workload and keep their clock only through the reset, and from 22.61 to 6.18 mW at
+the top. The other units move by less than 0.1 mW each. The twelve gates meet their gating checks
+at the slow corner by 280 to 295 ps in the partition and 180 to 264 ps at the top (sign-off's
+timing of run R2, enable pins of the macro gates).
+
+The partition's port class, the tightest of release 3.0 at +11.9 ps, is +36.0 ps in release 3.1
+(``bundle_lane[77]`` into ``read_select_a[9]``, still the partition's worst path). Synthesis of
+release 3.1's netlist mapped the read-select decode anew, so the margin came back without a
+setting of its own. Synthesis could hold it there by timing the decode against a tighter input
+budget, and placement by keeping the decode beside the bundle pins, and neither is needed now.
+
 Sizes
 -----
 
