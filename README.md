@@ -9,7 +9,7 @@ memory), and returns a 16-bit lane-flag word. A central spine holds the bundle t
 256-bit AXI4-Stream ports. Configuration arrives on the chip's register ring. The design has 24
 fakeram_256x64 macros, and both levels carry spare cells for metal-only fixes.
 
-![Routed top level of release 3.0, drawn from its signed-off GDS (run Y3, commit 0cf9d29)](doc/images/vla_top_routed.png)
+![Routed top level of release 3.1, drawn from its signed-off GDS (run R2, commit ff156e9)](doc/images/vla_top_routed.png)
 
 The routed top level, drawn by `make pictures` from its GDS with the four routed partitions merged
 in. M1 to M7 are drawn, and the M8 and M9 supply mesh is left out. White outlines mark the
@@ -19,26 +19,30 @@ monitor keep-out. The routed partition is in `doc/images/vla_partition_routed.pn
 
 ## Status
 
-**Release 3.0 is the 1 GHz grade of release 2.1: abs and absdiff saturate, and the core clock
-runs at 1.000 ns at the slow corner with OCV, in release 2.1's outlines, pins and macros and with
-its cycle behaviour.** ECO 2 is folded into the RTL, with the saturation decoded from the operands'
-signs and low bits beside the subtractors, proved equal to release 2.1's RTL (`make
-equivalence-fold`). Synthesis, placement, clock trees, routing and spares are new (the
-specification's Speed grade 1 GHz section). In run Y3 at commit 0cf9d29, from a clean checkout with
-an empty build folder, one `make signoff SIGNOFF_OPTIONS=--record SIGNOFF_CORES=8` (exit 0 in
-4,192 s) gives `SIGNOFF PASS vla_partition-1ghz` (29 passed) and `SIGNOFF PASS vla_top-1ghz` (30
-passed), with every own check passed (the fold's proofs against releases 2.1 and 2.0, flat timing
-in both modes at both corners, scan shift through all chains, the four-state reset, the floorplan
-and spare checks, the SLVT and IR-sum check, the memory table). The release bars then pass one
-after the other (`vla_partition-1ghz` 30 passed, `vla_top-1ghz` 31 passed, records 21 of 21 and 22
-of 22), and `make handoff handoff-signoff-comparison` builds and reads back every view, finds each
-SPEF equal to sign-off's and the top's Liberty model within 1.0 ps of sign-off at every port group
-and corner. Release 3.0 is tagged `v3.0`. Y3's layout is run Y2's byte for byte; Y2's hand-off
-model had missed its tolerance by counting gate inputs that carry one signal as switching
-together, which sign-off's timer does not. The records are in `runs/runs.rst` (Release 3.0: speed
-grade 1 GHz, Release run Y3).
+**Release 3.1 is release 3.0 with a clock gate in front of each of the 24 memory macros: the same
+function, 1.000 ns clock, outlines, pins, macros and cycles, with each level's logic power cut by
+more than half on the workload.** The kit's memory model draws its clock energy on every edge
+whatever the chip enable, which was 63% of the partition's logic power and 85% of the top's own in
+release 3.0. Each gate opens on its macro's chip enable or the synchronized reset and on
+`test_mode`. Each level's netlist is proved equal to release 3.0's RTL with its macros clocked
+straight, and the same proof fails at exactly the gated macro clock pins (`make
+equivalence-release-3.0`). A new bench at each level resets the core in the middle of traffic and
+reads every result register in the first bundle after it. The plan and its figures are in the
+specification's Power recovery at 1 GHz section.
 
-**Releases.** The head builds release 3.0; the earlier ones rebuild from their own commits:
+In run R2 at commit ff156e9, from a clean checkout with an empty build folder, one `make signoff
+SIGNOFF_OPTIONS=--record SIGNOFF_CORES=8` gives `SIGNOFF PASS vla_partition-1ghz-lp` (29 passed)
+and `SIGNOFF PASS vla_top-1ghz-lp` (30 passed), with every own check passed (the proofs against
+release 3.0 and the fold's against releases 2.1 and 2.0, flat timing in both modes at both corners,
+scan shift through all chains, the four-state reset, the floorplan and spare checks, the SLVT and
+IR-sum checks of the whole run and of the kernel window, the power targets, the memory table).
+The release bars then pass one after the other (`vla_partition-1ghz-lp` 30 passed, `vla_top-1ghz-lp`
+31 passed, records 21 of 21 and 22 of 22), and `make handoff handoff-signoff-comparison` builds and
+reads back every view, lists 651 and 336 free spares, finds each SPEF equal to sign-off's and the
+top's Liberty model within 1.0 ps of sign-off at every port group and corner. Release 3.1 is
+tagged `v3.1`. The records are in `runs/runs.rst` (Release 3.1: power recovery at 1 GHz).
+
+**Releases.** The head builds release 3.1; the earlier ones rebuild from their own commits:
 
 | Release | Tag | Commit | What it is | How it rebuilds | Signed off in |
 | --- | --- | --- | --- | --- | --- |
@@ -48,6 +52,7 @@ grade 1 GHz, Release run Y3).
 | 2.0 | v2.0 | c29b0fb, run W3's record (layout inputs of 388e90c) | ECO 1 in the RTL, spare cells at both levels, the top's port buffers at their pins | `git checkout c29b0fb && make signoff`, then `signoff run signoff/<level>.toml --release -j 8 --out build/signoff/<level>.release` a level at a time, and `make handoff handoff-signoff-comparison`; also `git checkout 05f374c && make signoff-release-2.0` | W3: both levels PASS, both release bars PASS, hand-off comparison passed |
 | 2.1 | v2.1 | 05f374c, run X2's record (layout inputs of 3097def) | release 2.0 with ECO 2 (saturating absdiff) in the partition's metal layers, from its spares | `git checkout 05f374c && make signoff`, then `signoff run signoff/<level>_eco2.toml --release -j 8 --out build/signoff/<level>_eco2.release` a level at a time, and `make handoff handoff-signoff-comparison` | X2: both levels PASS, both release bars PASS, hand-off comparison passed |
 | 3.0 | v3.0 | 275c3b8, run Y3's record (layout inputs of 0cf9d29) | the 1 GHz grade of release 2.1: ECO 2 in the RTL, new synthesis, placement, trees, routing and spares in the same outlines and pins | `git checkout 275c3b8 && make signoff SIGNOFF_OPTIONS=--record SIGNOFF_CORES=8`, then `signoff run signoff/<level>_1ghz.toml --release -j 8 --out build/signoff/<level>_1ghz.release` a level at a time, and `make handoff handoff-signoff-comparison` | Y3: both levels PASS, both release bars PASS, hand-off comparison passed |
+| 3.1 | v3.1 | run R2's record commit (layout inputs of ff156e9) | release 3.0 with a clock gate in front of each memory macro, new synthesis, placement, trees, routing and spares in the same outlines and pins | `git checkout ff156e9 && make signoff SIGNOFF_OPTIONS=--record SIGNOFF_CORES=8`, then `signoff run signoff/<level>_1ghz_lp.toml --release -j 8 --out build/signoff/<level>_1ghz_lp.release` a level at a time, and `make handoff handoff-signoff-comparison` | R2: both levels PASS, both release bars PASS, hand-off comparison passed |
 
 Every command names its release by commit, since a clone need not carry the tags, which are labels and are never moved. Each release's own README and `runs/runs.rst` give its figures. Runs W1 and
 W2 signed off an earlier layout of release 2.0 (commit c38f542), whose hand-off comparison failed
@@ -56,62 +61,71 @@ from its pin.
 
 Open points, each with its record in `runs/runs.rst`:
 
-* The top's last global route leaves 2 tracks over the router's adjusted capacity on 2 edges of
-  M6, at the pin edges of two shared macro pairs, where M6 is the only horizontal layer over the
-  macros. Seven attempts left 2 to 7 tracks, and detailed route is clean. It stands in
-  `signoff/pending` (`top_global_route_overflow`). The partition's last global route leaves none
-  from release 3.0 (3 tracks in releases 2.0 and 2.1), since its OA332x1 cells are padded.
-* The partition's port paths have 11.9 ps at the 35% split, the tightest class of release 3.0:
-  the layout's setup repair stops at its 10 ps margin, and the read-select decode is mapped to
-  slower cells than in release 2.1 (the specification's Speed grade 1 GHz section, Results).
-* Sign-off's timer, and with it the hand-off model, times a gate whose inputs carry one signal
-  (such as an AO32x1 with A2 and A3 on one net) from its tables for one switching input. The
-  layout's own timing adds a delay for such inputs switching together (10.7 ps on the top's
-  `u_stream_in._1662_` at the slow corner) and met the clock with it at every stage.
+* The top's last global route leaves 1 track over the router's adjusted capacity on one M2 edge,
+  at the channel mouth beside the ring node (release 3.0: 2 tracks on 2 edges of M6 at the shared
+  macro pins). Seven attempts in release 3.0 left 2 to 7 tracks, and detailed route is clean. It
+  stands in `signoff/pending` (`top_global_route_overflow`). The partition's last global route
+  leaves none.
+* That a gated macro acts as one of the ungated macro's behaviours rests on the memory model (an
+  edge without chip enable writes no word and leaves the read data undefined) and on the holding
+  registers that keep every read from a cycle without an access. A proof on the model itself gave
+  no answer in 14 minutes.
+* The macro gates save what the kit's memory model charges for a clock edge without an access. A
+  compiled memory whose model conditions its clock energy on the chip enable would save less.
+* Synthesis maps 6,479 partition gates and 4,112 top gates with two inputs on one net (AO32x1
+  with A2 and A3 joined, OA332x1, AO332x1), all from mapping (run R2; release 3.0: 6,357 and
+  4,057). Sign-off's timer, and with it the hand-off model, times them from tables for one
+  switching input, and the layout's own timing adds a delay for inputs switching together (10.7 ps
+  on release 3.0's `u_stream_in._1662_`). Under the layout's timing the worst of them has +37.8
+  ps setup and +34.2 ps hold in the partition and +36.4 ps and +13.2 ps at the top (`make
+  shared-inputs-partition shared-inputs-top`, run R2), so none limits the clock. Removing them
+  needs a change to the mapping and is left out.
+* The threshold-voltage and size recovery stage of the plan is not made: the macro gates meet
+  every power target, and its estimate is under 0.2 mW per level.
 * The surviving CORDIC mutant is proved equivalent at the CORDIC's ports. At the partition's ports
   the equivalence checker gave no answer.
 * DRC runs on the windows that the sign-off command samples on ASAP7.
-* Scan patterns must be generated again for release 3.0's chains.
+* Scan patterns must be generated again for release 3.1's chains.
 
 The RTL is frozen at commit eb65053, release 2.0's only RTL change after the freeze at 62fa959.
 Release 3.0 changes it once more, in the ALU, to fold ECO 2 in (the specification's Lane ALU);
-release 2.1 carried that change as a patch (`fold/eco2_rtl.patch`).
+release 2.1 carried that change as a patch (`fold/eco2_rtl.patch`). Release 3.1 adds the macro
+clock gates in `vla_sram_256x64` and their enables in both memories, and keeps release 3.0's
+changed files in `fold/release_3_0` for the proof against it.
 The outline is frozen too: the partition is 95.742 x 130.68 um (12,511.6 um2) and the top 273.24
 um square (74,660.1 um2), derived in the specification's Floorplan section.
 
 ## Targets and results
 
-Every figure below comes from run Y3 (`make signoff SIGNOFF_OPTIONS=--record` of release 3.0 at
-commit 0cf9d29, from a clean checkout, then both release bars and the hand-off), whose layout and
-sign-off figures equal run Y2's at commit 57a5e06, unless the row names another run. The last column gives release 2.1's figure at 900 MHz, from run X2 at commit
-3097def.
+Every figure below comes from run R2 (`make signoff SIGNOFF_OPTIONS=--record` of release 3.1 at
+commit ff156e9, from a clean checkout, then both release bars and the hand-off), unless the row
+names another run. The last column gives release 3.0's figure, from run Y3 at commit 0cf9d29 and,
+for the kernel window, run K0 on Y3's databases.
 
-| Target | Specification | Release 3.0 | Run | Release 2.1 |
+| Target | Specification | Release 3.1 | Run | Release 3.0 |
 | --- | --- | --- | --- | --- |
-| Core clock, slow corner with OCV | 1 GHz (1.000 ns) from release 3.0; 900 MHz (1.111 ns) before | partition: setup +11.9 ps (SS), hold +9.3 ps (FF); top: setup +47.1 ps (SS), hold +11.5 ps (FF) | Y3, sign-off of each level | +12.7, +10.8; +115.1, +12.0 ps at 1.111 ns |
-| Flat timing across the hierarchy | no negative slack on any path | func: setup +34.2 ps (SS), hold +9.3 ps (FF); shift: setup +1394.0 ps (SS), hold +9.3 ps (FF); every path class judged | Y3, `make flat-timing` | +35.1, +10.8; +1375.7, +10.8 ps |
-| Port budgets | the SoC's side as locked; the partition's split derived | partition 35% inside (350 ps), worst port path +11.9 ps; top ports within their locked budgets | Y3, sign-off of each level | 30% split |
-| Bundles per cycle | at least 1 | 1.000 | Y3, bench `test=workload` | 1.000 |
-| Shuffles per cycle | at least 1 | 1.000 | Y3, bench `test=workload` | 1.000 |
-| CORDIC results per cycle | at least 4 | 4.000 | Y3, bench `test=workload` | 4.000 |
-| Local load, shared load, shuffle latency | at most 5 cycles | 5, 5, 5 (T0 to the register bank write, with both streams at full rate) | Y3, bench `test=latency` | 5, 5, 5 |
-| abs of -32768 | 0x7FFF from release 1.1 | 0x7FFF in all 16 lanes | Y3, bench `test=flags` | 0x7FFF |
-| absdiff above 32767 | 0x7FFF from release 2.1 | 0x7FFF in all 16 lanes for the eight edge pairs, from a tile and from the immediate, on the locked bench; netlist proved equal to release 2.1's RTL | Y3, bench `test=flags` and the partition bench; `make equivalence-fold` | 0x7FFF (ECO 2) |
-| Spare cells | about 2% of each level's cells, every logic cell within reach | partition 630 in 30 groups (2.6%), top 336 in 16 (2.6%), all free; farthest logic cell 23.3 and 39.6 um | Y3, floorplan checks | 572 (211 used by ECO 2), 352 |
-| Partition utilization | 54% | 54.0% placed without spares, 54.5% with | Y3, floorplan check | 54.4% (release 2.0's placement) |
-| Partition outline | at most 12,512 um2 | 12,511.6 um2 | Y3, sign-off goal | 12,511.6 um2 |
-| Top outline | square, at most 74,661 um2 | 273.24 x 273.24 um, 74,660.1 um2 | Y3, sign-off goal | the same |
-| Channel between partitions | at most 12 um | 11.88 um | Y3, floorplan check | 11.88 um |
-| SLVT share | at most 32% per level | 7.2% partition, 0.4% top (LVT 16.0% and 2.8%) | Y3, `make check-levels` | 5.6%, 0.8% |
-| Partition cells | planned 27,000 (limit 54,000) | 23,959 | Y3, synthesis | 25,142 |
-| Top cells | planned 13,000 (limit 26,000) | 13,070 | Y3, synthesis | 13,108 |
-| Partition static IR drop | at most 1.0% per rail | 0.65% | Y3, partition sign-off | 0.52% |
-| Top static IR drop | at most 2.0% per rail | 1.26% | Y3, top sign-off | 1.14% |
-| Both levels' IR drop together | at most 3% per rail | 1.91% | Y3, `make check-levels` | 1.66% |
-| Workload power | partition at most 29.8 mW, top with partitions at most 168.2 mW (1 GHz) | partition 26.84 mW, top with partitions 151.83 mW | Y3, sign-off of each level | 24.35, 137.49 mW |
-| DRC, LVS | no violation beyond a stock block's | clean at both levels (DRC on the sampled windows) | Y3, sign-off of each level | clean |
-| Global route overflow | none at either level | partition none; top 2 tracks on 2 edges (not met, in `signoff/pending`) | Y3, route stage logs | partition 3 tracks, top none |
-| Hand-off views | every view built and read back, model as sign-off within 5 ps | every view built and read back, spare lists of both levels (630 and 336 spares, all free), SPEF equal to sign-off's at every corner, the top's model within 1.0 ps of sign-off at every port group and corner | Y3, `make handoff handoff-signoff-comparison` | within 2.0 ps (X2) |
+| Workload power, whole run | partition at most 25.0 mW, top with partitions at most 141.8 mW, top's own at most 41.8 mW | partition 16.34 mW, top with partitions 93.54 mW, top's own 28.20 mW | R2, sign-off of each level, `make check-power` | 26.84, 151.83, 44.46 mW |
+| Logic power, whole run | a tenth below release 3.0's | partition 7.46 mW (-58.5%), top's own 10.44 mW (-60.9%) | R2, `make power-breakdown` | 17.96, 26.70 mW |
+| Logic power, kernel window (3,291 to 4,916 ns) | a twentieth below release 3.0's on the same window | partition 12.19 mW (-46.5%), top's own 25.38 mW (-18.4%) | R2, kernel-window runs, `make check-power` | 22.78, 31.09 mW (K0) |
+| Core clock, slow corner with OCV | 1.000 ns | partition: setup +36.0 ps (SS), hold +7.3 ps (FF); top: setup +36.8 ps (SS), hold +7.9 ps (FF) | R2, sign-off of each level | +11.9, +9.3; +47.1, +11.5 ps |
+| Flat timing across the hierarchy | no negative slack on any path | func: setup +33.9 ps (SS), hold +7.3 ps (FF); shift: setup +1318.4 ps (SS), hold +7.3 ps (FF); every path class judged | R2, `make flat-timing` | +34.2, +9.3; +1394.0, +9.3 ps |
+| Port budgets | the SoC's side as locked; the partition's split derived | partition 35% inside (350 ps), worst port path +36.0 ps; top ports within their locked budgets | R2, sign-off of each level | +11.9 ps |
+| Macro clock gates | enable from registers, high in reset, test enable on `test_mode`, gating check met at SS | 12 gates; gating setup +280 to +295 ps (partition), +180 to +264 ps (top) at SS | R2, sign-off's timing | none |
+| Bundles, shuffles, CORDIC results per cycle | at least 1, 1, 4 | 1.000, 1.000, 4.000 | R2, bench `test=workload` | the same |
+| Local load, shared load, shuffle latency | at most 5 cycles | 5, 5, 5 | R2, bench `test=latency` | 5, 5, 5 |
+| Reset in the middle of traffic | every result register and the accumulator zero in the first bundle after it | zero in all 16 lanes in each of the four phases, on the RTL and both netlists | R2, benches `vla_partition_reset_tb`, `vla_reset_tb` (bench and gatesim) | not tested |
+| Spare cells | about 2% of each level's cells, every logic cell within reach | partition 651 in 31 groups (2.7%), top 336 in 16 (2.6%), all free | R2, floorplan checks | 630 in 30, 336 in 16 |
+| Partition utilization | 54% within 2 points | 54.0% placed without spares, 54.6% with | R2, floorplan check | 54.0% |
+| Outlines | partition at most 12,512 um2, top square at most 74,661 um2 | 12,511.6 um2; 273.24 x 273.24 um | R2, sign-off goals | the same |
+| Channel between partitions | at most 12 um | 11.88 um | R2, floorplan check | 11.88 um |
+| SLVT share | at most 32% per level | 7.7% partition, 2.3% top (LVT 14.7% and 6.0%) | R2, `make check-levels` | 7.2%, 0.4% |
+| Partition cells | planned 27,000 (limit 54,000) | 24,548 | R2, synthesis | 23,959 |
+| Top cells | planned 13,000 (limit 26,000) | 13,054 | R2, synthesis | 13,070 |
+| Static IR drop, whole run | partition 1.0%, top 2.0%, together 3% per rail | 0.40%, 0.84%, 1.24% | R2, sign-off and `make check-levels` | 0.65%, 1.26%, 1.91% |
+| Static IR drop, kernel window | the same shares | 0.40%, 1.17%, 1.57% | R2, kernel-window runs, `make check-power` | 0.67%, 1.36%, 2.03% (K0) |
+| DRC, LVS | no violation beyond a stock block's | clean at both levels (DRC on the sampled windows) | R2, sign-off of each level | clean |
+| Global route overflow | none at either level | partition none; top 1 track on 1 edge of M2 (not met, in `signoff/pending`) | R2, route stage logs | partition none, top 2 tracks |
+| Hand-off views | every view built and read back, model as sign-off within 5 ps | every view built and read back, spare lists of both levels (651 and 336 spares, all free), SPEF equal to sign-off's at every corner, the top's model within 1.0 ps of sign-off at every port group and corner | R2, `make handoff handoff-signoff-comparison` | within 1.0 ps (Y3) |
 
 ## Using it
 
@@ -120,7 +134,7 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the model's self-test, the sign-off command's lock, design, bench, coverage and mutant
-checks of both 1 GHz configurations (the top's bench and the partition's), the partition's flow
+checks of both release 3.1 configurations (the top's benches and the partition's), the partition's flow
 with its floorplan check (spare cells included), the proof that the placed partition's netlist
 equals the RTL, and the early sign-off of both levels.
 
@@ -130,20 +144,28 @@ Every deliverable rebuilds from a checkout:
 | --- | --- | --- |
 | Netlists of both levels | `make synth` | `build/<level>/synth.v` |
 | Both levels to GDS, through the post-route ECO stage, and the partition's views | `make gds-partition views-partition gds-top` | `build/<level>/final.def`, `<level>.gds` |
-| Sign-off of release 3.0 at both levels and every own check | `make signoff` | `build/signoff/<level>_1ghz/`, `build/flat_timing/`, `build/memory_table/` |
-| Release bars | after `make signoff`: `signoff run signoff/<level>_1ghz.toml --release -j 8 --out build/signoff/<level>_1ghz.release`, one level after the other | `build/signoff/<level>_1ghz.release/` |
-| Hand-off views and spare lists | `make handoff`, `make handoff-signoff-comparison` | `build/handoff-3.0/<level>/` |
+| Sign-off of release 3.1 at both levels, its kernel-window power and IR runs, and every own check | `make signoff` | `build/signoff/<level>_1ghz_lp/`, `build/signoff/<level>_1ghz_lp_kernel/`, `build/flat_timing/`, `build/memory_table/` |
+| Release bars | after `make signoff`: `signoff run signoff/<level>_1ghz_lp.toml --release -j 8 --out build/signoff/<level>_1ghz_lp.release`, one level after the other | `build/signoff/<level>_1ghz_lp.release/` |
+| Hand-off views and spare lists | `make handoff`, `make handoff-signoff-comparison` | `build/handoff-3.1/<level>/` |
 | Proof of the fold against releases 2.1 and 2.0 | `make equivalence-fold` | |
+| Proof against release 3.0, macros clocked straight | `make equivalence-release-3.0` | |
+| Core reset in the middle of traffic, on the RTL | `make reset-traffic` | |
+| Power by component and unit of sign-off runs | `make power-breakdown POWER_RUNS=...` | RST tables |
+| Idle share of every register group in the workload and its kernel window | `make idle-shares` | `build/idle_share/idle_shares.rst` |
+| Power targets of release 3.1 | `make check-power` | |
+| Gates with two inputs on one net, with their slack | `make shared-inputs-partition shared-inputs-top` | `build/shared_inputs/` |
 | A release timed at other constraints, failing endpoints by path class | `make period-study STUDY_PARTITION=... STUDY_TOP=... STUDY_VIEWS=...` (`scripts/period_study.mk`) | `build/period_study/summary.txt` |
 | Memory table | `make memory-table-doc` | the tables of `doc/memory_table.rst` |
 | Pictures | `make pictures` | `doc/images/` |
 | Reference model self-test | `python3 model/test_model.py` | |
 | Equivalence, synthesized and placed | `make equivalence`, `make equivalence-placed-partition` | |
 
-`make signoff` builds both levels from the RTL to GDS, proves the fold, runs each level's own
-checks ahead of its whole sign-off run, both runs one after the other, flat timing in both modes,
-the SLVT and IR-sum check and the memory table. It took 4,192 s in run Y3 from an empty build folder, on 15 cores with `SIGNOFF_CORES=8`; the
-release bars then took 1,486 s (partition) and 2,018 s (top), and the hand-off 956 s beside the first.
+`make signoff` builds both levels from the RTL to GDS, proves the fold and each level against
+release 3.0, runs each level's own checks ahead of its whole sign-off run, both runs one after the
+other, each with its kernel-window run behind it, flat timing in both modes, the SLVT and IR-sum
+checks, the power targets and the memory table. It took 6,582 s in run R2 from an empty build folder, on 15 cores with
+`SIGNOFF_CORES=8`; the release bars then took 1,771 s (partition) and 2,041 s (top), and the
+hand-off 1,151 s beside the first.
 
 Required tools: the machine's `signoff` command (the project's sign-off), the synthesis, layout,
 simulation and equivalence tools described in `tools/README.rst`, OpenROAD with its OpenSTA,
