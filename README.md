@@ -40,7 +40,7 @@ The release bars then pass one after the other (`vla_partition-1ghz-lp` 30 passe
 31 passed, records 21 of 21 and 22 of 22), and `make handoff handoff-signoff-comparison` builds and
 reads back every view, lists 651 and 336 free spares, finds each SPEF equal to sign-off's and the
 top's Liberty model within 1.0 ps of sign-off at every port group and corner. Release 3.1 is
-tagged `v3.1`. The records are in `runs/runs.rst` (Release 3.1: power recovery at 1 GHz).
+tagged `v3.1` at 8a4fea5. The records are in `runs/runs.rst` (Release 3.1: power recovery at 1 GHz).
 
 **Releases.** The head builds release 3.1; the earlier ones rebuild from their own commits:
 
@@ -52,7 +52,7 @@ tagged `v3.1`. The records are in `runs/runs.rst` (Release 3.1: power recovery a
 | 2.0 | v2.0 | c29b0fb, run W3's record (layout inputs of 388e90c) | ECO 1 in the RTL, spare cells at both levels, the top's port buffers at their pins | `git checkout c29b0fb && make signoff`, then `signoff run signoff/<level>.toml --release -j 8 --out build/signoff/<level>.release` a level at a time, and `make handoff handoff-signoff-comparison`; also `git checkout 05f374c && make signoff-release-2.0` | W3: both levels PASS, both release bars PASS, hand-off comparison passed |
 | 2.1 | v2.1 | 05f374c, run X2's record (layout inputs of 3097def) | release 2.0 with ECO 2 (saturating absdiff) in the partition's metal layers, from its spares | `git checkout 05f374c && make signoff`, then `signoff run signoff/<level>_eco2.toml --release -j 8 --out build/signoff/<level>_eco2.release` a level at a time, and `make handoff handoff-signoff-comparison` | X2: both levels PASS, both release bars PASS, hand-off comparison passed |
 | 3.0 | v3.0 | 275c3b8, run Y3's record (layout inputs of 0cf9d29) | the 1 GHz grade of release 2.1: ECO 2 in the RTL, new synthesis, placement, trees, routing and spares in the same outlines and pins | `git checkout 275c3b8 && make signoff SIGNOFF_OPTIONS=--record SIGNOFF_CORES=8`, then `signoff run signoff/<level>_1ghz.toml --release -j 8 --out build/signoff/<level>_1ghz.release` a level at a time, and `make handoff handoff-signoff-comparison` | Y3: both levels PASS, both release bars PASS, hand-off comparison passed |
-| 3.1 | v3.1 | run R2's record commit (layout inputs of ff156e9) | release 3.0 with a clock gate in front of each memory macro, new synthesis, placement, trees, routing and spares in the same outlines and pins | `git checkout ff156e9 && make signoff SIGNOFF_OPTIONS=--record SIGNOFF_CORES=8`, then `signoff run signoff/<level>_1ghz_lp.toml --release -j 8 --out build/signoff/<level>_1ghz_lp.release` a level at a time, and `make handoff handoff-signoff-comparison` | R2: both levels PASS, both release bars PASS, hand-off comparison passed |
+| 3.1 | v3.1 | 8a4fea5, run R2's record (layout inputs of ff156e9) | release 3.0 with a clock gate in front of each memory macro, new synthesis, placement, trees, routing and spares in the same outlines and pins | `git checkout 8a4fea5 && make signoff SIGNOFF_OPTIONS=--record SIGNOFF_CORES=8`, then `signoff run signoff/<level>_1ghz_lp.toml --release -j 8 --out build/signoff/<level>_1ghz_lp.release` a level at a time, and `make handoff handoff-signoff-comparison` | R2: both levels PASS, both release bars PASS, hand-off comparison passed |
 
 Every command names its release by commit, since a clone need not carry the tags, which are labels and are never moved. Each release's own README and `runs/runs.rst` give its figures. Runs W1 and
 W2 signed off an earlier layout of release 2.0 (commit c38f542), whose hand-off comparison failed
