@@ -18,7 +18,8 @@ module vla_config_cross (
   output reg [4:0]   mac_shift,
   output reg         mac_saturate,
   output reg [255:0] patterns,
-  output reg         complete
+  output reg         complete,
+  output reg         range_write        // in_base or in_limit written last cycle
 );
 
   // SYNCHRONIZERS
@@ -64,6 +65,15 @@ module vla_config_cross (
       complete <= 1'b0;
     else if (load && config_address == 5'h00)
       complete <= 1'b1;
+  end
+
+  // Stream-in starts again from the new range in the cycle after a write to
+  // in_base or in_limit reaches the copy.
+  always @(posedge clk) begin
+    if (!rst_n)
+      range_write <= 1'b0;
+    else
+      range_write <= load && (config_address == 5'h01 || config_address == 5'h02);
   end
 
   // Each pattern slot is written through a constant select. Yosys writes a

@@ -26,6 +26,7 @@ module vla_local_mem (
   // T2 REGISTERS
   reg [3:0]  enable;      // bank 1 half 1, bank 1 half 0, bank 0 half 1, bank 0 half 0
   reg        write;
+  reg        store_fresh; // a store entered these registers at the last edge
   reg        load_pending;
   reg        bank;
   reg [7:0]  address;
@@ -45,6 +46,13 @@ module vla_local_mem (
   end
 
   always @(posedge clk) begin
+    if (reset)
+      store_fresh <= 1'b0;
+    else
+      store_fresh <= advance && store;
+  end
+
+  always @(posedge clk) begin
     if (advance && operation != 2'd0) begin
       bank <= row[8];
       address <= row[7:0];
@@ -56,9 +64,12 @@ module vla_local_mem (
   end
 
   // MACROS
-  // Chip enables are qualified by advance to sample each access once, at
-  // its T3 edge, however long a stall lasts.
-  wire [3:0]  strobe = enable & {4{advance}};
+  // A store reaches its macro at the first edge after T2, stall or not, so no
+  // store waits for a later bundle. A load samples at its T3 edge, the next
+  // edge that advances, however long a stall lasts. Either access is sampled
+  // once.
+  wire        access_edge = write ? store_fresh : advance;
+  wire [3:0]  strobe = enable & {4{access_edge}};
   wire [3:0]  macro_enable = strobe | {4{reset}};   // open in reset
   wire [63:0] bank0_half0;
   wire [63:0] bank0_half1;

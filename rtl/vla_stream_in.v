@@ -5,6 +5,7 @@ module vla_stream_in (
   input              gate_n,            // handshake gate, core reset
   input              test_mode,
   input              config_complete,
+  input              range_write,
   input      [8:0]   in_base,
   input      [8:0]   in_limit,
   input              s_axis_tvalid,
@@ -45,6 +46,11 @@ module vla_stream_in (
   assign s_axis_tready = ready && gate_n;
 
   wire accept = s_axis_tvalid && s_axis_tready;
+
+  // Stream-in starts again from in_base with every row free and no tile while
+  // the configuration copy is incomplete and after a write to in_base or
+  // in_limit.
+  wire restart = !config_complete || range_write;
 
   wire [8:0] next_row = in_base + row_offset;
   wire [8:0] range_last = in_limit - in_base;
@@ -101,7 +107,7 @@ module vla_stream_in (
   wire first_last_take = first_room ? s_axis_tlast : first_last_hold;
 
   always @(posedge clk) begin
-    if (!config_complete)
+    if (restart)
       first_last <= 1'b0;
     else if (accept)
       first_last <= first_last_take;
@@ -110,7 +116,7 @@ module vla_stream_in (
   end
 
   always @(posedge clk) begin
-    if (!config_complete)
+    if (restart)
       second_last <= 1'b0;
     else if (accept_second)
       second_last <= s_axis_tlast;
@@ -126,8 +132,8 @@ module vla_stream_in (
   wire [2:0] closed_hold = tiles_closed - {2'd0, release_valid};
   wire [2:0] closed_take = tiles_closed + {2'd0, !release_valid};
 
-  wire room_hold = config_complete && count_hold != 2'd2 && rows_hold <= {1'b0, range_last};
-  wire room_take = config_complete && count_take != 2'd2 && rows_take <= {1'b0, range_last};
+  wire room_hold = !restart && count_hold != 2'd2 && rows_hold <= {1'b0, range_last};
+  wire room_take = !restart && count_take != 2'd2 && rows_take <= {1'b0, range_last};
   wire ready_hold = room_hold && closed_hold != 3'd4;
   wire ready_take = s_axis_tlast ? room_take && closed_take != 3'd4 : room_take && closed_hold != 3'd4;
 
@@ -141,14 +147,12 @@ module vla_stream_in (
   end
 
   // ROWS AND TILES
-  // Stream-in starts again from in_base with every row free whenever the
-  // configuration copy is incomplete.
   wire       row_wrap = next_row == in_limit;
   wire [8:0] row_step = row_wrap ? 9'd0 : row_offset + 9'd1;
   wire [9:0] tile_rows_take = s_axis_tlast ? 10'd0 : tile_rows + 10'd1;
 
   always @(posedge clk) begin
-    if (!rst_n || !config_complete) begin
+    if (!rst_n || restart) begin
       row_offset <= 9'd0;
       rows_used <= 10'd0;
       tile_rows <= 10'd0;
@@ -199,6 +203,6 @@ module vla_stream_in (
   assign write_request = beat_count != 2'd0;
   assign write_row = first_row;
   assign write_data = first_data;
-  assign tile_written = write_grant && first_last && config_complete;
+  assign tile_written = write_grant && first_last && !restart;
 
 endmodule

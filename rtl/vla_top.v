@@ -106,6 +106,7 @@ module vla_top (
   wire         config_mac_saturate;
   wire [255:0] config_patterns;
   wire         config_complete;
+  wire         range_write;
   wire [15:0]  bundles_taken;
   wire [15:0]  beats_taken;
   wire [15:0]  beats_sent;
@@ -147,7 +148,8 @@ module vla_top (
     .mac_shift          (config_mac_shift),
     .mac_saturate       (config_mac_saturate),
     .patterns           (config_patterns),
-    .complete           (config_complete)
+    .complete           (config_complete),
+    .range_write        (range_write)
   );
 
   // TRANSPORT
@@ -171,6 +173,7 @@ module vla_top (
     .bundle_ready    (bundle_ready),
     .bundle_data     (bundle_data),
     .config_complete (config_complete),
+    .range_write     (range_write),
     .send_dequeued   (send_dequeued),
     .tile_written    (tile_written),
     .partition_flags (partition_flags),
@@ -256,6 +259,7 @@ module vla_top (
     .gate_n          (south_gate_n),
     .test_mode       (test_mode),
     .config_complete (config_complete),
+    .range_write     (range_write),
     .in_base         (config_in_base),
     .in_limit        (config_in_limit),
     .s_axis_tvalid   (s_axis_tvalid),

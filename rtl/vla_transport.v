@@ -9,6 +9,7 @@ module vla_transport (
   input      [95:0] bundle_data,        // bit 0 is reserved
   /* verilator lint_on UNUSEDSIGNAL */
   input             config_complete,
+  input             range_write,
   input             send_dequeued,
   input             tile_written,
   input      [15:0] partition_flags,
@@ -97,9 +98,10 @@ module vla_transport (
     end
   end
 
-  // Stream-in holds no tile while the configuration copy is incomplete.
+  // Stream-in holds no tile while the configuration copy is incomplete, and
+  // none after a write to in_base or in_limit.
   always @(posedge clk) begin
-    if (!rst_n || !config_complete) begin
+    if (!rst_n || !config_complete || range_write) begin
       tiles_waiting <= 3'd0;
       tile_seen <= 1'b0;
     end else begin
