@@ -79,8 +79,9 @@ set sync_pattern   {[./](first|second)_stage\$}
 set place_density  0.62
 # The lanes' source multiplexers map to OA332x1, eight inputs on eleven
 # sites, and their clusters left the global route over capacity on M2 to
-# M3. Three free sites on each side spread their pins.
-set placement_padding {OA332x1_ASAP7_75t_* 3 3}
+# M3. Four free sites on each side spread their pins; with three, a cluster
+# of 124 of them in lane 1 still ended 8 tracks over.
+set placement_padding {OA332x1_ASAP7_75t_* 4 4}
 set place_seed     1
 # The partition's port buffers stay where timing-driven placement puts them:
 # its timing views serve only the top's layout, and flat timing of the whole

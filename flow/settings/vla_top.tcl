@@ -127,7 +127,9 @@ set macro_clock_lead 12             ;# ps ahead of the mean register arrival, fa
 set macro_clock_tolerance 4         ;# ps
 set macro_clock_delay_cells {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
 set macro_clock_max_delays 3
-set macro_clock_climb 4            ;# levels above the first tap that are tried
+# A stack whose nearest leaf sits deep in the tree needs a tap five levels up
+# to lead by 12 ps, so six levels are tried.
+set macro_clock_climb 6            ;# levels above the first tap that are tried
 
 # REPAIR
 set setup_margin   10               ;# ps
