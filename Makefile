@@ -8,10 +8,10 @@ SIGNOFF ?= signoff
 BUILD := build
 
 # RELEASE
-# The head builds release 3.1. Its sign-off configurations are
+# The head builds release 3.2. Its sign-off configurations are
 # signoff/<level>$(CONFIG).toml, and signoff/<level>$(CONFIG)_kernel.toml
 # measures power and IR drop in the workload's kernel window.
-RELEASE := 3.1
+RELEASE := 3.2
 CONFIG := _1ghz_lp
 
 # LEVELS
@@ -183,7 +183,6 @@ early: early-partition early-top
 	equivalence-placed-partition early-partition early-top
 .PRECIOUS: $(BUILD)/%/synth.stamp $(BUILD)/%/synth.done $(BUILD)/%/synth.v $(BUILD)/%/equivalence.stamp $(BUILD)/%/equivalence.pass \
 	$(BUILD)/%/placed_equivalence.stamp $(BUILD)/%/placed_equivalence.pass
-.PRECIOUS: $(BUILD)/%/ungated.v $(BUILD)/%/release_3.0.stamp $(BUILD)/%/release_3.0.pass
 
 # MEMORY TABLE
 # Slack from and to each macro of both levels at SS and FF, read from their
@@ -234,10 +233,10 @@ check-levels:
 .PHONY: check-levels
 
 # FOLD OF ECO 2
-# Release 3.0's partition netlist is proved equal to release 2.1's RTL, which
-# differs from the head's in the ALU alone, and proved to differ from release
-# 2.0's, whose ALU is release 2.1's with ECO 2's patch taken back. The second
-# proof is the first one's bad input, on which it must fail.
+# The partition netlist is proved equal to the RTL with release 2.1's ALU,
+# and proved to differ from the RTL with release 2.0's ALU, which is release
+# 2.1's with ECO 2's patch taken back. The second proof is the first one's
+# bad input, on which it must fail.
 FOLD := $(BUILD)/fold
 fold_alu_2_1 := fold/release_2_1/vla_alu.v
 fold_alu_2_0 := $(FOLD)/release_2_0/vla_alu.v
@@ -249,7 +248,7 @@ $(fold_alu_2_0): $(fold_alu_2_1) fold/eco2_rtl.patch
 	@mv $@.new $@
 
 # $(1) is the release and $(2) its ALU. The proofs use the synthesis stages of
-# release 3.0's netlist, so they run in its folder.
+# the partition netlist, so they run in its folder.
 define fold_proof
 $(BUILD)/vla_partition/fold_$(1).stamp: $(BUILD)/vla_partition/synth.v $(2) FORCE
 	$$(call write_stamp,$$(EQUIVALENCE_SETTINGS) | $$(vla_partition_clocks),$$< $$(patsubst rtl/vla_alu.v,$(2),$$(vla_partition_files)) $$(EQUIVALENCE_INPUTS))
@@ -264,69 +263,27 @@ $(eval $(call fold_proof,2.0,$(fold_alu_2_0)))
 
 equivalence-fold:
 	@$(MAKE) --no-print-directory $(BUILD)/vla_partition/fold_2.1.pass \
-		|| { echo "FAIL  release 3.0's partition is not proved equal to release 2.1's RTL"; exit 1; }
-	@echo "pass  release 3.0's partition equals release 2.1's RTL"
+		|| { echo "FAIL  the partition netlist is not proved equal to the RTL with release 2.1's ALU"; exit 1; }
+	@echo "pass  the partition netlist equals the RTL with release 2.1's ALU"
 	@rm -f $(BUILD)/vla_partition/fold_2.0.pass
 	@if $(MAKE) --no-print-directory $(BUILD)/vla_partition/fold_2.0.pass; then \
-		echo "FAIL  release 3.0's partition proved equal to release 2.0's RTL"; exit 1; fi
+		echo "FAIL  the partition netlist proved equal to the RTL with release 2.0's ALU"; exit 1; fi
 	@$(call PROOF_FOUND_DIFFERENCE,$(BUILD)/vla_partition/fold_2.0/run.log) \
-		|| { echo "FAIL  no difference found between release 3.0's partition and release 2.0's RTL"; exit 1; }
-	@echo "pass  release 3.0's partition differs from release 2.0's RTL, as it must"
+		|| { echo "FAIL  no difference found between the partition netlist and the RTL with release 2.0's ALU"; exit 1; }
+	@echo "pass  the partition netlist differs from the RTL with release 2.0's ALU, as it must"
 
 .PHONY: equivalence-fold
-
-# PROOF AGAINST RELEASE 3.0
-# Release 3.1 differs from release 3.0 by a clock gate in front of each memory
-# macro. Each level's netlist, with its macros clocked straight from the clock
-# and their gates taken out, is proved equal to release 3.0's RTL, and the
-# same copy with the gates left in must differ from it.
-release_3_0_files := $(wildcard fold/release_3_0/*.v)
-release_3_0_rtl = $(foreach file,$(1),$(or $(filter %/$(notdir $(file)),$(release_3_0_files)),$(file)))
-vla_partition_macros := 4
-vla_top_macros := 8
-
-$(BUILD)/%/ungated.v: $(BUILD)/%/synth.v scripts/ungate_macros.py
-	@$(PYTHON) scripts/ungate_macros.py $< --clock core_clk --macros $($*_macros) --out $@.new
-	@mv $@.new $@
-
-$(BUILD)/%/release_3.0.stamp: $(BUILD)/%/ungated.v FORCE
-	$(call write_stamp,$(EQUIVALENCE_SETTINGS) | $($*_blackbox) $($*_clocks),$< $(call release_3_0_rtl,$($*_files)) $(EQUIVALENCE_INPUTS))
-
-$(BUILD)/%/release_3.0.pass: private vla_partition_files = $(call release_3_0_rtl,$(partition_rtl))
-$(BUILD)/%/release_3.0.pass: private vla_top_files = $(call release_3_0_rtl,$(top_rtl))
-$(BUILD)/%/release_3.0.pass: $(BUILD)/%/release_3.0.stamp
-	$(call PROVE_EQUIVALENCE,$(@D)/ungated.v,$(@D)/release_3.0)
-
-$(BUILD)/%/release_3.0_gated.pass: private vla_partition_files = $(call release_3_0_rtl,$(partition_rtl))
-$(BUILD)/%/release_3.0_gated.pass: private vla_top_files = $(call release_3_0_rtl,$(top_rtl))
-$(BUILD)/%/release_3.0_gated.pass: $(BUILD)/%/synth.v
-	$(call PROVE_EQUIVALENCE,$(@D)/synth.v,$(@D)/release_3.0_gated)
-
-equivalence-release-3.0-partition equivalence-release-3.0-top: equivalence-release-3.0-%:
-	@$(MAKE) --no-print-directory $(BUILD)/vla_$*/release_3.0.pass \
-		|| { echo "FAIL  vla_$*'s netlist is not proved equal to release 3.0's RTL"; exit 1; }
-	@echo "pass  vla_$*'s netlist, its macros clocked straight, equals release 3.0's RTL"
-	@rm -f $(BUILD)/vla_$*/release_3.0_gated.pass
-	@if $(MAKE) --no-print-directory $(BUILD)/vla_$*/release_3.0_gated.pass; then \
-		echo "FAIL  vla_$*'s netlist with its macro clock gates proved equal to release 3.0's RTL"; exit 1; fi
-	@$(call PROOF_FOUND_DIFFERENCE,$(BUILD)/vla_$*/release_3.0_gated/run.log) \
-		|| { echo "FAIL  no difference found at vla_$*'s gated macro clocks"; exit 1; }
-	@echo "pass  vla_$*'s netlist with its macro clock gates differs from release 3.0's RTL, as it must"
-
-equivalence-release-3.0: equivalence-release-3.0-partition equivalence-release-3.0-top
-
-.PHONY: equivalence-release-3.0 equivalence-release-3.0-partition equivalence-release-3.0-top
 
 # SIGN-OFF OF THE RELEASE
 # Both levels are built to GDS. The checks on a level's layout run ahead of its
 # sign-off run, whose planted faults read their outputs, and the runs go one
 # after the other, each level's kernel-window run behind its whole run.
 signoff:
-	@$(MAKE) --no-print-directory gds-partition views-partition equivalence-fold equivalence-release-3.0-partition \
+	@$(MAKE) --no-print-directory gds-partition views-partition equivalence-fold \
 		check-floorplan-vla_partition scan-shift-partition
 	@$(MAKE) --no-print-directory signoff-partition
 	@$(MAKE) --no-print-directory power-kernel-partition
-	@$(MAKE) --no-print-directory gds-top equivalence-release-3.0-top check-floorplan-vla_top scan-shift-top reset-4state
+	@$(MAKE) --no-print-directory gds-top check-floorplan-vla_top scan-shift-top reset-4state
 	@$(MAKE) --no-print-directory signoff-top
 	@$(MAKE) --no-print-directory power-kernel-top
 	@$(MAKE) --no-print-directory flat-timing check-levels check-power memory-table

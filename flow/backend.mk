@@ -162,12 +162,15 @@ FLAT_PARTITION ?= $(BUILD)/signoff/vla_partition$(CONFIG)
 FLAT_STITCH_LOG ?= $(BUILD)/vla_top/logs/5_scan_stitch.log
 FLAT_CONSTRAINTS ?= constraints
 flat_build := $(BUILD)/flat_timing
+# The typical corner gives the clock reference of the integration notes:
+# make flat-timing FLAT_SESSIONS=func.typical
+FLAT_SESSIONS ?= func.slow func.fast shift.slow shift.fast
 
 flat-timing: override THREADS := 4
 flat-timing:
 	@mkdir -p $(flat_build)
-	@status=0; for mode in func shift; do for corner in slow fast; do \
-		session=$$mode.$$corner; \
+	@status=0; for session in $(FLAT_SESSIONS); do \
+		mode=$${session%.*}; corner=$${session#*.}; \
 		rm -f $(flat_build)/$$session.rpt; \
 		MODE=$$mode CORNER=$$corner TOP_DIR=$(FLAT_TOP) PARTITION_DIR=$(FLAT_PARTITION) \
 			SDC=$(FLAT_CONSTRAINTS)/vla_top.$$mode.sdc PARTITION_SDC=$(FLAT_CONSTRAINTS)/vla_partition.$$mode.sdc \
@@ -178,6 +181,6 @@ flat-timing:
 			status=1; \
 			grep -q '^FAIL' $(flat_build)/$$session.rpt 2>/dev/null \
 				|| echo "FAIL flat timing $$mode mode $$corner corner: no verdict, see $(flat_build)/$$session.log"; }; \
-	done; done; exit $$status
+	done; exit $$status
 
 .PHONY: flat-timing
