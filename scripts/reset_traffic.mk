@@ -5,9 +5,11 @@ reset_traffic_vla_partition := $(vla_partition_files) $(reset_traffic_models) tb
 reset_traffic_vla_top := $(vla_top_files) $(reset_traffic_models) tb/vla_reset_tb.sv
 reset_traffic_bench_vla_partition := vla_partition_reset_tb
 reset_traffic_bench_vla_top := vla_reset_tb
+reset_traffic_vla_top_stream_range := $(vla_top_files) $(reset_traffic_models) tb/vla_stream_range_tb.sv
+reset_traffic_bench_vla_top_stream_range := vla_stream_range_tb
 
 # A run passes only when its last line from the bench is BENCH PASS and no
-# line says BENCH FAIL. Both levels run before make fails.
+# line says BENCH FAIL. Every bench runs before make fails.
 define RUN_RESET_TRAFFIC
 mkdir -p $(RESET_TRAFFIC_DIR)/$(1); \
 printf '%s\n' $(reset_traffic_$(1)) > $(RESET_TRAFFIC_DIR)/$(1)/files.f; \
@@ -26,6 +28,7 @@ reset-traffic:
 	@status=0; \
 		$(call RUN_RESET_TRAFFIC,vla_partition); \
 		$(call RUN_RESET_TRAFFIC,vla_top); \
+		$(call RUN_RESET_TRAFFIC,vla_top_stream_range); \
 		exit $$status
 
 .PHONY: reset-traffic

@@ -59,7 +59,8 @@ plusargs = ["+seed=1"]
 
 # A core reset in the middle of Sobel traffic, in each phase of the kernel's
 # four-bundle group, with every result register and the accumulator read in
-# the first bundle after it.
+# the first bundle after it. Local stores and loads of one row with stall
+# slots between them, and a store that only idle edges follow before a reset.
 [[extra_bench]]
 top = "vla_partition_reset_tb"
 files = ["tb/vla_reset_traffic_pkg.sv", "tb/vla_partition_reset_tb.sv"]
@@ -96,5 +97,12 @@ needs = ["build/vla_partition/6_place.def", "build/scan_shift/vla_partition.v", 
 [[fault]]
 name = "mac_accumulator_reset_lost"
 patch = "tests/faults/mac_accumulator_reset_lost.patch"
+command = "make reset-traffic"
+says = "reset traffic vla_partition: FAIL"
+
+# A local store waits again for the next edge that advances.
+[[fault]]
+name = "local_store_waits"
+patch = "tests/faults/local_store_waits.patch"
 command = "make reset-traffic"
 says = "reset traffic vla_partition: FAIL"

@@ -138,10 +138,18 @@ sources.VSS = [
 
 # A core reset in the middle of Sobel traffic, in each phase of the kernel's
 # four-bundle group, with every result register and the accumulator read in
-# the first bundle after it.
+# the first bundle after it, and a local store that only stall slots follow
+# before a reset.
 [[extra_bench]]
 top = "vla_reset_tb"
 files = ["tb/vla_reset_traffic_pkg.sv", "tb/vla_reset_tb.sv"]
+plusargs = ["+seed=1"]
+
+# A write of in_base or in_limit with no reset, after a tile left released,
+# taken or only complete, with all 512 shared rows read back.
+[[extra_bench]]
+top = "vla_stream_range_tb"
+files = ["tb/vla_reset_traffic_pkg.sv", "tb/vla_stream_range_tb.sv"]
 plusargs = ["+seed=1"]
 
 # OWN CHECKS SEEN TO FAIL
@@ -150,6 +158,13 @@ name = "reset_sync_clear_open"
 patch = "tests/faults/reset_sync_clear_open.patch"
 command = "make reset-4state"
 says = "reset 4-state: FAIL"
+
+# A write of the stream-in range keeps the old next row.
+[[fault]]
+name = "stream_range_kept"
+patch = "tests/faults/stream_range_kept.patch"
+command = "make reset-traffic"
+says = "reset traffic vla_top_stream_range: FAIL"
 
 # This run empties its own report folder first, so the level checks read the
 # partition alone. Its synthesized netlist stands in for the routed one, which

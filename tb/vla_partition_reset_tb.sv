@@ -1,4 +1,5 @@
-// Core reset of one partition in the middle of Sobel traffic, with every result register read after it.
+// Core reset of one partition in the middle of Sobel traffic, with every result register read after it,
+// and local stores against stall slots and a later reset.
 `timescale 1ns/1ps
 
 module vla_partition_reset_tb;
@@ -8,6 +9,8 @@ module vla_partition_reset_tb;
   localparam int RESET_CYCLES = 16;
   localparam int MAX_CYCLES = 8000;
   localparam int HISTORY = 16384;
+  localparam int STALLS [3] = '{0, 1, 3};
+  localparam int RESET_IDLE_EDGES [7] = '{2, 3, 4, 5, 8, 13, 45};
 
   // PORTS
   logic        core_clk = 1'b0;
@@ -223,6 +226,169 @@ module vla_partition_reset_tb;
     $display("%s: phase %0d, %s", label, phase, with_reset ? "reset" : "no reset");
   endtask
 
+  // LOCAL STORES
+  // Entries 8 to 11 are filled from image rows through shared loads, so every lane holds its own
+  // value, and a row of the local memory is stored first from entries 8 and 9 (its old content)
+  // and then from entries 10 and 11.
+  logic [15:0] entry_value [32][LANES];
+  logic [15:0] read_pixels [2][LANES];
+  int          store_case = 0;
+
+  task automatic fill_entries();
+    int first_row = 16 + (4 * store_case) % 232;
+    bundle_t b;
+    for (int n = 0; n < 7; n++) begin
+      b = idle_bundle();
+      if (n < 4) begin
+        b.sm_op = SM_LOAD;
+        b.sm_row = 9'(IMAGE_BASE + first_row + n);
+      end
+      if (n >= 3) begin
+        b.ws = SRC_SHARED;
+        b.wd = 5'(OLD_ENTRY + n - 3);
+      end
+      send(b);
+    end
+    for (int entry = 0; entry < 4; entry++)
+      for (int lane = 0; lane < LANES; lane++)
+        entry_value[OLD_ENTRY + entry][lane] = pixel(lane, first_row + entry);
+    for (int lane = 0; lane < LANES; lane++)
+      for (int index = 0; index < 2; index++)
+        if (entry_value[OLD_ENTRY + index][lane] == entry_value[NEW_ENTRY + index][lane])
+          fail($sformatf("case %0d lane %0d: old and new pixel %0d are equal, so the case proves nothing",
+                         store_case, lane, index));
+  endtask
+
+  task automatic store_old_row(int row);
+    send(local_store(row, OLD_ENTRY, OLD_ENTRY + 1));
+    repeat (3) send(idle_bundle());
+  endtask
+
+  // A load's pixels are first seen by the third bundle after it. bundles_sent counts those
+  // already sent since the load, and stall_length stall slots follow bundle stall_after of the
+  // load, so that its read data lands in a stall slot.
+  task automatic read_loaded(int bundles_sent, int stall_after = 0, int stall_length = 0);
+    int first_cycle;
+    bundle_t b;
+    for (int n = bundles_sent + 1; n <= 2; n++) begin
+      send(idle_bundle());
+      if (n == stall_after)
+        idle(stall_length);
+    end
+    first_cycle = cycle;
+    b = idle_bundle();
+    b.st = SRC_PIXEL0;
+    send(b);
+    b = idle_bundle();
+    b.st = SRC_PIXEL1;
+    send(b);
+    idle(3);
+    for (int index = 0; index < 2; index++)
+      for (int lane = 0; lane < LANES; lane++)
+        read_pixels[index][lane] = store_seen[first_cycle + index + 2][16*lane +: 16];
+  endtask
+
+  // one line for each pixel, with the lanes counted
+  task automatic check_pixels(string label, int pixel0_entry, int pixel1_entry, int other0_entry,
+                              int other1_entry, string other_name);
+    int expected_entry [2] = '{pixel0_entry, pixel1_entry};
+    int other_entry [2] = '{other0_entry, other1_entry};
+    for (int index = 0; index < 2; index++) begin
+      int wrong = 0;
+      int other = 0;
+      int first_lane = -1;
+      for (int lane = 0; lane < LANES; lane++)
+        if (read_pixels[index][lane] !== entry_value[expected_entry[index]][lane]) begin
+          wrong++;
+          if (first_lane < 0)
+            first_lane = lane;
+          if (read_pixels[index][lane] === entry_value[other_entry[index]][lane])
+            other++;
+        end
+      if (wrong > 0)
+        fail($sformatf("%s: pixel %0d wrong in %0d lanes, %0d of them %s (lane %0d reads %h, expected %h)",
+                       label, index, wrong, other, other_name, first_lane,
+                       read_pixels[index][first_lane], entry_value[expected_entry[index]][first_lane]));
+    end
+  endtask
+
+  // A store, then a load of its row in the next bundle, with stall slots between them and two
+  // more after bundle stall_after of the load (0 is the load itself).
+  task automatic store_then_load(int between, int stall_after);
+    int row = STORE_ROW_BASE + store_case;
+    string label = $sformatf("store then load, %0d stall slots, 2 after bundle %0d of the load",
+                             between, stall_after);
+    fill_entries();
+    store_old_row(row);
+    send(local_store(row, NEW_ENTRY, NEW_ENTRY + 1));
+    idle(between);
+    send(local_load(row));
+    if (stall_after == 0)
+      idle(2);
+    read_loaded(0, stall_after, 2);
+    check_pixels(label, NEW_ENTRY, NEW_ENTRY + 1, OLD_ENTRY, OLD_ENTRY + 1,
+                 "the row before the store");
+    $display("%s: row %0d", label, row);
+    store_case++;
+  endtask
+
+  // A load, then a store to its row in the next bundle, with stall slots between them and after
+  // the store. The load keeps the old pixels, and the store is seen by a later load.
+  task automatic load_then_store(int between, int after);
+    int row = STORE_ROW_BASE + store_case;
+    string label = $sformatf("load then store, %0d stall slots, %0d after the store", between, after);
+    fill_entries();
+    store_old_row(row);
+    send(local_load(row));
+    idle(between);
+    send(local_store(row, NEW_ENTRY, NEW_ENTRY + 1));
+    idle(after);
+    read_loaded(1);
+    check_pixels(label, OLD_ENTRY, OLD_ENTRY + 1, NEW_ENTRY, NEW_ENTRY + 1,
+                 "the stored pixel of the next bundle");
+    send(local_load(row));
+    read_loaded(0);
+    check_pixels({label, ", later load"}, NEW_ENTRY, NEW_ENTRY + 1, OLD_ENTRY, OLD_ENTRY + 1,
+                 "the row before the store");
+    $display("%s: row %0d", label, row);
+    store_case++;
+  endtask
+
+  // 16-bit stores to both pixels of one row, in either order.
+  task automatic pixel_stores(int between, bit pixel1_first);
+    int row = STORE_ROW_BASE + store_case;
+    string label = $sformatf("16-bit stores, pixel %0d first, %0d stall slots", pixel1_first, between);
+    fill_entries();
+    store_old_row(row);
+    send(local_store16(row, NEW_ENTRY + pixel1_first, pixel1_first));
+    idle(between);
+    send(local_store16(row, NEW_ENTRY + !pixel1_first, !pixel1_first));
+    idle(between);
+    send(local_load(row));
+    read_loaded(0);
+    check_pixels(label, NEW_ENTRY, NEW_ENTRY + 1, OLD_ENTRY, OLD_ENTRY + 1, "the row before the stores");
+    $display("%s: row %0d", label, row);
+    store_case++;
+  endtask
+
+  // A store in the T1 register, idle_edges edges without a bundle, then the core reset from the
+  // next edge. The reset keeps the local memory, so a load after it sees the store.
+  task automatic store_before_reset(int idle_edges);
+    int row = STORE_ROW_BASE + store_case;
+    string label = $sformatf("store, %0d idle edges, reset", idle_edges);
+    fill_entries();
+    store_old_row(row);
+    send(local_store(row, NEW_ENTRY, NEW_ENTRY + 1));
+    idle(idle_edges);
+    reset_core();
+    send(local_load(row));
+    read_loaded(0);
+    check_pixels(label, NEW_ENTRY, NEW_ENTRY + 1, OLD_ENTRY, OLD_ENTRY + 1,
+                 "the row before the store");
+    $display("%s: row %0d", label, row);
+    store_case++;
+  endtask
+
   // SEQUENCE
   initial begin : stimulus
     if ($value$plusargs("seed=%d", seed)) begin end
@@ -246,6 +412,20 @@ module vla_partition_reset_tb;
       run_trial(phase, 1, READOUT_A, $sformatf("phase %0d readout A", phase));
       run_trial(phase, 1, READOUT_B, $sformatf("phase %0d readout B", phase));
     end
+
+    // local stores against stall slots
+    foreach (STALLS[between]) begin
+      for (int stall_after = 0; stall_after <= 2; stall_after++)
+        store_then_load(STALLS[between], stall_after);
+      load_then_store(STALLS[between], 0);
+      load_then_store(STALLS[between], 2);
+      pixel_stores(STALLS[between], 0);
+      pixel_stores(STALLS[between], 1);
+    end
+
+    // local store before a reset
+    foreach (RESET_IDLE_EDGES[index])
+      store_before_reset(RESET_IDLE_EDGES[index]);
 
     $display("%0d cycles", cycle);
     finish_run();

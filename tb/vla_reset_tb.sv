@@ -1,4 +1,5 @@
-// Core reset of the array in the middle of Sobel traffic, with every result register read after it.
+// Core reset of the array in the middle of Sobel traffic, with every result register read after it,
+// and a local store followed only by stall slots before a reset.
 `timescale 1ns/1ps
 
 module vla_reset_tb;
@@ -9,7 +10,9 @@ module vla_reset_tb;
   localparam int RESEND_LIMIT = 1200;     // core cycles from the release to bundle_ready
   localparam int WRITE_SETTLE = 300;      // core cycles for one configuration write to cross
   localparam int BEAT_LIMIT = 400;        // core cycles for the readout rows to leave
-  localparam int MAX_CYCLES = 20000;
+  localparam int MAX_CYCLES = 40000;
+  localparam int IDLE_BEFORE_RESET [8] = '{3, 4, 5, 6, 9, 17, 30, 45};
+  localparam int WAIT_BEFORE_RESET [4] = '{3, 4, 12, 45};
 
   // PORTS
   logic         core_clk = 1'b0;
@@ -356,6 +359,119 @@ module vla_reset_tb;
              with_reset ? "reset" : "no reset", kernel_rows);
   endtask
 
+  // LOCAL STORE BEFORE A RESET
+  // Entries 8 to 11 are filled from the image rows through shared loads, so every lane holds its
+  // own value. A local row is stored from entries 8 and 9 (its old content), and then from entries
+  // 10 and 11 in the bundle that the reset follows.
+  logic [15:0] entry_value [32][LANES];
+  int          store_case = 0;
+
+  task automatic fill_entries();
+    bundle_t b;
+    int image_row [4];
+    for (int entry = 0; entry < 4; entry++)
+      image_row[entry] = (store_case + 3 * entry) % IMAGE_ROWS;
+    for (int n = 0; n < 7; n++) begin
+      b = idle_bundle();
+      if (n < 4) begin
+        b.sm_op = SM_LOAD;
+        b.sm_row = 9'(IMAGE_BASE + image_row[n]);
+      end
+      if (n >= 3) begin
+        b.ws = SRC_SHARED;
+        b.wd = 5'(OLD_ENTRY + n - 3);
+      end
+      send(b);
+    end
+    for (int entry = 0; entry < 4; entry++)
+      for (int lane = 0; lane < LANES; lane++)
+        entry_value[OLD_ENTRY + entry][lane] = pixel(lane, image_row[entry]);
+    for (int lane = 0; lane < LANES; lane++)
+      for (int index = 0; index < 2; index++)
+        if (entry_value[OLD_ENTRY + index][lane] == entry_value[NEW_ENTRY + index][lane])
+          fail($sformatf("case %0d lane %0d: old and new pixel %0d are equal, so the case proves nothing",
+                         store_case, lane, index));
+  endtask
+
+  // The row's pixels leave as two readout rows: a load, two empty bundles, a move of pixel 0 into
+  // the store operand, then a store and send of each pixel.
+  task automatic read_local_row(int row, string label);
+    bundle_t b;
+    readout_rows.delete();
+    send(local_load(row));
+    send(idle_bundle());
+    send(idle_bundle());
+    b = idle_bundle();
+    b.st = SRC_PIXEL0;
+    send(b);
+    b = idle_bundle();
+    b.st = SRC_PIXEL1;
+    b.sm_op = SM_STORE_SEND;
+    b.sm_row = 9'(READOUT_BASE + 16);
+    b.so_last = 1'b1;
+    send(b);
+    b = idle_bundle();
+    b.sm_op = SM_STORE_SEND;
+    b.sm_row = 9'(READOUT_BASE + 17);
+    b.so_last = 1'b1;
+    send(b);
+    wait_rows(2, label);
+  endtask
+
+  // The store is taken at edge E0, and edges E0+1 to E0+idle_cycles take no bundle, with the link
+  // idle or with a wait tile held for a tile that never comes. The reset is asserted after the
+  // last of them, so the store is at least two cycles older than the assertion and must be in the
+  // local memory after the reset.
+  task automatic store_before_reset(int idle_cycles, bit held_wait);
+    int row = STORE_ROW_BASE + store_case;
+    string label;
+    bundle_t b;
+    if (held_wait)
+      label = $sformatf("store, %0d cycles of a held wait tile, reset", idle_cycles);
+    else
+      label = $sformatf("store, %0d cycles idle, reset", idle_cycles);
+    fill_entries();
+    send(local_store(row, OLD_ENTRY, OLD_ENTRY + 1));
+    repeat (3) send(idle_bundle());
+    send(local_store(row, NEW_ENTRY, NEW_ENTRY + 1));
+    if (held_wait) begin
+      b = idle_bundle();
+      b.sm_op = SM_WAIT;
+      @(negedge core_clk);
+      bundle_valid = 1'b1;
+      bundle_data = b;
+    end
+    repeat (idle_cycles) @(posedge core_clk);
+    #(core_period * 0.25);
+    if (held_wait && bundle_ready !== 1'b0)
+      fail($sformatf("%s: bundle_ready %b with a wait tile and no tile", label, bundle_ready));
+    reset_core();
+    read_local_row(row, label);
+
+    // one line for each pixel, with the lanes counted
+    for (int index = 0; index < 2 && readout_rows.size() == 2; index++) begin
+      int wrong = 0;
+      int unchanged = 0;
+      int first_lane = -1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        logic [15:0] value = readout_rows[index][16*lane +: 16];
+        if (value !== entry_value[NEW_ENTRY + index][lane]) begin
+          wrong++;
+          if (first_lane < 0)
+            first_lane = lane;
+          if (value === entry_value[OLD_ENTRY + index][lane])
+            unchanged++;
+        end
+      end
+      if (wrong > 0)
+        fail($sformatf("%s: pixel %0d of row %0d wrong in %0d lanes, %0d of them the row before the store (lane %0d reads %h, expected %h)",
+                       label, index, row, wrong, unchanged, first_lane,
+                       readout_rows[index][16*first_lane +: 16], entry_value[NEW_ENTRY + index][first_lane]));
+    end
+    $display("%s: row %0d", label, row);
+    store_case++;
+  endtask
+
   // SEQUENCE
   initial begin : sequencer
     // both resets from power-up
@@ -384,6 +500,12 @@ module vla_reset_tb;
       run_trial(phase, 1, phase % 2 ? READOUT_B : READOUT_A,
                 $sformatf("phase %0d readout %s", phase, phase % 2 ? "B" : "A"));
     end
+
+    // local store before a reset
+    foreach (IDLE_BEFORE_RESET[index])
+      store_before_reset(IDLE_BEFORE_RESET[index], 0);
+    foreach (WAIT_BEFORE_RESET[index])
+      store_before_reset(WAIT_BEFORE_RESET[index], 1);
 
     $display("%0d cycles", cycle);
     finish_run();

@@ -47,11 +47,14 @@ package vla_reset_traffic_pkg;
   localparam logic [1:0] MAC_MULTIPLY = 2'd1;
   localparam logic [1:0] MAC_ACCUMULATE = 2'd2;
   localparam logic [1:0] LM_LOAD = 2'd1;
+  localparam logic [1:0] LM_STORE16 = 2'd2;
   localparam logic [1:0] LM_STORE32 = 2'd3;
   localparam logic [2:0] SM_LOAD = 3'd1;
   localparam logic [2:0] SM_STORE = 3'd2;
   localparam logic [2:0] SM_STORE_SEND = 3'd3;
+  localparam logic [2:0] SM_SEND = 3'd4;
   localparam logic [2:0] SM_WAIT = 3'd5;
+  localparam logic [2:0] SM_RELEASE = 3'd6;
 
   // IMAGE AND ROWS
   localparam int IMAGE_ROWS = 12;
@@ -82,6 +85,38 @@ package vla_reset_traffic_pkg;
 
   function automatic bundle_t idle_bundle();
     bundle_t b = '0;
+    return b;
+  endfunction
+
+  // LOCAL STORES AND LOADS
+  // Entries that the local store cases fill from image rows, so that every lane holds its own
+  // value, and the rows that they store into.
+  localparam int OLD_ENTRY = 8;           // entries 8 and 9 hold the row's first content
+  localparam int NEW_ENTRY = 10;          // entries 10 and 11 hold the stored pixels
+  localparam int STORE_ROW_BASE = 100;
+
+  function automatic bundle_t local_store(int row, int entry_a, int entry_b);
+    bundle_t b = '0;
+    b.ra = 5'(entry_a);
+    b.rb = 5'(entry_b);
+    b.lm_op = LM_STORE32;
+    b.imm = 16'(row);
+    return b;
+  endfunction
+
+  function automatic bundle_t local_store16(int row, int entry, bit pixel_index);
+    bundle_t b = '0;
+    b.ra = 5'(entry);
+    b.lm_op = LM_STORE16;
+    b.lm_pix = pixel_index;
+    b.imm = 16'(row);
+    return b;
+  endfunction
+
+  function automatic bundle_t local_load(int row);
+    bundle_t b = '0;
+    b.lm_op = LM_LOAD;
+    b.imm = 16'(row);
     return b;
   endfunction
 
