@@ -16,6 +16,25 @@ proc fail {text} {
     note "FAIL flat timing $::mode mode $::corner corner: $text"
 }
 
+# Mean and span of a clock's arrival over the top's own flops, each midway
+# between its early and late arrival. Macros and clock gates are left out.
+proc top_arrivals {clock} {
+    set times {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {[regexp {^u_part_} [get_full_name $pin]]} continue
+        set cell [$pin instance]
+        if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} continue
+        with_output_to_variable arrival { report_arrival $pin }
+        if {![regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $arrival -> edge_clock early late]} {
+            error "no rising clock arrival at [get_full_name $pin]"
+        }
+        lappend times [expr {($early + $late) / 2}]
+    }
+    if {![llength $times]} { error "no register of the top on $clock" }
+    list [llength $times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+        [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]
+}
+
 proc input {path} {
     if {![file isfile $path]} { error "missing $path" }
     return $path
@@ -162,6 +181,11 @@ if {[catch {
     close $file
     note [format "mean clock arrival of core_clk: %.1f ps over the top's registers, %.1f ps over all registers" \
         $top_mean $all_mean]
+    foreach clock {core_clk ring_clk} {
+        lassign [top_arrivals $clock] count mean earliest latest
+        note [format "clock arrival of %s over the top's %d registers: mean %.1f ps, %.1f to %.1f ps" \
+            $clock $count $mean $earliest $latest]
+    }
     dict for {pin count} $references {
         with_output_to_variable arrival { report_arrival [get_pins $pin] }
         if {![regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $arrival -> clock early late]} {
