@@ -52,8 +52,10 @@ Bundle format
 
 A bundle is taken at the rising edge of ``core_clk`` where ``bundle_valid`` and ``bundle_ready``
 are both high. That edge is T0 of the bundle, except for a ``wait tile`` bundle, whose T0 is the
-edge at which its wait ends. Bits [95:19] are the lane fields, sent to every lane
-alike; bits [18:0] are used by the top.
+edge at which its wait ends. A wait ends at the first edge, from its handshake on, at which a
+complete tile is waiting, so a wait that finds one is not held and its T0 is its handshake edge.
+An offer may be withdrawn or changed until it is taken. Bits [95:19] are the lane fields, sent to
+every lane alike; bits [18:0] are used by the top.
 
 ===========  ===========  ========================================================================
 Bits         Field        Meaning
@@ -313,11 +315,13 @@ Stream-in writes the beats it accepts into rows ``in_base``, ``in_base+1`` and s
 * ``release tile`` gives back the rows of the oldest tile that a ``wait tile`` took. A release with
   no tile taken is ignored.
 * At most four tiles can be complete or taken without release; the stream then stops taking beats.
-* A tile longer than the range, or a ``wait tile`` issued while the taken tiles leave too few free
-  rows for the next tile, never ends. The kernel releases a tile before it waits for one that
-  cannot fit.
+* A tile longer than the range, a ``wait tile`` issued while the taken tiles leave too few free
+  rows for the next tile, or a ``wait tile`` issued while four tiles are taken, never ends. The
+  kernel releases a tile before it waits for one that cannot fit.
 * When the core's configuration copy is complete (after every reset, below), stream-in starts
   again at ``in_base`` with every row of the range free and no tile.
+* A write to ``in_base`` or ``in_limit`` makes stream-in start again at ``in_base`` with every row
+  of the new range free and no tile, as after a reset, once the write reaches the core's copy.
 
 The kernel knows where each tile starts, since the rows are filled in order from ``in_base``.
 A bundle store into a row that stream-in owns (not yet taken by a wait) leaves the row's content
@@ -367,8 +371,8 @@ Bits    Field        Meaning
 
 A flit with ``hop`` above 0 leaves with ``hop - 1`` and is otherwise unchanged. A command flit
 (``cmd`` 0 or 1) with ``hop`` 0 leaves with ``hop`` 63. If served, a write leaves with ``cmd`` 2
-and a read with ``cmd`` 3 and the register's value in ``data``. A response flit (``cmd`` 2 or 3)
-with ``hop`` 0 leaves as it came, with ``hop`` 63. A write to a core register while the core is
+and its data unchanged, and a read with ``cmd`` 3 and the register's value in ``data``. A
+response flit (``cmd`` 2 or 3) with ``hop`` 0 leaves as it came, with ``hop`` 63. A write to a core register while the core is
 in reset is not served: it leaves with ``cmd`` 0 and ``hop`` 63, and the register is unchanged.
 ``ring_out_valid`` is ``ring_in_valid`` one cycle later.
 
@@ -389,15 +393,22 @@ Address  Access   Reset      Meaning
 0x23     read     0          bit 0: the core holds the whole configuration
 =======  =======  =========  =====================================================
 
-Unused bits of a register read 0 and are ignored on write. Other addresses read 0, and writes to
+Counters 0x20 to 0x22 restart from 0 at a core reset and keep counting through a ring reset.
+Bit 0 of 0x23 is set at the end of each resend and cleared only by a reset. A single write on its
+way to the core does not clear it. Unused bits of a register read 0 and are ignored on write. Other addresses read 0, and writes to
 them, and to the read-only registers, are served and ignored.
 
 The ring registers are the master copy. The core registers are 0x01, 0x02, 0x03 and 0x10 to 0x1F
 (19 registers). The core holds a copy of them, sent across one register at a time after each write,
 in address order from the last one sent, so no register waits behind repeated writes to another.
-Status registers 0x20 to 0x23 are copies that the core refreshes continuously, so a read returns a
-value at most 1 us old. While the ring node sees the core in reset, status reads return 0.
-Configuration is static: it is changed only while no bundle or stream is in flight.
+A served write reaches the core's copy within 1,200 ``core_clk`` cycles. Status registers 0x20 to
+0x23 are copies that the core refreshes continuously, so a read returns a value at most 1 us old.
+While the ring node sees the core in reset, status reads return 0. After a ring reset, status
+reads may return 0 for up to 1 us after the release. A later read never returns an older value,
+except across a reset or a wrap at 2^16.
+
+Configuration is static: it is changed only while no bundle or stream is in flight. A bundle is in
+flight until its last result has landed (Bundle timing), which takes later bundles, not cycles.
 
 Resets
 ------
@@ -410,12 +421,13 @@ Core reset
 ~~~~~~~~~~
 
 * It clears every control state of the core: the bundle pipeline and its valid bits, the
-  operand, result and pipeline registers of every unit, the CORDIC's busy state, the flag path, the
+  operand registers of every unit (the store operand and shuffle source registers included), their
+  result and pipeline registers, the CORDIC's busy state, the flag path, the
   stream-out queue, stream-in's pointer and tiles, and the core's copy of the configuration, which
   returns to the reset values and is marked incomplete.
-* It keeps the register bank and both memories. The partitions enter reset two cycles after the
-  top, so the register bank and the local memory may or may not take the writes of bundles taken in
-  the two cycles before the assertion.
+* It keeps the register bank and both memories. Every write of a bundle taken earlier lands,
+  whether or not later bundles follow it. The register bank and both memories may or may
+  not take the writes of bundles taken in the two cycles before the assertion.
 * ``bundle_ready``, ``s_axis_tready``, ``m_axis_tvalid`` and ``flag_valid`` are low from the
   assertion, asynchronously, so no transfer completes at the edge that first sees the reset. Every
   bundle, send and beat in flight is discarded. ``core_rst_n`` must also be the reset of the
@@ -426,9 +438,10 @@ Core reset
   release when no ring write arrives meanwhile.
 * The ring node serves no write to a core register while it sees the core in reset. It sees the
   reset through a two-stage synchronizer, so a write taken more than three ``ring_clk`` periods
-  after the assertion is refused, a write taken earlier may be served or refused, and refusal ends
-  at most three ``ring_clk`` edges after the release. A served write is never lost, because the
-  resend carries it to the core.
+  after the assertion is refused, and a write taken earlier may be served or refused. A write taken
+  at the fourth ``ring_clk`` edge after the release or later is served, and one taken at the first
+  three may be served or refused. A served write is never lost, because the resend carries it to
+  the core.
 
 Ring reset
 ~~~~~~~~~~
@@ -436,8 +449,10 @@ Ring reset
 * It sets every ring register to its reset value, clears the ring pipeline and the crossing, and
   drops any flit in flight. ``ring_out_valid`` is low from the assertion, asynchronously. Flits
   that arrive before the third ``ring_clk`` edge after the release are dropped.
-* The core sees the crossing reset, marks its configuration copy incomplete, and holds
-  ``bundle_ready`` and ``s_axis_tready`` low. Bundles and beats already taken complete normally.
+* The core sees the crossing reset and marks its configuration copy incomplete.
+  ``bundle_ready`` and ``s_axis_tready`` are low from the second ``core_clk`` edge after the
+  assertion, so a bundle or beat can still be taken at the first two edges, and these complete
+  normally. A MAC result that lands after the resend is read out with the reset value of 0x03.
 * After release, the ring node sends its whole register set to the core, so the core's copy
   returns to the reset values, and stream-in starts again at ``in_base``.
 

@@ -150,7 +150,10 @@ Top units
   end, so stream reads never disturb the lanes' shared load registers. The streams use the bank
   cycles that no bundle claims.
 * ``vla_stream_in`` takes beats into two 256-bit registers, writes the older into its row in a
-  free bank cycle, and counts free rows, complete tiles and taken tiles (four tiles at most).
+  free bank cycle, and counts free rows, complete tiles and taken tiles (four tiles at most). Its
+  position, rows in use and tiles, and the transport's count of complete tiles, are cleared while
+  the configuration copy is incomplete and in the cycle after a write to ``in_base`` or
+  ``in_limit`` lands in the copy, so every count is taken against the range in force.
 * ``vla_stream_out`` keeps the queue of sends, reads a row in every free bank cycle while its beat
   register, the reads in flight and two skid registers hold fewer than three rows, and drives
   ``m_axis``. The macro's read data arrives two cycles after the read is issued, and
@@ -189,7 +192,8 @@ Port                     Dir    Width  Meaning
 
 The bundle, shuffle and shared ports are in the T1 and T4 registers of the pipeline table above.
 ``core_rst_n``, ``bundle_valid``, ``bundle_lane`` and the configuration inputs land in input
-registers that load on every edge. ``shuffle_in_data`` and ``shared_in_data`` land in the lanes'
+registers that load on every edge. ``bundle_valid`` is taken from the second ``core_clk`` edge at
+which ``core_rst_n`` is high. ``shuffle_in_data`` and ``shared_in_data`` land in the lanes'
 result registers, which load at advance edges.
 
 Local memory
@@ -199,7 +203,11 @@ Four macros: bank b (row bit 8) holds half j (pixel j of all four lanes), lane i
 16i+15..16i, addressed by row bits 7 to 0. A load enables both halves of one bank, and the bank
 select multiplexer after the read pins sits within the macro read cycle. A 16-bit store writes one
 half and a 32-bit store both, because the macro has no write mask. Store data come from a data
-register beside the macros, loaded at T2 from the bundle's read ports.
+register beside the macros, loaded at T2 from the bundle's read ports. A store writes its macro at
+the first edge after T2, whether or not that edge advances, so no store waits for a later bundle
+and a core reset never discards one that is older than the reset's two cycles. A load reads at its
+T3 edge, the next edge that advances, and read data that land in a stall slot wait in a holding
+register.
 
 Lane ALU
 ~~~~~~~~
@@ -222,9 +230,9 @@ change is in the RTL. The saturation is decoded from the operands' signs and the
 their low 15 bits, beside the subtractors, and not from bit 15 of the distance: where the signs
 differ, the distance reaches 32768 exactly when the low bits of the non-negative operand are at
 least those of the other. The result's select is then ready with the subtractors, so the
-saturation adds one gate level behind the distance. ``make equivalence-fold`` proves release
-3.0's partition netlist equal to release 2.1's RTL (``fold/release_2_1/vla_alu.v``) and
-different from release 2.0's.
+saturation adds one gate level behind the distance. ``make equivalence-fold`` proves the
+partition netlist equal to the RTL with release 2.1's ALU (``fold/release_2_1/vla_alu.v``) and
+different from the RTL with release 2.0's.
 
 Memory release
 --------------
@@ -1037,8 +1045,9 @@ Macro clock gates
 
 Each ``vla_sram_256x64`` holds its macro and a ``vla_clock_gate`` in front of the macro's clock.
 The gate's enable is the macro's chip enable, or the level's synchronized reset. Both come from
-registers inside the level: the local memory's strobe is its T2 enable register and ``advance``
-(the T1 valid register), and the shared memory's bank enable is decoded from its T1 registers and
+registers inside the level: the local memory's strobe is its T2 enable register, qualified by
+``advance`` (the T1 valid register) for a load and by a register that marks a store's first cycle
+after T2 for a store, and the shared memory's bank enable is decoded from its T1 registers and
 the two stream engines' request registers. The enable is high during reset, and the gate's test
 enable is ``test_mode``. A macro edge without the chip enable writes no word and leaves the read
 data undefined in the macro's model, and no unit reads a macro's data after a cycle without an
@@ -1056,12 +1065,13 @@ pin's 25 fF with a 380 ps slew at the slow corner.
 Proof and tests
 ~~~~~~~~~~~~~~~
 
-Each level's netlist is proved equal to release 3.0's RTL (``make equivalence-release-3.0``), with a
-copy of release 3.0's changed RTL files in ``fold/release_3_0``. The proof ties each macro's clock
-pin to the clock port and removes the macro's gate in a copy of the netlist, so every register,
-every port and every other macro pin is compared with the macros as boxes. The unchanged netlist,
-whose macro clock pins sit behind their gates, must fail the same proof, and does at exactly the
-macro clock pins. That the gated macro acts as one of the ungated one's behaviours rests on the
+At release 3.1 (commit 8a4fea5, ``make equivalence-release-3.0``), each level's netlist was proved
+equal to release 3.0's RTL. The proof tied each macro's clock pin to the clock port and removed the
+macro's gate in a copy of the netlist, so every register, every port and every other macro pin was
+compared with the macros as boxes. The unchanged netlist, whose macro clock pins sit behind their
+gates, had to fail the same proof, and did at exactly the macro clock pins. From release 3.2 the
+RTL differs from release 3.0's in the local memory's store timing and in stream-in's restart, so
+the proof is not run on the head. That the gated macro acts as one of the ungated one's behaviours rests on the
 macro model and on the holding registers (Macro clock gates above). A proof of it on the model
 itself, with the 16,384-bit array synthesized as registers, gave no answer in 14 minutes, and it
 is listed as not proved.
