@@ -163,6 +163,7 @@ ci:
 	$(call run_signoff,vla_top$(CONFIG),$(BUILD)/signoff/vla_top$(CONFIG).ci,--only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants)
 	@echo "sign-off of vla_partition$(subst _,-,$(CONFIG)): lock, design, bench, coverage, mutants"
 	$(call run_signoff,vla_partition$(CONFIG),$(BUILD)/signoff/vla_partition$(CONFIG).ci,--only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants)
+	@$(MAKE) --no-print-directory reset-traffic
 	@$(MAKE) --no-print-directory ci-partition
 	@head -n 3 $(BUILD)/vla_partition/reports/6_place.rpt
 	@$(MAKE) --no-print-directory check-floorplan-vla_partition
@@ -279,11 +280,11 @@ equivalence-fold:
 # sign-off run, whose planted faults read their outputs, and the runs go one
 # after the other, each level's kernel-window run behind its whole run.
 signoff:
-	@$(MAKE) --no-print-directory gds-partition views-partition equivalence-fold \
+	@$(MAKE) --no-print-directory gds-partition views-partition equivalence-fold reset-traffic \
 		check-floorplan-vla_partition scan-shift-partition
 	@$(MAKE) --no-print-directory signoff-partition
 	@$(MAKE) --no-print-directory power-kernel-partition
-	@$(MAKE) --no-print-directory gds-top check-floorplan-vla_top scan-shift-top reset-4state
+	@$(MAKE) --no-print-directory gds-top check-floorplan-vla_top scan-shift-top reset-4state reset-traffic-netlist
 	@$(MAKE) --no-print-directory signoff-top
 	@$(MAKE) --no-print-directory power-kernel-top
 	@$(MAKE) --no-print-directory flat-timing check-levels check-power memory-table
