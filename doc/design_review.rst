@@ -358,8 +358,9 @@ with its release bars (the runs record, Release 3.1).
      - Each new gate's enable is the macro's chip enable or the synchronized reset, from registers
        inside the level, and its test enable is ``test_mode``. No register gets a new gate.
      - R1: the reset benches of both levels (``vla_partition_reset_tb``, ``vla_reset_tb``) on the
-       RTL and on both netlists from three random starts and all ones (sign-off's bench and
-       gatesim), ``make reset-traffic``
+       RTL (``make reset-traffic``, and sign-off's coverage and mutant checks, which run them as
+       extra benches); from release 3.2 also on the routed netlists (``make
+       reset-traffic-netlist``, run U4)
    * - P4
      - A sequential proof at the partition's ports has never decided on this design, so a proof
        of every power change at that level would end undecided.

@@ -44,11 +44,8 @@ Pin                Edge        Requirement
                                cycles, released synchronously inside
 =================  ==========  ===============================================================
 
-* ``core_rst_n`` must also reset the stream sink, because ``m_axis_tvalid`` falls without a
-  handshake when the core reset asserts.
-* After a core reset, or a ring reset alone, ``bundle_ready`` and ``s_axis_tready`` stay low until
-  the ring node has sent the whole configuration to the core again, at most 1,200 ``core_clk``
-  cycles after the release when no ring write arrives meanwhile.
+* What each reset clears and keeps, the stream sink's reset and the wait for the configuration
+  after either reset are given in the Dillweed-VLA interface, Resets.
 * Both clocks run at 10 ns in the scan shift mode.
 
 Interfaces
@@ -61,8 +58,8 @@ Interfaces
 * Every input is characterized with a BUFx4_ASAP7_75t_R driver and every output with 5 fF.
 * The ring node is addressed by hop count. A flit for this block is sent with ``hop`` equal to
   the number of ring nodes before it.
-* Configuration is static. It is written while no bundle or stream is in flight, and a kernel
-  waits for a write to reach the core before it relies on it.
+* Configuration is static (Dillweed-VLA interface, Configuration ring), and a kernel waits for a
+  write to reach the core before it relies on it.
 
 Port timing reference
 ---------------------
@@ -76,20 +73,18 @@ capture from it as if its clock reached the block's registers this long after th
 ==============  =========  ============  ============  ============
 Clock           Registers  Slow (SS)     Typical (TT)  Fast (FF)
 ==============  =========  ============  ============  ============
-``core_clk``    2,880      386.5 ps      291.0 ps      237.0 ps
-``ring_clk``    420        103.0 ps      74.3 ps       58.7 ps
+``core_clk``    2,889      404.9 ps      302.9 ps      245.1 ps
+``ring_clk``    420        117.5 ps      84.9 ps       67.0 ps
 ==============  =========  ============  ============  ============
 
 These are also the clock insertion delays of the block, from each clock pin to the mean of its
-registers. The arrivals are midway between the early and the late arrival, from the sign-off
-parasitics of release 2.0's run W3 at commit 388e90c, timed flat with the top's own reference (the
-top's sign-off gives the same at every corner). At SS the top's registers on ``core_clk`` span
-360.9 to 412.1 ps around the mean. Counting the partitions' registers as well would move the
-``core_clk`` reference 31.4 ps earlier at the slow corner and 8.0 ps earlier at the fast one,
-which takes that much from the hold margin of the inputs and the setup margin of the outputs.
-Release 1.0 gave 345.4, 256.8 and 206.8 ps on ``core_clk`` and 109.8, 79.0 and 62.2 ps on
-``ring_clk`` (closure run F1 at commit 23f576d).
-The Liberty models give the same insertion as clock tree path arcs.
+registers. Each arrival is midway between the early and the late arrival, from the sign-off
+parasitics of release 3.2's run U2 at commit fc2442a, timed flat with the top's own reference (run
+U3, ``make flat-timing`` with its typical session). The top's registers on ``core_clk`` span 363.2
+to 411.6 ps at SS, 272.5 to 309.0 ps at TT and 219.4 to 251.1 ps at FF, and those on ``ring_clk``
+114.3 to 120.2 ps at SS. Counting the partitions' registers as well would give a ``core_clk`` mean
+of 407.1, 315.6 and 263.5 ps, later by 2.2, 12.7 and 18.4 ps, which a chip balanced to it would
+take from the hold margin of the outputs and the setup margin of the inputs.
 
 Test
 ----
@@ -161,9 +156,9 @@ Views
 -----
 
 ``make handoff`` builds the views of each level from its final routed database into
-``build/handoff-3.0/<level>`` at the head, which builds release 3.0. Releases 2.0 and 2.1 write
-theirs at their own commits (v2.0, v2.1), where release 2.1's views are those of ECO 2's partition
-and of release 2.0's top. The partition's views are those that the top reads.
+``build/handoff-3.2/<level>`` at the head, which builds release 3.2. Earlier releases write
+theirs at their own commits (v2.0, v2.1, v3.0, v3.1), where release 2.1's views are those of ECO
+2's partition and of release 2.0's top. The partition's views are those that the top reads.
 
 ============  ================================  ===================================================
 View          Files                             Notes
@@ -346,11 +341,17 @@ Release 3.0 is release 2.1's function at 1 GHz. A program and a floorplan slot b
 Release 3.1, power recovery at 1 GHz
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 3.1 is release 3.0 with a clock gate in front of each memory macro. A program and a
-floorplan slot built for release 3.0 take it unchanged:
+Release 3.1 is release 3.0 with a clock gate in front of each memory macro. A program built for
+release 3.0 runs on it unchanged, and so does a floorplan slot, but the chip balances the block's
+clock again:
 
-* The period, the outline, every pin and its edge, the 24 macros, every latency and rate and every
-  port budget are release 3.0's.
+* The period, the outline, every pin and its edge, the 24 macros, every latency and rate and the
+  SoC's side of every port budget are release 3.0's.
+* The clock insertion moved. The mean arrival over the top's registers on ``core_clk`` is 429.2 ps
+  at SS and 270.8 ps at FF (run R2, flat timing; 422.9 and 278.2 ps over all registers), and on
+  ``ring_clk`` 109.6 and 61.9 ps. Release 3.0 had 348.5 and 211.2 ps on ``core_clk`` (run Y3), so
+  the block's registers are clocked 80.7 ps (SS) and 59.6 ps (FF) later, which a chip balanced
+  for release 3.0 loses from its input hold and output setup.
 * Each macro's clock runs only in cycles that access it, and during reset. On the workload the
   partition takes 16.34 mW and the top with its partitions 93.54 mW, of which 28.20 mW are the top's
   own (release 3.0: 26.84, 151.83 and 44.46 mW). From the first to the last bundle of the kernel
@@ -369,6 +370,27 @@ floorplan slot built for release 3.0 take it unchanged:
   so scan patterns must be generated again on release 3.1's netlists. The partition has 31 spare
   groups (651 cells), one more reach group than release 3.0, and the top 16 (336 cells).
 * The hand-off views are written by ``make handoff`` into ``build/handoff-3.1``.
+
+Release 3.2, store and stream-in repairs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.2 is release 3.1 with two repairs in the RTL. A program built for release 3.1 runs on it
+unchanged, and so does a floorplan slot, but the chip balances the block's clock again:
+
+* A local store reaches its macro at the first edge after T2, so a core reset keeps every store of
+  a bundle taken more than two cycles before it (Dillweed-VLA interface, Core reset). Release 3.1
+  lost a store that only stall slots followed before the reset.
+* A write to ``in_base`` or ``in_limit`` makes stream-in start again at ``in_base`` with every row
+  of the new range free and no tile (Dillweed-VLA interface, Stream-in and tiles). Release 3.1
+  kept stream-in's position across such a write and could write rows outside the new range.
+* The period, the outline, every pin and its edge, the 24 macros, every latency and rate and the
+  SoC's side of every port budget are release 3.1's. The clock reaches the top's registers 24.3 ps
+  earlier at SS and 25.7 ps earlier at FF than in release 3.1 (Port timing reference).
+* On the workload the partition takes 16.42 mW and the top with its partitions 93.68 mW (run U2).
+* Synthesis, placement, clock trees, routing and spares are new. Scan chains are stitched again,
+  so scan patterns must be generated again on release 3.2's netlists. The partition has 31 spare
+  groups (651 cells) and the top 16 (336 cells).
+* The hand-off views are written by ``make handoff`` into ``build/handoff-3.2``.
 
 The spare flop
 ~~~~~~~~~~~~~~

@@ -1078,8 +1078,9 @@ is listed as not proved.
 
 A testbench of its own at each level resets the core in the middle of traffic, in each of the four
 phases of the kernel's bundle group, and reads every result register and the accumulator in the
-first bundle after the release. Sign-off runs both benches on the RTL and on the synthesized and
-final netlists.
+first bundle after the release. Both benches run on the RTL (``make reset-traffic``, and as extra
+benches of sign-off's coverage and mutant checks) and on the routed netlists (``make
+reset-traffic-netlist``).
 
 Spares
 ~~~~~~
