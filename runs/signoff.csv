@@ -44,18 +44,18 @@ vla_partition-1ghz-lp,bench_results_per_cycle,4
 vla_partition-1ghz-lp,bench_shared_load_latency,5
 vla_partition-1ghz-lp,bench_shuffle_latency,5
 vla_partition-1ghz-lp,bench_shuffles_per_cycle,1
-vla_partition-1ghz-lp,cell_area_um2,4071.63
+vla_partition-1ghz-lp,cell_area_um2,4078.2
 vla_partition-1ghz-lp,core_area_um2,12511.6
 vla_partition-1ghz-lp,die_area_um2,12511.6
 vla_partition-1ghz-lp,excepted_endpoints,0
 vla_partition-1ghz-lp,exceptions,2
-vla_partition-1ghz-lp,hold_slack_ns,0.007311
+vla_partition-1ghz-lp,hold_slack_ns,0.000775
 vla_partition-1ghz-lp,period_ns,1
-vla_partition-1ghz-lp,power_mw,16.3358
-vla_partition-1ghz-lp,setup_slack_ns,0.035953
-vla_partition-1ghz-lp,synth_cells,24548
-vla_partition-1ghz-lp,timed_endpoints,17036
-vla_partition-1ghz-lp,wire_length_um,187212
+vla_partition-1ghz-lp,power_mw,16.4232
+vla_partition-1ghz-lp,setup_slack_ns,0.035423
+vla_partition-1ghz-lp,synth_cells,24593
+vla_partition-1ghz-lp,timed_endpoints,17040
+vla_partition-1ghz-lp,wire_length_um,203410
 vla_partition-eco2,bench_bundles_per_cycle,1
 vla_partition-eco2,bench_cycles,5056
 vla_partition-eco2,bench_local_load_latency,5
@@ -122,19 +122,19 @@ vla_top-1ghz-lp,bench_results_per_cycle,4
 vla_top-1ghz-lp,bench_shared_load_latency,5
 vla_top-1ghz-lp,bench_shuffle_latency,5
 vla_top-1ghz-lp,bench_shuffles_per_cycle,1
-vla_top-1ghz-lp,cell_area_um2,3007.61
+vla_top-1ghz-lp,cell_area_um2,2842.18
 vla_top-1ghz-lp,core_area_um2,74660.1
 vla_top-1ghz-lp,die_area_um2,74660.1
-vla_top-1ghz-lp,excepted_endpoints,1576
+vla_top-1ghz-lp,excepted_endpoints,1580
 vla_top-1ghz-lp,exceptions,12
-vla_top-1ghz-lp,hold_slack_ns,0.007873
+vla_top-1ghz-lp,hold_slack_ns,0.010997
 vla_top-1ghz-lp,max_delays_ns,11
 vla_top-1ghz-lp,period_ns,1
-vla_top-1ghz-lp,power_mw,93.5387
-vla_top-1ghz-lp,setup_slack_ns,0.036788
-vla_top-1ghz-lp,synth_cells,13054
-vla_top-1ghz-lp,timed_endpoints,16879
-vla_top-1ghz-lp,wire_length_um,286055
+vla_top-1ghz-lp,power_mw,93.6817
+vla_top-1ghz-lp,setup_slack_ns,0.061313
+vla_top-1ghz-lp,synth_cells,13064
+vla_top-1ghz-lp,timed_endpoints,16883
+vla_top-1ghz-lp,wire_length_um,282957
 vla_top-eco2,bench_bundles_per_cycle,1
 vla_top-eco2,bench_cycles,5056
 vla_top-eco2,bench_local_load_latency,5
