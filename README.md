@@ -41,7 +41,7 @@ handoff-signoff-comparison` builds and reads back every view, lists 651 and 336 
 each SPEF equal to sign-off's and the top's Liberty model within 1.2 ps of sign-off at every port
 group and corner. The reset and stream-range benches pass on the RTL and on both levels' routed
 netlists (run U4 on U2's layout). The records are in `runs/runs.rst` (Release 3.2: store and
-stream-in repairs).
+stream-in repairs). Release 3.2 is tagged `v3.2` at d96cb95.
 
 **Releases.** The head builds release 3.2; the earlier ones rebuild from their own commits:
 
@@ -54,7 +54,7 @@ stream-in repairs).
 | 2.1 | v2.1 | 05f374c, run X2's record (layout inputs of 3097def) | release 2.0 with ECO 2 (saturating absdiff) in the partition's metal layers, from its spares | `git checkout 05f374c && make signoff`, then `signoff run signoff/<level>_eco2.toml --release -j 8 --out build/signoff/<level>_eco2.release` a level at a time, and `make handoff handoff-signoff-comparison` | X2: both levels PASS, both release bars PASS, hand-off comparison passed |
 | 3.0 | v3.0 | 275c3b8, run Y3's record (layout inputs of 0cf9d29) | the 1 GHz grade of release 2.1: ECO 2 in the RTL, new synthesis, placement, trees, routing and spares in the same outlines and pins | `git checkout 275c3b8 && make signoff SIGNOFF_OPTIONS=--record SIGNOFF_CORES=8`, then `signoff run signoff/<level>_1ghz.toml --release -j 8 --out build/signoff/<level>_1ghz.release` a level at a time, and `make handoff handoff-signoff-comparison` | Y3: both levels PASS, both release bars PASS, hand-off comparison passed |
 | 3.1 | v3.1 | 8a4fea5, run R2's record (layout inputs of ff156e9) | release 3.0 with a clock gate in front of each memory macro, new synthesis, placement, trees, routing and spares in the same outlines and pins | `git checkout 8a4fea5 && make signoff SIGNOFF_OPTIONS=--record SIGNOFF_CORES=8`, then `signoff run signoff/<level>_1ghz_lp.toml --release -j 8 --out build/signoff/<level>_1ghz_lp.release` a level at a time, and `make handoff handoff-signoff-comparison` | R2: both levels PASS, both release bars PASS, hand-off comparison passed |
-| 3.2 | v3.2 | run U2's record commit (layout inputs of fc2442a) | release 3.1 with the local store and stream-in range repairs, new synthesis, placement, trees, routing and spares in the same outlines and pins | `git checkout` of that commit, `make signoff SIGNOFF_OPTIONS=--record SIGNOFF_CORES=6`, then `signoff run signoff/<level>_1ghz_lp.toml --release -j 8 --out build/signoff/<level>_1ghz_lp.release` a level at a time, and `make handoff handoff-signoff-comparison` | U2: both levels PASS, both release bars PASS, hand-off comparison passed |
+| 3.2 | v3.2 | d96cb95, run U2's record (layout inputs of fc2442a) | release 3.1 with the local store and stream-in range repairs, new synthesis, placement, trees, routing and spares in the same outlines and pins | `git checkout d96cb95 && make signoff SIGNOFF_OPTIONS=--record SIGNOFF_CORES=6`, then `signoff run signoff/<level>_1ghz_lp.toml --release -j 8 --out build/signoff/<level>_1ghz_lp.release` a level at a time, and `make handoff handoff-signoff-comparison` | U2: both levels PASS, both release bars PASS, hand-off comparison passed |
 
 Every command names its release by commit, since a clone need not carry the tags, which are labels and are never moved. Each release's own README and `runs/runs.rst` give its figures. Runs W1 and
 W2 signed off an earlier layout of release 2.0 (commit c38f542), whose hand-off comparison failed
