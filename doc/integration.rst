@@ -103,10 +103,9 @@ Port                  Use
 =================  =============  ========  ==========================================
 Chains             Clock          Length    Note
 =================  =============  ========  ==========================================
-8p to 8p+6         ``core_clk``   499       each partition p, 3,991 flops in all
-8p+7               ``core_clk``   498
+8p to 8p+7         ``core_clk``   499       each partition p, 3,992 flops in all
 32 to 37           ``core_clk``   410       the top's core registers
-38                 ``core_clk``   408
+38                 ``core_clk``   409
 39                 ``ring_clk``   410       the ring node's registers
 =================  =============  ========  ==========================================
 
