@@ -53,12 +53,13 @@ reset_traffic_netlist_vla_top := $(reset_traffic_netlist_models) \
 	$(RESET_TRAFFIC_NETLIST_DIR)/vla_partition.v $(RESET_TRAFFIC_NETLIST_DIR)/vla_top.v tb/vla_reset_tb.sv
 reset_traffic_netlist_vla_top_stream_range := $(reset_traffic_netlist_models) \
 	$(RESET_TRAFFIC_NETLIST_DIR)/vla_partition.v $(RESET_TRAFFIC_NETLIST_DIR)/vla_top.v tb/vla_stream_range_tb.sv
+reset_traffic_netlist_vla_top_stream_range_seed2 := $(reset_traffic_netlist_vla_top_stream_range)
 
 define RUN_RESET_TRAFFIC_NETLIST
 mkdir -p $(RESET_TRAFFIC_NETLIST_DIR)/$(1); \
 printf '%s\n' $(reset_traffic_netlist_$(1)) > $(RESET_TRAFFIC_NETLIST_DIR)/$(1)/files.f; \
 run_status=0; \
-$(call SIMULATE_NETLIST,$(RESET_TRAFFIC_NETLIST_DIR)/$(1)/files.f,$(reset_traffic_bench_$(1)),+seed=1 +period_ns=1,$(RESET_TRAFFIC_NETLIST_DIR)/$(1)/run.log) || run_status=$$?; \
+$(call SIMULATE_NETLIST,$(RESET_TRAFFIC_NETLIST_DIR)/$(1)/files.f,$(reset_traffic_bench_$(1)),+seed=$(or $(reset_traffic_seed_$(1)),1) +period_ns=1,$(RESET_TRAFFIC_NETLIST_DIR)/$(1)/run.log) || run_status=$$?; \
 grep -E '^ERROR' $(RESET_TRAFFIC_NETLIST_DIR)/$(1)/run.log | head -n 20 || true; \
 if [ $$run_status -eq 0 ] && ! grep -q 'BENCH FAIL' $(RESET_TRAFFIC_NETLIST_DIR)/$(1)/run.log \
 	&& [ "$$(grep -E '^BENCH (PASS|FAIL)' $(RESET_TRAFFIC_NETLIST_DIR)/$(1)/run.log | tail -n 1)" = "BENCH PASS" ]; then \
@@ -74,6 +75,7 @@ reset-traffic-netlist: $(SCAN_SHIFT_DIR)/cells.v $(RESET_TRAFFIC_NETLIST_DIR)/vl
 		$(call RUN_RESET_TRAFFIC_NETLIST,vla_partition); \
 		$(call RUN_RESET_TRAFFIC_NETLIST,vla_top); \
 		$(call RUN_RESET_TRAFFIC_NETLIST,vla_top_stream_range); \
+		$(call RUN_RESET_TRAFFIC_NETLIST,vla_top_stream_range_seed2); \
 		exit $$status
 
 .PHONY: reset-traffic-netlist

@@ -145,12 +145,14 @@ top = "vla_reset_tb"
 files = ["tb/vla_reset_traffic_pkg.sv", "tb/vla_reset_tb.sv"]
 plusargs = ["+seed=1"]
 
-# A write of in_base or in_limit with no reset, after a tile left released,
-# taken or only complete, with all 512 shared rows read back.
+# Writes of in_base and in_limit with no reset, after a tile left released,
+# taken or only complete, of one register alone, of the same value, above row
+# 255 and around a ring reset, with all 512 shared rows read back. The seed
+# sets when the ring reset comes.
 [[extra_bench]]
 top = "vla_stream_range_tb"
 files = ["tb/vla_reset_traffic_pkg.sv", "tb/vla_stream_range_tb.sv"]
-plusargs = ["+seed=1"]
+plusargs = ["+seed=1", "+seed=2"]
 
 # OWN CHECKS SEEN TO FAIL
 [[fault]]
