@@ -8,10 +8,10 @@ SIGNOFF ?= signoff
 BUILD := build
 
 # RELEASE
-# The head builds release 3.2. Its sign-off configurations are
+# The head builds release 3.2.1. Its sign-off configurations are
 # signoff/<level>$(CONFIG).toml, and signoff/<level>$(CONFIG)_kernel.toml
 # measures power and IR drop in the workload's kernel window.
-RELEASE := 3.2
+RELEASE := 3.2.1
 CONFIG := _1ghz_lp
 
 # LEVELS

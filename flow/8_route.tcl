@@ -7,6 +7,28 @@ read_constraints
 set_wire_rc -clock -layer $clock_wire_layer
 set_propagated_clock [all_clocks]
 
+# CLOCK PINS OF HARDENED BLOCKS
+# The tree's nets carry a rule of double spacing. The west partitions' port
+# edge lies 18 nm inside a column of the global router's cells, which then
+# has no room across the edge for such a wire, and the router reached their
+# clock pins from the channel and back down the edge, some 235 um round, with
+# that demand in the channel's mouth. Nets that end on a partition's pin take
+# the default rule, as the detailed router tapers them to it at the pin
+# anyway. The memory macros keep the rule.
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] eq "NULL"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] && [$master getName] ni $macro_masters} {
+            $net setNonDefaultRule NULL
+            puts "[$net getName]: default rule, ends on [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            break
+        }
+    }
+}
+
 # GLOBAL ROUTE
 # A repair is followed by a new global route of every net, because an
 # incremental route of the touched nets leaves overflow where the new cells
