@@ -1,5 +1,5 @@
 // Core reset of one partition in the middle of Sobel traffic, with every result register read after it,
-// and local stores against stall slots and a later reset.
+// and local stores of each width in both banks against stall slots and a later reset.
 `timescale 1ns/1ps
 
 module vla_partition_reset_tb;
@@ -7,10 +7,10 @@ module vla_partition_reset_tb;
 
   localparam int LANES = 4;
   localparam int RESET_CYCLES = 16;
-  localparam int MAX_CYCLES = 8000;
-  localparam int HISTORY = 16384;
+  localparam int MAX_CYCLES = 30000;
+  localparam int HISTORY = 32768;
   localparam int STALLS [3] = '{0, 1, 3};
-  localparam int RESET_IDLE_EDGES [7] = '{2, 3, 4, 5, 8, 13, 45};
+  localparam int RESET_IDLE_EDGES [9] = '{0, 1, 2, 3, 4, 5, 8, 13, 45};
 
   // PORTS
   logic        core_clk = 1'b0;
@@ -67,7 +67,7 @@ module vla_partition_reset_tb;
   task automatic fail(input string message);
     errors++;
     $display("ERROR at cycle %0d: %s", cycle, message);
-    if (errors >= 40)
+    if (errors >= 200)
       finish_run();
   endtask
 
@@ -227,40 +227,33 @@ module vla_partition_reset_tb;
   endtask
 
   // LOCAL STORES
-  // Entries 8 to 11 are filled from image rows through shared loads, so every lane holds its own
-  // value, and a row of the local memory is stored first from entries 8 and 9 (its old content)
-  // and then from entries 10 and 11.
+  // Each case fills entries 8 to 13, gives its row and the row's twin in the other bank their old
+  // content, and reads both back after the store under test, so that a store that reaches the
+  // wrong pixel or bank is seen as well as one that is lost.
   logic [15:0] entry_value [32][LANES];
   logic [15:0] read_pixels [2][LANES];
   int          store_case = 0;
 
-  task automatic fill_entries();
-    int first_row = 16 + (4 * store_case) % 232;
-    bundle_t b;
-    for (int n = 0; n < 7; n++) begin
-      b = idle_bundle();
-      if (n < 4) begin
-        b.sm_op = SM_LOAD;
-        b.sm_row = 9'(IMAGE_BASE + first_row + n);
-      end
-      if (n >= 3) begin
-        b.ws = SRC_SHARED;
-        b.wd = 5'(OLD_ENTRY + n - 3);
-      end
-      send(b);
-    end
-    for (int entry = 0; entry < 4; entry++)
-      for (int lane = 0; lane < LANES; lane++)
-        entry_value[OLD_ENTRY + entry][lane] = pixel(lane, first_row + entry);
-    for (int lane = 0; lane < LANES; lane++)
-      for (int index = 0; index < 2; index++)
-        if (entry_value[OLD_ENTRY + index][lane] == entry_value[NEW_ENTRY + index][lane])
-          fail($sformatf("case %0d lane %0d: old and new pixel %0d are equal, so the case proves nothing",
-                         store_case, lane, index));
+  // Stall slots carry random lane fields, which the partition must ignore while bundle_valid is
+  // low.
+  task automatic stall(int count);
+    repeat (count)
+      cycle_with(1, 0, bundle_t'({noise(), noise(), noise()}));
   endtask
 
-  task automatic store_old_row(int row);
+  task automatic fill_entries();
+    int image_row = 16 + (7 * store_case) % 232;
+    for (int n = 0; n < FILL_BUNDLES; n++)
+      send(fill_bundle(n, IMAGE_BASE + image_row));
+    for (int entry = OLD_ENTRY; entry < OLD_ENTRY + FILL_ENTRIES; entry++)
+      for (int lane = 0; lane < LANES; lane++)
+        entry_value[entry][lane] = fill_value(lane, image_row, entry);
+  endtask
+
+  task automatic prepare_rows(int row);
+    fill_entries();
     send(local_store(row, OLD_ENTRY, OLD_ENTRY + 1));
+    send(local_store(twin_row(row), TWIN_ENTRY, TWIN_ENTRY + 1));
     repeat (3) send(idle_bundle());
   endtask
 
@@ -273,7 +266,7 @@ module vla_partition_reset_tb;
     for (int n = bundles_sent + 1; n <= 2; n++) begin
       send(idle_bundle());
       if (n == stall_after)
-        idle(stall_length);
+        stall(stall_length);
     end
     first_cycle = cycle;
     b = idle_bundle();
@@ -288,9 +281,12 @@ module vla_partition_reset_tb;
         read_pixels[index][lane] = store_seen[first_cycle + index + 2][16*lane +: 16];
   endtask
 
-  // one line for each pixel, with the lanes counted
+  // One line for each pixel, with the lanes counted. Where either is set, a pixel may also read
+  // the other entry, and the lanes that do are counted in taken_other.
+  int taken_other;
+
   task automatic check_pixels(string label, int pixel0_entry, int pixel1_entry, int other0_entry,
-                              int other1_entry, string other_name);
+                              int other1_entry, string other_name, bit either = 0);
     int expected_entry [2] = '{pixel0_entry, pixel1_entry};
     int other_entry [2] = '{other0_entry, other1_entry};
     for (int index = 0; index < 2; index++) begin
@@ -299,12 +295,17 @@ module vla_partition_reset_tb;
       int first_lane = -1;
       for (int lane = 0; lane < LANES; lane++)
         if (read_pixels[index][lane] !== entry_value[expected_entry[index]][lane]) begin
+          if (read_pixels[index][lane] === entry_value[other_entry[index]][lane]) begin
+            other++;
+            if (either)
+              continue;
+          end
           wrong++;
           if (first_lane < 0)
             first_lane = lane;
-          if (read_pixels[index][lane] === entry_value[other_entry[index]][lane])
-            other++;
         end
+      if (either)
+        taken_other += other;
       if (wrong > 0)
         fail($sformatf("%s: pixel %0d wrong in %0d lanes, %0d of them %s (lane %0d reads %h, expected %h)",
                        label, index, wrong, other, other_name, first_lane,
@@ -312,80 +313,107 @@ module vla_partition_reset_tb;
     end
   endtask
 
+  // The row as the store under test leaves it, or as it was before where either is set.
+  task automatic check_stored_row(string label, int row, store_width_t width, bit either = 0);
+    int expected [2];
+    for (int index = 0; index < 2; index++)
+      expected[index] = stores_pixel(width, index) ? NEW_ENTRY + index : OLD_ENTRY + index;
+    send(local_load(row));
+    read_loaded(0);
+    check_pixels(label, expected[0], expected[1], OLD_ENTRY, OLD_ENTRY + 1,
+                 "the row before the store", either);
+  endtask
+
+  task automatic check_twin_row(string label, int row);
+    send(local_load(twin_row(row)));
+    read_loaded(0);
+    check_pixels({label, ", twin row"}, TWIN_ENTRY, TWIN_ENTRY + 1, NEW_ENTRY, NEW_ENTRY + 1,
+                 "the stored data");
+  endtask
+
   // A store, then a load of its row in the next bundle, with stall slots between them and two
   // more after bundle stall_after of the load (0 is the load itself).
-  task automatic store_then_load(int between, int stall_after);
-    int row = STORE_ROW_BASE + store_case;
-    string label = $sformatf("store then load, %0d stall slots, 2 after bundle %0d of the load",
-                             between, stall_after);
-    fill_entries();
-    store_old_row(row);
-    send(local_store(row, NEW_ENTRY, NEW_ENTRY + 1));
-    idle(between);
+  task automatic store_then_load(int between, int stall_after, store_width_t width, int bank);
+    int row = store_row(store_case, bank);
+    string label = $sformatf("%s store then load in bank %0d, %0d stall slots, 2 after bundle %0d of the load",
+                             width_name(width), bank, between, stall_after);
+    int expected [2];
+    prepare_rows(row);
+    send(new_store(row, width));
+    stall(between);
     send(local_load(row));
     if (stall_after == 0)
-      idle(2);
+      stall(2);
     read_loaded(0, stall_after, 2);
-    check_pixels(label, NEW_ENTRY, NEW_ENTRY + 1, OLD_ENTRY, OLD_ENTRY + 1,
+    for (int index = 0; index < 2; index++)
+      expected[index] = stores_pixel(width, index) ? NEW_ENTRY + index : OLD_ENTRY + index;
+    check_pixels(label, expected[0], expected[1], OLD_ENTRY, OLD_ENTRY + 1,
                  "the row before the store");
+    check_twin_row(label, row);
     $display("%s: row %0d", label, row);
     store_case++;
   endtask
 
   // A load, then a store to its row in the next bundle, with stall slots between them and after
   // the store. The load keeps the old pixels, and the store is seen by a later load.
-  task automatic load_then_store(int between, int after);
-    int row = STORE_ROW_BASE + store_case;
-    string label = $sformatf("load then store, %0d stall slots, %0d after the store", between, after);
-    fill_entries();
-    store_old_row(row);
+  task automatic load_then_store(int between, int after, store_width_t width, int bank);
+    int row = store_row(store_case, bank);
+    string label = $sformatf("load then %s store in bank %0d, %0d stall slots, %0d after the store",
+                             width_name(width), bank, between, after);
+    prepare_rows(row);
     send(local_load(row));
-    idle(between);
-    send(local_store(row, NEW_ENTRY, NEW_ENTRY + 1));
-    idle(after);
+    stall(between);
+    send(new_store(row, width));
+    stall(after);
     read_loaded(1);
     check_pixels(label, OLD_ENTRY, OLD_ENTRY + 1, NEW_ENTRY, NEW_ENTRY + 1,
                  "the stored pixel of the next bundle");
-    send(local_load(row));
-    read_loaded(0);
-    check_pixels({label, ", later load"}, NEW_ENTRY, NEW_ENTRY + 1, OLD_ENTRY, OLD_ENTRY + 1,
-                 "the row before the store");
+    check_stored_row({label, ", later load"}, row, width);
+    check_twin_row(label, row);
     $display("%s: row %0d", label, row);
     store_case++;
   endtask
 
   // 16-bit stores to both pixels of one row, in either order.
-  task automatic pixel_stores(int between, bit pixel1_first);
-    int row = STORE_ROW_BASE + store_case;
-    string label = $sformatf("16-bit stores, pixel %0d first, %0d stall slots", pixel1_first, between);
-    fill_entries();
-    store_old_row(row);
+  task automatic pixel_stores(int between, bit pixel1_first, int bank);
+    int row = store_row(store_case, bank);
+    string label = $sformatf("16-bit stores in bank %0d, pixel %0d first, %0d stall slots", bank,
+                             pixel1_first, between);
+    prepare_rows(row);
     send(local_store16(row, NEW_ENTRY + pixel1_first, pixel1_first));
-    idle(between);
+    stall(between);
     send(local_store16(row, NEW_ENTRY + !pixel1_first, !pixel1_first));
-    idle(between);
+    stall(between);
     send(local_load(row));
     read_loaded(0);
     check_pixels(label, NEW_ENTRY, NEW_ENTRY + 1, OLD_ENTRY, OLD_ENTRY + 1, "the row before the stores");
+    check_twin_row(label, row);
     $display("%s: row %0d", label, row);
     store_case++;
   endtask
 
   // A store in the T1 register, idle_edges edges without a bundle, then the core reset from the
-  // next edge. The reset keeps the local memory, so a load after it sees the store.
-  task automatic store_before_reset(int idle_edges);
-    int row = STORE_ROW_BASE + store_case;
-    string label = $sformatf("store, %0d idle edges, reset", idle_edges);
-    fill_entries();
-    store_old_row(row);
-    send(local_store(row, NEW_ENTRY, NEW_ENTRY + 1));
-    idle(idle_edges);
+  // next edge, so that the top's reset was asserted between idle_edges and idle_edges + 1 cycles
+  // after the store was taken. A store taken two cycles or more before the assertion must be in
+  // the local memory after the reset. One taken later may or may not be, so its row must read as
+  // before the store or as after it. Either way the other pixel and the twin row keep their data.
+  task automatic store_before_reset(int idle_edges, store_width_t width, int bank);
+    int row = store_row(store_case, bank);
+    string label = $sformatf("%s store in bank %0d, %0d idle edges, reset", width_name(width), bank,
+                             idle_edges);
+    bit either = idle_edges < 2;
+    prepare_rows(row);
+    send(new_store(row, width));
+    stall(idle_edges);
     reset_core();
-    send(local_load(row));
-    read_loaded(0);
-    check_pixels(label, NEW_ENTRY, NEW_ENTRY + 1, OLD_ENTRY, OLD_ENTRY + 1,
-                 "the row before the store");
-    $display("%s: row %0d", label, row);
+    taken_other = 0;
+    check_stored_row(label, row, width, either);
+    check_twin_row(label, row);
+    if (either)
+      $display("%s: row %0d, %0d of %0d stored pixels read as before the store", label, row,
+               taken_other, width == STORE_32 ? 2 * LANES : LANES);
+    else
+      $display("%s: row %0d", label, row);
     store_case++;
   endtask
 
@@ -413,19 +441,24 @@ module vla_partition_reset_tb;
       run_trial(phase, 1, READOUT_B, $sformatf("phase %0d readout B", phase));
     end
 
-    // local stores against stall slots
-    foreach (STALLS[between]) begin
-      for (int stall_after = 0; stall_after <= 2; stall_after++)
-        store_then_load(STALLS[between], stall_after);
-      load_then_store(STALLS[between], 0);
-      load_then_store(STALLS[between], 2);
-      pixel_stores(STALLS[between], 0);
-      pixel_stores(STALLS[between], 1);
-    end
+    // local stores against stall slots, in both banks
+    foreach (STALLS[between])
+      for (int bank = 0; bank < 2; bank++) begin
+        foreach (STORE_WIDTHS[width]) begin
+          for (int stall_after = 0; stall_after <= 2; stall_after++)
+            store_then_load(STALLS[between], stall_after, STORE_WIDTHS[width], bank);
+          load_then_store(STALLS[between], 0, STORE_WIDTHS[width], bank);
+          load_then_store(STALLS[between], 2, STORE_WIDTHS[width], bank);
+        end
+        pixel_stores(STALLS[between], 0, bank);
+        pixel_stores(STALLS[between], 1, bank);
+      end
 
     // local store before a reset
     foreach (RESET_IDLE_EDGES[index])
-      store_before_reset(RESET_IDLE_EDGES[index]);
+      for (int bank = 0; bank < 2; bank++)
+        foreach (STORE_WIDTHS[width])
+          store_before_reset(RESET_IDLE_EDGES[index], STORE_WIDTHS[width], bank);
 
     $display("%0d cycles", cycle);
     finish_run();

@@ -1,5 +1,5 @@
 // Core reset of the array in the middle of Sobel traffic, with every result register read after it,
-// and a local store followed only by stall slots before a reset.
+// and local stores of each width read back after a reset asserted around them.
 `timescale 1ns/1ps
 
 module vla_reset_tb;
@@ -10,9 +10,12 @@ module vla_reset_tb;
   localparam int RESEND_LIMIT = 1200;     // core cycles from the release to bundle_ready
   localparam int WRITE_SETTLE = 300;      // core cycles for one configuration write to cross
   localparam int BEAT_LIMIT = 400;        // core cycles for the readout rows to leave
-  localparam int MAX_CYCLES = 40000;
-  localparam int IDLE_BEFORE_RESET [8] = '{3, 4, 5, 6, 9, 17, 30, 45};
-  localparam int WAIT_BEFORE_RESET [4] = '{3, 4, 12, 45};
+  localparam int MAX_CYCLES = 200000;
+  // reset assertions after the store's edge, in eighths of a cycle
+  localparam int RESET_EIGHTHS [25] = '{-5, -3, -1, 1, 3, 5, 7, 9, 11, 13, 15, 17, 19, 21, 23, 25, 27, 28,
+                                        36, 44, 52, 76, 140, 244, 364};
+  localparam int WAIT_EIGHTHS [14] = '{9, 11, 13, 15, 17, 19, 21, 23, 25, 27, 28, 36, 100, 364};
+  localparam int BUSY_EIGHTHS [12] = '{-3, -1, 1, 3, 5, 7, 9, 11, 13, 15, 17, 19};
 
   // PORTS
   logic         core_clk = 1'b0;
@@ -86,7 +89,7 @@ module vla_reset_tb;
   task automatic fail(input string message);
     errors++;
     $display("ERROR at cycle %0d: %s", cycle, message);
-    if (errors >= 40)
+    if (errors >= 200)
       finish_run();
   endtask
 
@@ -115,8 +118,18 @@ module vla_reset_tb;
   int           kernel_rows = 0;
   bit           write_served = 0;
 
+  // handshakes on the bundle link, by cycle
+  typedef struct {
+    longint      cycle;
+    logic [95:0] data;
+  } take_t;
+
+  take_t        takes [$];
+
   always @(posedge core_clk) begin
     cycle++;
+    if (bundle_valid && bundle_ready === 1'b1)
+      takes.push_back('{cycle, bundle_data});
     if (watching && core_rst_n && m_axis_tvalid === 1'b1 && m_axis_tready) begin
       if (m_axis_tlast === 1'b1)
         readout_rows.push_back(m_axis_tdata);
@@ -360,115 +373,183 @@ module vla_reset_tb;
   endtask
 
   // LOCAL STORE BEFORE A RESET
-  // Entries 8 to 11 are filled from the image rows through shared loads, so every lane holds its
-  // own value. A local row is stored from entries 8 and 9 (its old content), and then from entries
-  // 10 and 11 in the bundle that the reset follows.
+  // Each case fills entries 8 to 13, gives a local row and its twin in the other bank their old
+  // content, and offers the store under test for the rising edge E0. The core reset is asserted
+  // at E0 plus an offset in eighths of a cycle, never on an edge, and held for exactly its
+  // minimum length.
   logic [15:0] entry_value [32][LANES];
   int          store_case = 0;
 
   task automatic fill_entries();
-    bundle_t b;
-    int image_row [4];
-    for (int entry = 0; entry < 4; entry++)
-      image_row[entry] = (store_case + 3 * entry) % IMAGE_ROWS;
-    for (int n = 0; n < 7; n++) begin
-      b = idle_bundle();
-      if (n < 4) begin
-        b.sm_op = SM_LOAD;
-        b.sm_row = 9'(IMAGE_BASE + image_row[n]);
-      end
-      if (n >= 3) begin
-        b.ws = SRC_SHARED;
-        b.wd = 5'(OLD_ENTRY + n - 3);
-      end
-      send(b);
-    end
-    for (int entry = 0; entry < 4; entry++)
+    int image_row = store_case % IMAGE_ROWS;
+    for (int n = 0; n < FILL_BUNDLES; n++)
+      send(fill_bundle(n, IMAGE_BASE + image_row));
+    for (int entry = OLD_ENTRY; entry < OLD_ENTRY + FILL_ENTRIES; entry++)
       for (int lane = 0; lane < LANES; lane++)
-        entry_value[OLD_ENTRY + entry][lane] = pixel(lane, image_row[entry]);
-    for (int lane = 0; lane < LANES; lane++)
-      for (int index = 0; index < 2; index++)
-        if (entry_value[OLD_ENTRY + index][lane] == entry_value[NEW_ENTRY + index][lane])
-          fail($sformatf("case %0d lane %0d: old and new pixel %0d are equal, so the case proves nothing",
-                         store_case, lane, index));
+        entry_value[entry][lane] = fill_value(lane, image_row, entry);
   endtask
 
-  // The row's pixels leave as two readout rows: a load, two empty bundles, a move of pixel 0 into
-  // the store operand, then a store and send of each pixel.
-  task automatic read_local_row(int row, string label);
+  // The row's and then the twin's pixels leave as four readout rows. The twin's load lands for
+  // the fifth bundle, after the row's pixel 1 has moved.
+  task automatic read_local_rows(int row, string label);
     bundle_t b;
     readout_rows.delete();
     send(local_load(row));
     send(idle_bundle());
-    send(idle_bundle());
-    b = idle_bundle();
-    b.st = SRC_PIXEL0;
-    send(b);
-    b = idle_bundle();
-    b.st = SRC_PIXEL1;
-    b.sm_op = SM_STORE_SEND;
-    b.sm_row = 9'(READOUT_BASE + 16);
-    b.so_last = 1'b1;
-    send(b);
-    b = idle_bundle();
-    b.sm_op = SM_STORE_SEND;
-    b.sm_row = 9'(READOUT_BASE + 17);
-    b.so_last = 1'b1;
-    send(b);
-    wait_rows(2, label);
+    send(local_load(twin_row(row)));
+    for (int step = 0; step < 5; step++) begin
+      b = idle_bundle();
+      if (step < 4)
+        b.st = step % 2 ? SRC_PIXEL1 : SRC_PIXEL0;
+      if (step > 0) begin
+        b.sm_op = SM_STORE_SEND;
+        b.sm_row = 9'(READOUT_BASE + 15 + step);
+        b.so_last = 1'b1;
+      end
+      send(b);
+    end
+    wait_rows(4, label);
   endtask
 
-  // The store is taken at edge E0, and edges E0+1 to E0+idle_cycles take no bundle, with the link
-  // idle or with a wait tile held for a tile that never comes. The reset is asserted after the
-  // last of them, so the store is at least two cycles older than the assertion and must be in the
-  // local memory after the reset.
-  task automatic store_before_reset(int idle_cycles, bit held_wait);
-    int row = STORE_ROW_BASE + store_case;
-    string label;
-    bundle_t b;
-    if (held_wait)
-      label = $sformatf("store, %0d cycles of a held wait tile, reset", idle_cycles);
-    else
-      label = $sformatf("store, %0d cycles idle, reset", idle_cycles);
-    fill_entries();
-    send(local_store(row, OLD_ENTRY, OLD_ENTRY + 1));
-    repeat (3) send(idle_bundle());
-    send(local_store(row, NEW_ENTRY, NEW_ENTRY + 1));
-    if (held_wait) begin
-      b = idle_bundle();
-      b.sm_op = SM_WAIT;
-      @(negedge core_clk);
-      bundle_valid = 1'b1;
-      bundle_data = b;
-    end
-    repeat (idle_cycles) @(posedge core_clk);
-    #(core_period * 0.25);
-    if (held_wait && bundle_ready !== 1'b0)
-      fail($sformatf("%s: bundle_ready %b with a wait tile and no tile", label, bundle_ready));
-    reset_core();
-    read_local_row(row, label);
+  // One line for each pixel, with the lanes counted. Where either is set, a pixel may also read
+  // the other entry, and the lanes that do are counted in taken_other.
+  int taken_other;
 
-    // one line for each pixel, with the lanes counted
-    for (int index = 0; index < 2 && readout_rows.size() == 2; index++) begin
+  task automatic check_pixels(string label, int readout, int pixel0_entry, int pixel1_entry,
+                              int other0_entry, int other1_entry, string other_name, bit either = 0);
+    int expected_entry [2] = '{pixel0_entry, pixel1_entry};
+    int other_entry [2] = '{other0_entry, other1_entry};
+    for (int index = 0; index < 2 && readout_rows.size() == 4; index++) begin
       int wrong = 0;
-      int unchanged = 0;
+      int other = 0;
       int first_lane = -1;
-      for (int lane = 0; lane < LANES; lane++) begin
-        logic [15:0] value = readout_rows[index][16*lane +: 16];
-        if (value !== entry_value[NEW_ENTRY + index][lane]) begin
+      logic [255:0] data = readout_rows[readout + index];
+      for (int lane = 0; lane < LANES; lane++)
+        if (data[16*lane +: 16] !== entry_value[expected_entry[index]][lane]) begin
+          if (data[16*lane +: 16] === entry_value[other_entry[index]][lane]) begin
+            other++;
+            if (either)
+              continue;
+          end
           wrong++;
           if (first_lane < 0)
             first_lane = lane;
-          if (value === entry_value[OLD_ENTRY + index][lane])
-            unchanged++;
+        end
+      if (either)
+        taken_other += other;
+      if (wrong > 0)
+        fail($sformatf("%s: pixel %0d wrong in %0d lanes, %0d of them %s (lane %0d reads %h, expected %h)",
+                       label, index, wrong, other, other_name, first_lane, data[16*first_lane +: 16],
+                       entry_value[expected_entry[index]][first_lane]));
+    end
+  endtask
+
+  // What the link offers after the store: nothing, a wait tile that is taken at E0 + 1 and held
+  // for a tile that never comes, or an empty bundle in every cycle until the assertion.
+  typedef enum int {AFTER_IDLE, AFTER_WAIT, AFTER_BUNDLES} after_store_t;
+
+  // A store that is not taken must leave the row as it was. One taken in the two cycles before
+  // the assertion may or may not write, so the row must read as before the store or as after it,
+  // and an older one must have written. No bundle is taken at or after the first edge that sees
+  // the reset.
+  task automatic store_at_reset(int offset_eighths, store_width_t width, after_store_t after);
+    int          bank = store_case % 2;
+    int          row = store_row(store_case, bank);
+    real         offset = offset_eighths / 8.0;
+    bit          taken = offset_eighths > 0;
+    bit          either = taken && offset_eighths < 16;
+    int          expected_takes = 0;
+    bundle_t     store = new_store(row, width);
+    bundle_t     wait_bundle = idle_bundle();
+    bundle_t     expected_data;
+    longint      store_edge;
+    int          expected [2];
+    string       label;
+
+    label = $sformatf("%s store in bank %0d, reset %.3f cycles after E0", width_name(width), bank,
+                      offset);
+    if (after == AFTER_WAIT)
+      label = {label, " with a held wait tile"};
+    if (after == AFTER_BUNDLES)
+      label = {label, " with a bundle in every cycle"};
+    wait_bundle.sm_op = SM_WAIT;
+    if (taken)
+      expected_takes = after == AFTER_IDLE ? 1 : after == AFTER_WAIT ? 1 + (offset_eighths > 8)
+                                                                      : 1 + offset_eighths / 8;
+    fill_entries();
+    send(local_store(row, OLD_ENTRY, OLD_ENTRY + 1));
+    send(local_store(twin_row(row), TWIN_ENTRY, TWIN_ENTRY + 1));
+    repeat (3) send(idle_bundle());
+    store_edge = takes[$].cycle + 1;
+    takes.delete();
+
+    // The last bundle was taken a quarter cycle ago, so E0 is three quarters of a cycle ahead.
+    fork
+      begin : assertion
+        #((0.75 + offset) * core_period);
+        core_rst_n = 1'b0;
+        #0.01;
+        if (bundle_ready !== 1'b0 || s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0 || flag_valid !== 1'b0)
+          fail($sformatf("%s: bundle_ready %b, s_axis_tready %b, m_axis_tvalid %b, flag_valid %b after the assertion",
+                         label, bundle_ready, s_axis_tready, m_axis_tvalid, flag_valid));
+        #(RESET_CYCLES * core_period - 0.01);
+        core_rst_n = 1'b1;
+      end
+      begin : link
+        @(negedge core_clk);
+        bundle_valid = 1'b1;
+        bundle_data = store;
+        @(posedge core_clk);
+        #(core_period * 0.25);
+        bundle_valid = 1'b0;
+        bundle_data = '0;
+        if (after == AFTER_WAIT) begin
+          @(negedge core_clk);
+          bundle_valid = 1'b1;
+          bundle_data = wait_bundle;
+          @(posedge core_clk);
+          #(core_period * 0.25);
+          bundle_valid = 1'b0;
+          bundle_data = '0;
+          if (bundle_ready !== 1'b0)
+            fail($sformatf("%s: bundle_ready %b with a wait tile and no tile", label, bundle_ready));
+        end
+        while (after == AFTER_BUNDLES && core_rst_n) begin
+          @(negedge core_clk);
+          bundle_valid = core_rst_n;
+          @(posedge core_clk);
+          #(core_period * 0.25);
+          bundle_valid = 1'b0;
         end
       end
-      if (wrong > 0)
-        fail($sformatf("%s: pixel %0d of row %0d wrong in %0d lanes, %0d of them the row before the store (lane %0d reads %h, expected %h)",
-                       label, index, row, wrong, unchanged, first_lane,
-                       readout_rows[index][16*first_lane +: 16], entry_value[NEW_ENTRY + index][first_lane]));
+    join
+    wait_ready();
+
+    // the store at E0, then the wait tile or the empty bundles at the edges that follow
+    if (takes.size() != expected_takes)
+      fail($sformatf("%s: %0d bundles taken from E0 on, expected %0d", label, takes.size(),
+                     expected_takes));
+    foreach (takes[index]) begin
+      expected_data = index == 0 ? store : after == AFTER_WAIT ? wait_bundle : idle_bundle();
+      if (takes[index].cycle != store_edge + index || takes[index].data !== expected_data)
+        fail($sformatf("%s: bundle %h taken %0d cycles after E0, expected %h %0d cycles after E0",
+                       label, takes[index].data, takes[index].cycle - store_edge, expected_data,
+                       index));
     end
-    $display("%s: row %0d", label, row);
+
+    read_local_rows(row, label);
+    for (int index = 0; index < 2; index++)
+      expected[index] = taken && stores_pixel(width, index) ? NEW_ENTRY + index : OLD_ENTRY + index;
+    taken_other = 0;
+    check_pixels(label, 0, expected[0], expected[1], OLD_ENTRY, OLD_ENTRY + 1,
+                 "the row before the store", either);
+    check_pixels({label, ", twin row"}, 2, TWIN_ENTRY, TWIN_ENTRY + 1, NEW_ENTRY, NEW_ENTRY + 1,
+                 "the stored data");
+    if (either)
+      $display("%s: row %0d, %0d of %0d stored pixels read as before the store", label, row,
+               taken_other, width == STORE_32 ? 2 * LANES : LANES);
+    else
+      $display("%s: row %0d", label, row);
     store_case++;
   endtask
 
@@ -502,10 +583,15 @@ module vla_reset_tb;
     end
 
     // local store before a reset
-    foreach (IDLE_BEFORE_RESET[index])
-      store_before_reset(IDLE_BEFORE_RESET[index], 0);
-    foreach (WAIT_BEFORE_RESET[index])
-      store_before_reset(WAIT_BEFORE_RESET[index], 1);
+    foreach (RESET_EIGHTHS[index])
+      foreach (STORE_WIDTHS[width])
+        store_at_reset(RESET_EIGHTHS[index], STORE_WIDTHS[width], AFTER_IDLE);
+    foreach (WAIT_EIGHTHS[index])
+      foreach (STORE_WIDTHS[width])
+        store_at_reset(WAIT_EIGHTHS[index], STORE_WIDTHS[width], AFTER_WAIT);
+    foreach (BUSY_EIGHTHS[index])
+      foreach (STORE_WIDTHS[width])
+        store_at_reset(BUSY_EIGHTHS[index], STORE_WIDTHS[width], AFTER_BUNDLES);
 
     $display("%0d cycles", cycle);
     finish_run();

@@ -89,11 +89,71 @@ package vla_reset_traffic_pkg;
   endfunction
 
   // LOCAL STORES AND LOADS
-  // Entries that the local store cases fill from image rows, so that every lane holds its own
-  // value, and the rows that they store into.
-  localparam int OLD_ENTRY = 8;           // entries 8 and 9 hold the row's first content
-  localparam int NEW_ENTRY = 10;          // entries 10 and 11 hold the stored pixels
+  // Entries 8 to 13 take one image row plus 0x1000 times their offset from entry 8, so every lane
+  // holds its own value and no two entries are equal in any lane. A row is given its old content
+  // from entries 8 and 9, its twin (the same macro address in the other bank) from entries 12 and
+  // 13, and the store under test writes entries 10 and 11.
+  localparam int OLD_ENTRY = 8;
+  localparam int NEW_ENTRY = 10;
+  localparam int TWIN_ENTRY = 12;
+  localparam int FILL_ENTRIES = 6;
+  localparam int FILL_BUNDLES = 11;
   localparam int STORE_ROW_BASE = 100;
+  localparam int STORE_ROWS = 150;        // rows 100 to 249 in either bank
+
+  typedef enum int {STORE_32, STORE_PIXEL0, STORE_PIXEL1} store_width_t;
+
+  localparam store_width_t STORE_WIDTHS [3] = '{STORE_32, STORE_PIXEL0, STORE_PIXEL1};
+
+  function automatic string width_name(store_width_t width);
+    case (width)
+      STORE_PIXEL0: return "16-bit pixel 0";
+      STORE_PIXEL1: return "16-bit pixel 1";
+      default: return "32-bit";
+    endcase
+  endfunction
+
+  function automatic bit stores_pixel(store_width_t width, int pixel_index);
+    return width == STORE_32 || (width == STORE_PIXEL0) == (pixel_index == 0);
+  endfunction
+
+  function automatic int store_row(int store_case, int bank);
+    return 256 * bank + STORE_ROW_BASE + store_case % STORE_ROWS;
+  endfunction
+
+  function automatic int twin_row(int row);
+    return row ^ 256;
+  endfunction
+
+  function automatic logic [15:0] fill_value(int lane, int image_row, int entry);
+    return pixel(lane, image_row) + 16'(4096 * (entry - OLD_ENTRY));
+  endfunction
+
+  // Bundle n of the fill: a shared load of the image row, its write into entry 8 at bundle 3, and
+  // from bundle 4 one ALU add a bundle, written two bundles later.
+  function automatic bundle_t fill_bundle(int n, int shared_row);
+    bundle_t b = '0;
+    if (n == 0) begin
+      b.sm_op = SM_LOAD;
+      b.sm_row = 9'(shared_row);
+    end
+    if (n == 3) begin
+      b.ws = SRC_SHARED;
+      b.wd = 5'(OLD_ENTRY);
+    end
+    if (n >= 4 && n < 3 + FILL_ENTRIES) begin
+      b.ra = 5'(OLD_ENTRY);
+      b.alu_a = SRC_RA;
+      b.alu_b = SRC_IMM;
+      b.imm = 16'(4096 * (n - 3));
+      b.alu_op = ALU_ADD;
+    end
+    if (n >= 6 && n < 5 + FILL_ENTRIES) begin
+      b.ws = SRC_ALU;
+      b.wd = 5'(OLD_ENTRY + n - 5);
+    end
+    return b;
+  endfunction
 
   function automatic bundle_t local_store(int row, int entry_a, int entry_b);
     bundle_t b = '0;
@@ -111,6 +171,15 @@ package vla_reset_traffic_pkg;
     b.lm_pix = pixel_index;
     b.imm = 16'(row);
     return b;
+  endfunction
+
+  // the store under test, from entries 10 and 11
+  function automatic bundle_t new_store(int row, store_width_t width);
+    case (width)
+      STORE_PIXEL0: return local_store16(row, NEW_ENTRY, 1'b0);
+      STORE_PIXEL1: return local_store16(row, NEW_ENTRY + 1, 1'b1);
+      default: return local_store(row, NEW_ENTRY, NEW_ENTRY + 1);
+    endcase
   endfunction
 
   function automatic bundle_t local_load(int row);
