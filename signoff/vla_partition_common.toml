@@ -59,8 +59,10 @@ plusargs = ["+seed=1"]
 
 # A core reset in the middle of Sobel traffic, in each phase of the kernel's
 # four-bundle group, with every result register and the accumulator read in
-# the first bundle after it. Local stores and loads of one row with stall
-# slots between them, and a store that only idle edges follow before a reset.
+# the first bundle after it. Local stores and loads of one row in every
+# width and bank with stall slots between them, and a store that 0 to 45 idle
+# edges follow before a reset, with the other pixel and the other bank's row
+# read back.
 [[extra_bench]]
 top = "vla_partition_reset_tb"
 files = ["tb/vla_reset_traffic_pkg.sv", "tb/vla_partition_reset_tb.sv"]

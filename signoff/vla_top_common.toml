@@ -138,8 +138,9 @@ sources.VSS = [
 
 # A core reset in the middle of Sobel traffic, in each phase of the kernel's
 # four-bundle group, with every result register and the accumulator read in
-# the first bundle after it, and a local store that only stall slots follow
-# before a reset.
+# the first bundle after it, and a local store in every width with the core
+# reset asserted from before its edge to 45 cycles after it, the link idle,
+# holding a wait tile or busy.
 [[extra_bench]]
 top = "vla_reset_tb"
 files = ["tb/vla_reset_traffic_pkg.sv", "tb/vla_reset_tb.sv"]
