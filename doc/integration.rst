@@ -73,18 +73,18 @@ capture from it as if its clock reached the block's registers this long after th
 ==============  =========  ============  ============  ============
 Clock           Registers  Slow (SS)     Typical (TT)  Fast (FF)
 ==============  =========  ============  ============  ============
-``core_clk``    2,889      404.9 ps      302.9 ps      245.1 ps
-``ring_clk``    420        117.5 ps      84.9 ps       67.0 ps
+``core_clk``    2,889      404.5 ps      302.4 ps      244.5 ps
+``ring_clk``    420        116.5 ps      84.2 ps       66.5 ps
 ==============  =========  ============  ============  ============
 
 These are also the clock insertion delays of the block, from each clock pin to the mean of its
 registers. Each arrival is midway between the early and the late arrival, from the sign-off
-parasitics of release 3.2's run U2 at commit fc2442a, timed flat with the top's own reference (run
-U3, ``make flat-timing`` with its typical session). The top's registers on ``core_clk`` span 363.2
-to 411.6 ps at SS, 272.5 to 309.0 ps at TT and 219.4 to 251.1 ps at FF, and those on ``ring_clk``
-114.3 to 120.2 ps at SS. Counting the partitions' registers as well would give a ``core_clk`` mean
-of 407.1, 315.6 and 263.5 ps, later by 2.2, 12.7 and 18.4 ps, which a chip balanced to it would
-take from the hold margin of the outputs and the setup margin of the inputs.
+parasitics of release 3.2.1's run U5 at commit d06e755, timed flat with the top's own reference
+(run U6, ``make flat-timing`` with its typical session). The top's registers on ``core_clk`` span
+362.5 to 412.4 ps at SS, 271.7 to 309.2 ps at TT and 218.6 to 251.3 ps at FF, and those on
+``ring_clk`` 113.3 to 119.2 ps at SS. Counting the partitions' registers as well would give a
+``core_clk`` mean of 370.7, 284.3 and 235.1 ps, earlier by 33.8, 18.1 and 9.4 ps, which a chip
+balanced to it would take from the setup margin of the outputs and the hold margin of the inputs.
 
 Test
 ----
@@ -155,8 +155,8 @@ Views
 -----
 
 ``make handoff`` builds the views of each level from its final routed database into
-``build/handoff-3.2/<level>`` at the head, which builds release 3.2. Earlier releases write
-theirs at their own commits (v2.0, v2.1, v3.0, v3.1), where release 2.1's views are those of ECO
+``build/handoff-3.2.1/<level>`` at the head, which builds release 3.2.1. Earlier releases write
+theirs at their own commits (v2.0, v2.1, v3.0, v3.1, v3.2), where release 2.1's views are those of ECO
 2's partition and of release 2.0's top. The partition's views are those that the top reads.
 
 ============  ================================  ===================================================
@@ -390,6 +390,21 @@ unchanged, and so does a floorplan slot, but the chip balances the block's clock
   so scan patterns must be generated again on release 3.2's netlists. The partition has 31 spare
   groups (651 cells) and the top 16 (336 cells).
 * The hand-off views are written by ``make handoff`` into ``build/handoff-3.2``.
+
+Release 3.2.1, clock pins of the west partitions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.2.1 is release 3.2 with the top routed again. A program and a floorplan slot built for
+release 3.2 serve it unchanged:
+
+* The RTL, the netlists up to the route stage, the scan chains and the spares are release 3.2's,
+  and so is every view of the partition.
+* The nets into the partitions' clock pins take the default rule, so the west partitions' clock
+  nets no longer run round through the channel. The partitions' registers now see the clock 33.8
+  ps ahead of the top's at SS, where release 3.2's came 2.2 ps after them, and the top's registers
+  move by 1 ps or less (Port timing reference).
+* On the workload the top with its partitions takes 93.62 mW (run U5).
+* The hand-off views are written by ``make handoff`` into ``build/handoff-3.2.1``.
 
 The spare flop
 ~~~~~~~~~~~~~~

@@ -122,19 +122,19 @@ vla_top-1ghz-lp,bench_results_per_cycle,4
 vla_top-1ghz-lp,bench_shared_load_latency,5
 vla_top-1ghz-lp,bench_shuffle_latency,5
 vla_top-1ghz-lp,bench_shuffles_per_cycle,1
-vla_top-1ghz-lp,cell_area_um2,2842.18
+vla_top-1ghz-lp,cell_area_um2,2810.3
 vla_top-1ghz-lp,core_area_um2,74660.1
 vla_top-1ghz-lp,die_area_um2,74660.1
 vla_top-1ghz-lp,excepted_endpoints,1580
 vla_top-1ghz-lp,exceptions,12
-vla_top-1ghz-lp,hold_slack_ns,0.010997
+vla_top-1ghz-lp,hold_slack_ns,0.010967
 vla_top-1ghz-lp,max_delays_ns,11
 vla_top-1ghz-lp,period_ns,1
-vla_top-1ghz-lp,power_mw,93.6817
-vla_top-1ghz-lp,setup_slack_ns,0.061313
+vla_top-1ghz-lp,power_mw,93.6171
+vla_top-1ghz-lp,setup_slack_ns,0.064801
 vla_top-1ghz-lp,synth_cells,13064
 vla_top-1ghz-lp,timed_endpoints,16883
-vla_top-1ghz-lp,wire_length_um,282957
+vla_top-1ghz-lp,wire_length_um,282274
 vla_top-eco2,bench_bundles_per_cycle,1
 vla_top-eco2,bench_cycles,5056
 vla_top-eco2,bench_local_load_latency,5
