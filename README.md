@@ -45,7 +45,7 @@ records 21 of 21 and 22 of 22), and `make handoff handoff-signoff-comparison` bu
 every view, lists 651 and 336 free spares, finds each SPEF equal to sign-off's and the top's
 Liberty model within 1.2 ps of sign-off at every port group and corner. The records are in
 `runs/runs.rst` (Release 3.2.1: clock pins of the west partitions). Release 3.2.1 is tagged
-`v3.2.1` at the commit of its record.
+`v3.2.1` at 0b14893.
 
 **Releases.** The head builds release 3.2.1; the earlier ones rebuild from their own commits:
 
@@ -59,7 +59,7 @@ Liberty model within 1.2 ps of sign-off at every port group and corner. The reco
 | 3.0 | v3.0 | 275c3b8, run Y3's record (layout inputs of 0cf9d29) | the 1 GHz grade of release 2.1: ECO 2 in the RTL, new synthesis, placement, trees, routing and spares in the same outlines and pins | `git checkout 275c3b8 && make signoff SIGNOFF_OPTIONS=--record SIGNOFF_CORES=8`, then `signoff run signoff/<level>_1ghz.toml --release -j 8 --out build/signoff/<level>_1ghz.release` a level at a time, and `make handoff handoff-signoff-comparison` | Y3: both levels PASS, both release bars PASS, hand-off comparison passed |
 | 3.1 | v3.1 | 8a4fea5, run R2's record (layout inputs of ff156e9) | release 3.0 with a clock gate in front of each memory macro, new synthesis, placement, trees, routing and spares in the same outlines and pins | `git checkout 8a4fea5 && make signoff SIGNOFF_OPTIONS=--record SIGNOFF_CORES=8`, then `signoff run signoff/<level>_1ghz_lp.toml --release -j 8 --out build/signoff/<level>_1ghz_lp.release` a level at a time, and `make handoff handoff-signoff-comparison` | R2: both levels PASS, both release bars PASS, hand-off comparison passed |
 | 3.2 | v3.2 | d96cb95, run U2's record (layout inputs of fc2442a) | release 3.1 with the local store and stream-in range repairs, new synthesis, placement, trees, routing and spares in the same outlines and pins | `git checkout d96cb95 && make signoff SIGNOFF_OPTIONS=--record SIGNOFF_CORES=6`, then `signoff run signoff/<level>_1ghz_lp.toml --release -j 8 --out build/signoff/<level>_1ghz_lp.release` a level at a time, and `make handoff handoff-signoff-comparison` | U2: both levels PASS, both release bars PASS, hand-off comparison passed |
-| 3.2.1 | v3.2.1 | the record commit of run U5 (layout inputs of d06e755) | release 3.2 with the nets into the partitions' clock pins at the default rule, the top routed again, and stronger reset and stream-range benches | `git checkout v3.2.1 && make signoff SIGNOFF_OPTIONS=--record SIGNOFF_CORES=6`, then `signoff run signoff/<level>_1ghz_lp.toml --release -j 8 --out build/signoff/<level>_1ghz_lp.release` a level at a time, and `make handoff handoff-signoff-comparison` | U5: both levels PASS, both release bars PASS, hand-off comparison passed |
+| 3.2.1 | v3.2.1 | 0b14893, run U5's record (layout inputs of d06e755) | release 3.2 with the nets into the partitions' clock pins at the default rule, the top routed again, and stronger reset and stream-range benches | `git checkout 0b14893 && make signoff SIGNOFF_OPTIONS=--record SIGNOFF_CORES=6`, then `signoff run signoff/<level>_1ghz_lp.toml --release -j 8 --out build/signoff/<level>_1ghz_lp.release` a level at a time, and `make handoff handoff-signoff-comparison` | U5: both levels PASS, both release bars PASS, hand-off comparison passed |
 
 Every command names its release by commit, since a clone need not carry the tags, which are labels and are never moved. Each release's own README and `runs/runs.rst` give its figures. Runs W1 and
 W2 signed off an earlier layout of release 2.0 (commit c38f542), whose hand-off comparison failed
